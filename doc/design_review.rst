@@ -1,0 +1,173 @@
+=========================
+Malolos-VSQ design review
+=========================
+
+Before any design work, the plan was given, together with the requirements, to
+reviewers who had no part in it. They worked concrete cases through it step by
+step (area and pin counts against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own hazards),
+recomputed its budgets, and reported only faults that they could show with a
+failing case. The plan was fixed for R1 to R9. The fixed plan was then reviewed
+again in the same way, which found S1 to S6, and the plan was fixed once more.
+Every fix is part of the specification. Later work that changes the
+architecture is reviewed the same way.
+
+Each finding is covered by a bench run (``test=NAME``) or a flow run. The result
+column is filled in as the runs are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - Back-to-back four-field, 64-bit unit-stride stores at base ``0x1020``
+       put every drained pair in two lines, and with one mask row written a
+       cycle the coalescer drains 1.6 elements a cycle, so entry falls to 1.6
+       once the queue is full.
+     - serious
+     - An 8-line mask write-back buffer in flops in front of the mask macro,
+       with two tag searches and up to two allocations a cycle.
+     - ``test=workload``, ``test=throughput``, pipeline model
+     - pending
+   * - R2
+     - A three-field, 8-bit store at ``0x2FF0`` with ``vl`` 16 over an
+       unmapped page at ``0x3000`` faults at segment 6 in field 0 and at
+       segment 5 in fields 1 and 2, so completing at the first fault reports
+       6 and the restart never writes ``0x3000`` and ``0x3001``.
+     - serious
+     - Each fault lowers the store's cut, the remaining fields run up to the
+       cut, and the completion goes out after the last field with the lowest
+       faulting segment.
+     - ``test=pages``, message model
+     - pending
+   * - R3
+     - With a store, a configuration and another store in flight, a flush named
+       by store tag cannot tell whether the configuration, or a fence in its
+       place, lay on the wrong path.
+     - serious
+     - ``vl`` and ``vstart`` travel with each store, every micro-op carries its
+       ROB index with a wrap bit, the flush names the oldest flushed ROB index,
+       and configurations act at retire.
+     - ``test=flush``, message model
+     - pending
+   * - R4
+     - With ``l1_ready`` registered, a line taken by the L1 is still driven in
+       the next cycle, so it is either written twice or every output channel
+       runs at half rate.
+     - serious
+     - Each ready input enables its output register directly, which leaves
+       578 ps (``l1_ready``), 467 ps (``cmp_ready``) and 634 ps
+       (``tlb_req_ready``).
+     - ``test=l1rate``, timing reports of the first synthesis
+     - pending
+   * - R5
+     - With 47 entries, entries 46 and 0 both sit in bank 0, so allocating or
+       draining them together across the wrap needs two accesses to one port.
+     - serious
+     - ``SQ_ENTRIES`` is even, and an odd value fails elaboration.
+     - ``test=wrap`` with a bank-port assertion, elaboration at
+       ``SQ_ENTRIES = 47`` (must fail)
+     - pending
+   * - R6
+     - A retire presented in the cycle after ``rst_n`` is registered completes
+       its handshake at the edge that clears the logic and is lost, and a load
+       query taken in reset gets no answer in its slot.
+     - serious
+     - The port's reset register clears every ready register, the rest of the
+       logic is reset one edge later, readies stay low until the cycle after
+       the logic leaves reset, and the query ports get a ready. Dropping ready
+       combinationally from ``rst_n`` would need 1,144 ps against 1,111.
+     - ``test=reset``
+     - pending
+   * - R7
+     - With 16 unretired stores holding tags 0 to 15, a load dispatched after
+       them carries tag 0 like the oldest store, sees an empty age mask and
+       reads stale memory.
+     - serious
+     - Store tags get a wrap bit on dispatch and on load queries, and at most
+       16 micro-ops are in flight.
+     - ``test=wrap``, pipeline model
+     - pending
+   * - R8
+     - The macro Liberty charges about 4.8 mW per macro with both clocks
+       running, so with the added 1.5 mW the eleven macros count about 70 mW
+       and a grid sized for 1.5 mW each drops 2.6 to 2.9% under the macro row.
+     - serious
+     - A denser macro grid sized for the sum, both macro clocks gated with
+       their enables, and the limit kept as stated.
+     - power on the synthesized netlist with the activity of
+       ``test=workload``, IR analysis on the first routed database
+     - pending
+   * - R9
+     - The unit table sums to about 51,000 cells and placement adds 5,000 to
+       8,000, so 48 entries give 56,000 to 59,000 placed cells and revision B
+       ends near 50% utilization.
+     - minor
+     - ``SQ_ENTRIES`` is set after the first synthesis and placement to the
+       even value that comes nearest 50,000 placed cells, counting hold and
+       tree cells.
+     - first placement and clock-tree runs
+     - pending
+   * - S1
+     - After a change of address space a store uses a page that the page table
+       still holds from the old space, and writes the wrong physical line.
+     - serious
+     - A translation invalidate micro-op waits for the answers already
+       requested, empties the page table, and holds translation for younger
+       stores until it is retired.
+     - ``test=invalidate``, message model
+     - pending
+   * - S2
+     - A line whose mask row was written to the macro and that re-enters the
+       mask buffer is written out with only its new bytes, and is never seen
+       as full.
+     - serious
+     - A row-valid flag per line, the mask row read back and ORed on re-entry,
+       and full-line detection on the combined mask.
+     - ``test=remask``, pipeline model
+     - pending
+   * - S3
+     - The flush that follows a fault removes the faulting store's segments
+       below the cut as well, and the restart at the reported segment skips
+       them.
+     - serious
+     - A faulting store is retired before the flush, which names the next
+       instruction, and the ROB retires nothing younger than a store before
+       that store's completion.
+     - ``test=pages``, ``test=flush``
+     - pending
+   * - S4
+     - After a flush, a beat held for a flushed store is taken as data of the
+       next store, and a held completion of a flushed micro-op completes the
+       micro-op that reuses its ROB index.
+     - serious
+     - From the cycle after the flush is accepted, the store-data port carries
+       only beats of surviving or new stores, buffered beats of flushed stores
+       are discarded, and held completions of flushed micro-ops are withdrawn.
+     - ``test=flush``
+     - pending
+   * - S5
+     - A load that reads the L1 in the cycle its line is accepted gets the old
+       data, and is answered clear because the line has left the output
+       register by the time it is searched.
+     - serious
+     - Accepted line addresses stay in the search for two cycles, and the L1
+       write-visibility timing that this relies on is specified.
+     - ``test=loads``
+     - pending
+   * - S6
+     - Eight-field, 64-bit unit-stride stores put every element of a field in
+       one column macro, so drained pairs split except at field boundaries
+       and the drain runs at about 1.14 elements a cycle.
+     - serious
+     - A column buffer of about five elements in front of the column macros,
+       in order per column and covered by the search and by write-out, and
+       the eight-field store added to the throughput run.
+     - ``test=throughput``
+     - pending

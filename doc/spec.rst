@@ -1,0 +1,947 @@
+=========================
+Malolos-VSQ specification
+=========================
+
+Malolos-VSQ is the segment-store queue and line coalescer of the server vector
+core. It takes RISC-V vector segment stores, unit-stride and strided, with up to
+eight fields of 8- to 64-bit elements in 512-bit registers. It turns each store
+into element writes with physical addresses and holds them in a store queue that
+both load pipes search in each cycle. After retire it merges the elements into
+64-byte lines and writes whole lines, with a byte mask, to the L1. Each of the
+96 cores of the server part carries one.
+
+The block is one flat level, ``vsq``, in ASAP7. It runs at 900 MHz (1,111 ps) at
+the slow corner (SS, 0.63 V, 100 C) with OCV, contains about 50,000 cells and 11
+``fakeregfile_64x64`` macros, and sustains two elements a cycle. This document
+is the plan of the block and its specification. Ports, registers and cycle-level
+behaviour are given in the interface specification, and the faults found in the
+review of the plan, with their fixes, in the design review.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 56 14
+
+   * - unit
+     - module
+     - state
+     - planned cells
+   * - top
+     - ``vsq``
+     - reset registers ``r1`` and ``r2``, port registers, clock gates, scan
+       ports
+     - 2,000
+   * - sequencer
+     - ``vsq_seq``
+     - dispatch buffer (4 micro-ops), unit settings, crack counters, two
+       element address generators, page table (4 pages), TLB request queue,
+       translation hold
+     - 7,000
+   * - store table
+     - ``vsq_stores``
+     - 16 micro-ops by tag index (kind, ROB index, busy, complete, cut, fault,
+       retired), completion register, retire and flush handling
+     - 2,500
+   * - extractor
+     - ``vsq_extract``
+     - two-beat store-data buffer, two element selectors
+     - 4,000
+   * - store queue
+     - ``vsq_stq``
+     - ``SQ_ENTRIES`` entries in flops (word address, byte mask, store tag,
+       state), allocation and drain pointers, two data bank macros
+     - 9,000
+   * - load search
+     - ``vsq_search`` (two instances)
+     - query register, compare, age mask, reduction, response and
+       blocking-entry registers of one load port
+     - 6,000 each
+   * - coalescer
+     - ``vsq_coal``
+     - 32 line tags with row-valid flags and idle state, two tag searches and
+       allocations with bypass, 8-line mask write-back buffer, column buffer,
+       write-out selection, eight column macros, mask macro
+     - 13,000
+   * - L1 writer
+     - ``vsq_l1out``
+     - line output register (38-bit address, 512 data bits, 64 mask bits) and
+       two-line history of accepted lines
+     - 2,000
+   * - wrappers
+     - ``vsq_ram_2p``, ``vsq_clock_gate``
+     - macro and ICG instances
+     -
+   * - total
+     -
+     -
+     - 51,500
+
+The sizing parameter is ``SQ_ENTRIES``, an even number from 32 to 64, planned at
+48. An odd value fails elaboration, because two consecutive entries would then
+share a data bank at the wrap. The value is chosen as described under the sizes
+and margins below. Each module is at full size from its first synthesis.
+
+
+Store path
+==========
+
+Micro-ops
+---------
+
+Dispatch delivers four kinds of micro-op: store, configuration, fence and
+translation invalidate. Every micro-op carries its ROB index and a store tag. A
+store also carries its base virtual address (48 bits), its stride (the bytes
+between segments, two's complement, set to ``nf * eew/8`` for unit-stride), its
+field count ``nf`` (1 to 8), its element width ``eew`` (8, 16, 32 or 64 bits),
+``vl`` (0 to 512) and ``vstart``. Because ``vl`` and ``vstart`` travel with
+each store, a flush cannot leave a stale length behind.
+
+A configuration micro-op sets the unit's own settings, the coalescer's idle time
+and merge enable, and takes effect when it is retired. A fence completes when
+all older stores have been written to the L1. A translation invalidate (issued
+for SFENCE.VMA and for a change of address space or privilege) makes younger
+stores translate afresh.
+
+Cracking and address generation
+-------------------------------
+
+The sequencer cracks a store into ``nf`` field micro-ops in field order. Field
+``f`` writes element ``i`` at::
+
+   VA = base + i * stride + f * eew/8     (modulo 2**48)
+
+Elements below ``vstart`` are not written, and a store with ``vl = 0`` or
+``vstart >= vl`` writes nothing and completes at once. Two element addresses are
+generated a cycle. The unit does not check the ISA's limit on ``EMUL * nf``. Any
+combination that fits the fields of the dispatch port is carried out.
+
+Translation and page table
+--------------------------
+
+The page table holds four pages (virtual page number, physical page number and
+a fault bit). Pages are 4 KiB, so ``VPN = VA[47:12]``, ``PPN = PA[43:12]`` and
+``PA = {PPN, VA[11:0]}``. Whenever the address stream enters a page that the
+table does not hold, one TLB request is sent. Answers return in request order. A
+faulting answer is kept in the table like a translation, so a later store on
+that page faults without asking again. The address stream runs ahead of the data
+by up to the four pages of the table, which hides the translation latency. The
+replacement order is the sequencer's own choice, but a page is not replaced
+while an address generated earlier still waits for it.
+
+Faults and the cut
+------------------
+
+An element is misaligned when its address is not a multiple of its size. It has
+a page fault when its page's answer carried the fault bit. Only an active
+element faults, and an element is active when its enable is set, ``i >= vstart``
+and its segment lies below the store's cut. The enable arrives with the data, so
+a fault is decided when the element meets its data.
+
+The first fault sets the store's cut at its segment, and each later fault at a
+lower segment lowers the cut. The remaining field micro-ops still run, up to the
+cut. Elements at or past the cut are inactive. With this rule the reported
+segment is the lowest faulting segment over all fields, whatever order the
+faults are found in. When a misaligned element and a page fault fall on the same
+lowest segment, the fault is reported as misaligned.
+
+Elements of earlier fields at or past the final cut may already be queued. They
+are written, which the RISC-V "V" vector extension permits for idempotent memory
+(section "Precise vector traps"), because the restart at ``vstart`` equal to the
+reported segment writes them again with the same data.
+
+Store data and extraction
+-------------------------
+
+The extractor receives 256-bit beats in micro-op order, field by field, two
+beats for each 512-bit register and a partial last beat where ``vl`` ends inside
+it. Each beat carries one enable bit for each element position (32 bits, from
+the mask register for masked stores). The extractor selects two elements a
+cycle, so a beat lasts from two cycles (64-bit elements) to sixteen cycles
+(8-bit elements). An inactive element takes its queue entry with an empty byte
+mask, which no search matches and the coalescer skips. Elements past the cut may
+instead be dropped, and either choice is correct.
+
+Queue allocation
+----------------
+
+An element enters the store queue when its data and its physical address are
+both present. Entries are allocated in order, two a cycle. Entry ``e`` keeps its
+data in bank ``e[0]``, row ``e >> 1``, so two consecutive entries do not share a
+bank, including at the wrap. The entry's flops hold the word address
+(``PA[43:3]``), the byte mask within the 8-byte word, the store tag and the
+entry state. The data is stored in its byte lanes of the word. The latency from
+a beat to its first entries is fixed, and is given with the other latencies in
+the interface specification.
+
+Completion
+----------
+
+The store table sends one completion for each micro-op that is not flushed. A
+store completes once all its elements up to the cut have entered the queue, in
+the cycle after its last element is allocated when the completion register is
+free, and reports any fault with its lowest faulting segment. A configuration
+completes at once, a fence as described below, and a translation invalidate when
+the page table is empty. The order of completions between micro-ops is free.
+
+
+Store tags and ROB indices
+==========================
+
+Store tags have five bits, an index ``tag[3:0]`` and a wrap bit ``tag[4]``.
+Micro-ops of all four kinds take tags, in dispatch order. At most 16
+micro-ops are in flight (dispatched and not yet freed), and the unit enforces
+this by holding ``dp_ready`` low while the slot of the next tag is still in use.
+A slot is freed when its micro-op is retired and complete and, for a store, no
+entry of it remains in the queue.
+
+Tags are compared relative to ``oldest``, the tag of the oldest live micro-op in
+the unit, or the next tag when the unit holds none. Tag ``a`` is older than tag
+``b`` when ``(a - oldest) mod 32 < (b - oldest) mod 32``. With at most 16 tags
+live and the wrap bit, this comparison is exact. Without the wrap bit, a load
+dispatched after 16 live stores would carry the oldest store's tag and see no
+older store at all.
+
+ROB indices have eight bits, an index ``rob[6:0]`` and a wrap bit ``rob[7]``,
+and the indices in flight lie within 128 of each other. A micro-op with index
+``m`` is at or after index ``r`` when ``(m - r) mod 256 < 128``.
+
+A load carries the tag that the next store would have got at the load's
+dispatch. Loads query only before they retire, so the load's tag lies between
+``oldest`` and the next tag, both included.
+
+
+Retire
+======
+
+The ROB sends a retire for the oldest unretired micro-op of the unit when that
+micro-op may commit, and ``rt_rob`` equals its ROB index. A retire can come
+before the micro-op's completion. A store must often be retired first, because a
+legal store can hold up to 512 elements against a queue of ``SQ_ENTRIES``. Once
+the ROB has retired a store whose completion has not arrived, it retires nothing
+younger until that completion arrives, because the store can still fault.
+
+Retired entries drain in order, two a cycle, one from each bank, into the
+coalescer. An entry is drainable when its store is retired and no older fence is
+incomplete. A configuration takes effect when it is retired, and a translation
+invalidate releases its hold on translation when it is retired.
+
+
+Flush
+=====
+
+A flush names ``rt_rob``, the ROB index of the oldest flushed instruction. At
+the edge ``f`` that accepts it, every unretired micro-op at or after that index
+is removed: its store-table slot, its micro-ops in the dispatch buffer and the
+sequencer, its beats in the extractor, its queue entries and its busy flag.
+Retired micro-ops are not removed. The flushed micro-ops of the other kinds are
+removed the same way:
+
+* a configuration that has not retired does not take effect;
+* a fence stops its write-out request, and lines already handed to the L1 stay
+  written;
+* a translation invalidate releases its hold on translation.
+
+After the flush the next tag is the oldest removed tag, on both sides of the
+interface, and it is unchanged when nothing was removed. A micro-op dispatched
+at edge ``f`` itself is younger than the flush, survives it and carries that
+next tag. Its slot may be one that the flush has just freed.
+
+From cycle ``f`` on, the store-data port carries only beats of stores that
+survive the flush or are dispatched after it. The unit discards the buffered
+beats of flushed stores, including a beat transferred at edge ``f``. A held
+completion of a flushed micro-op is withdrawn, so that ``cmp_valid`` in cycle
+``f`` or later does not stand for a flushed micro-op and a reused ROB index
+cannot be completed by an old completion. A completion that transfers at edge
+``f`` has been sent.
+
+Removed micro-ops leave the load search by cycle ``f+2``. Until then they can
+cause extra replays but no missed ones, because each removed store is younger
+than all surviving loads.
+
+A store that faults is retired before the flush that follows the fault, and that
+flush names the next instruction. The segments of the store below its cut are
+therefore not flushed. They drain and are written, and the restart at the
+reported segment does not have to write them again.
+
+
+Fence and translation invalidate
+================================
+
+When a fence is the oldest live micro-op, all older stores have drained into
+the coalescer. The coalescer then writes out all open lines and takes no new
+drain. The fence completes when the coalescer holds no line and nothing in its
+pipeline or buffers, and the L1 output register is empty. Entries of younger
+stores that have already been retired wait in the queue until the fence
+completes.
+
+The sequencer reaches a translation invalidate in order. It waits for the
+answers to all requests already sent, which serve the older stores, then
+empties the page table and completes. It sends no request for a younger store
+until the invalidate is retired. Every page that a younger store touches is
+therefore translated after the invalidate.
+
+
+Coalescer
+=========
+
+Tag search and allocation
+-------------------------
+
+Each cycle the coalescer takes up to two drained elements. Both line addresses
+(``PA[43:6]``) are compared with the 32 line tags and with the lines allocated
+in the previous cycle, and with each other. Each element that misses allocates a
+line, so up to two lines are allocated a cycle, and two elements of one new line
+share one allocation. An element in the cycle after its line's allocation merges
+into that line. At most one open line holds a given line address.
+
+When no line is free, the open line that was allocated earliest is written out
+and the element waits for its slot.
+
+Line data and masks
+-------------------
+
+Line data lives in eight column macros, one per 8-byte column: column macro
+``c`` holds bytes ``8c`` to ``8c+7`` of each line, in the row of the line. An
+element's bytes are written into its line's row of its column macro with a bit
+mask. The byte-valid masks live in the mask macro, one row per line, bit ``b``
+for byte ``b``.
+
+Mask write-back buffer
+----------------------
+
+The masks of the lines being filled are held in an 8-line write-back buffer in
+flops, in front of the single write port of the mask macro. A line's mask row is
+written to the macro, one row a cycle, when the line leaves the buffer. A newly
+allocated line writes its whole row, so it needs no read-modify-write. The
+buffer lets two elements of different lines merge in one cycle.
+
+Each line has a row-valid flag, set when its mask row is first written to the
+macro. A line whose flag is set and that re-enters the buffer has its row read
+back and ORed with the new bits. Full-line detection and write-out use the
+combined mask, so a line keeps its earlier bytes and is recognized as full.
+
+Column conflicts and the column buffer
+--------------------------------------
+
+Two elements of one cycle that fall in one word of one line combine into one
+write, and where their bytes overlap the younger element's bytes are written.
+Two elements of different lines in one column macro cannot both be written in
+one cycle. A column buffer of about five elements, in front of the column
+macros, takes them. It writes each column in drain order, one element per column
+and cycle. The search covers the elements in the column buffer, and a line is
+not read for write-out while the buffer holds an element of it. Only when the
+buffer is full does the second element of a pair wait a cycle.
+
+Write-out
+---------
+
+A line is written out:
+
+* when all 64 bytes are valid;
+* when a line must be allocated and none is free (the line allocated earliest);
+* when it has received no element for the configured idle time (not when the
+  idle time is 0);
+* when a load query matches it;
+* right after each element write when merge is disabled;
+* on a fence (every open line).
+
+Write-out reads the line's row from the eight column macros and the mask macro,
+taking the mask from the buffer where the line is still there, into the L1
+output register. A row is not read and written in the same cycle. The line
+stays open, and searched, until the output register takes it. ``l1_ready``
+enables the output register directly, so one line can leave each cycle. The
+idle timer may be coarse, within the window that the interface specification
+allows.
+
+Masks and order
+---------------
+
+Masks are exact: a line write carries exactly the bytes that active elements
+merged into that line since its allocation. Stores drain in order, and two
+writes of one line address reach the L1 in the order of their bytes' age, so the
+younger store's byte is the one left in the L1.
+
+
+Load search and visibility
+==========================
+
+Each load pipe sends a query with its physical address, its size (1 to 64 bytes,
+naturally aligned) and its store tag. The query is registered at the port. In
+the next cycle it is compared with all queue entries, busy stores, coalescer
+pipeline registers, column-buffer elements and open lines, the L1 output
+register and the two-line history. The clear-or-replay answer is registered at
+the end of that cycle and leaves in the following one. The blocking entry
+follows one cycle later.
+
+The answer is replay when an older store byte that the L1 cannot serve yet may
+overlap the load. Queue entries match by byte, busy stores (dispatched, not all
+elements entered) at any address, and coalescer and L1 items by line. Queue
+entries and busy stores are older when their tag is older than the load's tag.
+Coalescer and L1 items are always older, because they are retired and the load
+is not. The exact rule, the timing and the blocking report are given in the
+interface specification. The query ports have a ready that is low only in reset,
+and a query that is answered replay is replayed by the load pipe.
+
+Visibility
+----------
+
+Every store byte is visible to both load ports from the cycle its dispatch is
+accepted until the L1 can serve it. At each step it is covered by one of the
+holders below, and each hand-over leaves no cycle uncovered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - holder
+     - from
+     - until
+   * - busy store
+     - cycle ``t`` after the dispatch edge ``t``
+     - at least the cycle in which its last element is searchable in the queue
+   * - queue entry
+     - its allocation edge
+     - the edge at which the coalescer takes it
+   * - coalescer pipeline register or column buffer
+     - the edge at which the coalescer takes the entry
+     - the edge at which the bytes are in their line
+   * - open line
+     - its allocation edge
+     - the edge at which the output register takes it
+   * - L1 output register
+     - the edge at which it takes the line
+     - the edge ``a`` at which the L1 accepts the line
+   * - history
+     - edge ``a``
+     - the end of cycle ``a+1``
+   * - L1
+     - a load that reads the L1 in cycle ``a+1`` or later
+     -
+
+The unit assumes this L1 timing: the L1 writes a line accepted at edge ``a``
+into its array during cycle ``a``, a load that reads the L1 in cycle ``a+1`` or
+later sees the line, and a load reads the L1 in the cycle in which it sends its
+query. A query sent in cycle ``a`` read the old data and is searched in cycle
+``a+1``, which is why the history holds two lines.
+
+Search timing
+-------------
+
+The search is the block's critical path. Each query address bit fans out to 80
+to 90 comparators per port, and the reduction spans the entries, the lines and
+the pipeline items. It must fit in one cycle at SS with OCV, scan flops and
+33 ps of uncertainty. The entries are therefore placed as one compact array with
+the two query registers at its centre. The load's byte mask and range mask are
+decoded in the input cycle, ahead of the query register, and the older-than-load
+vector over the 16 tag slots is computed in parallel with the address compare.
+The blocking entry is encoded in the following cycle, off the critical path. The
+budget is derived under the sizes and margins below.
+
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low. It is registered at the port into
+``r1`` (``r1 <= !rst_n``), and a second register follows it (``r2 <= r1``). The
+logic is reset by ``r2``. Every ready output is a register cleared while ``r1 |
+r2`` is set, so all readies are low from the edge after ``rst_n`` is first
+sampled low, and stays low until the cycle after ``r2`` releases. No handshake
+can complete while any logic is in reset. The output valids are registers
+cleared by ``r2``.
+
+The block is one clock domain, so its reset is the whole block's. All partners
+of the unit take the same reset and have no transfer in progress after it, so a
+TLB answer that was outstanding is not delivered. A reset in mid-traffic loses
+all stores that has not reached the L1.
+
+The table shows a reset sampled low at edges 10 to 15 and high from edge 16.
+"Cycle k" is the interval after edge k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 8 8 32 32
+
+   * - cycle
+     - ``rst_n``
+     - ``r1``
+     - ``r2``
+     - readies
+     - logic
+   * - 9
+     - 0
+     - 0
+     - 0
+     - as before
+     - running
+   * - 10
+     - 0
+     - 1
+     - 0
+     - as before, a transfer at edge 11 is taken
+     - running
+   * - 11
+     - 0
+     - 1
+     - 1
+     - low
+     - cleared at edge 12
+   * - 12 to 15
+     - 0, then 1 in cycle 15
+     - 1
+     - 1
+     - low
+     - in reset
+   * - 16
+     - 1
+     - 0
+     - 1
+     - low
+     - cleared at edge 17
+   * - 17
+     - 1
+     - 0
+     - 0
+     - low
+     - running from edge 18
+   * - 18
+     - 1
+     - 0
+     - 0
+     - may be high
+     - first transfer at edge 19
+
+A single sampled low value is a complete reset. The port-level view of the same
+sequence is in the interface specification.
+
+
+Modes, clocks and scan
+======================
+
+There is one clock port, ``clk``, and no asynchronous clock. Mode ``func``
+clocks it at 1,111 ps with ``scan_en`` held at 0. Mode ``shift`` clocks it at
+10 ns with ``scan_en`` left free, so shift, capture and the scan enable are all
+timed. The uncertainty is 33 ps for setup and 8 ps for hold in both modes. The
+port budgets of ``func`` are given below, and in ``shift`` each port has 50% of
+the period.
+
+Every flop is a scan flop. There are 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``), balanced within one flop and stitched by location after the
+first global placement. The RTL ties ``scan_out`` low and leaves ``scan_in``
+unread. ``scan_en`` is given its own buffer tree.
+
+Clock gates (``vsq_clock_gate``, one ICG cell each) gate the entry payloads, the
+line tags, the page table, the extractor buffer, the L1 output register and the
+read and write clocks of each macro. Their test enable is ``scan_en``. The gate
+enables come from registers.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - instances
+     - use
+     - organisation
+   * - ``u_stq.u_bank0``, ``u_stq.u_bank1``
+     - queue data
+     - even and odd entries, row ``e >> 1``, one 64-bit word
+   * - ``u_coal.u_col0`` to ``u_coal.u_col7``
+     - line data
+     - row = line, macro ``c`` holds bytes ``8c`` to ``8c+7``
+   * - ``u_coal.u_mask``
+     - byte-valid masks
+     - row = line, bit ``b`` = byte ``b``
+
+All 11 are ``fakeregfile_64x64``: 8.36 um by 28 um, 64 words of 64 bits, one
+read port and one write port with a bit mask, and all 208 signal pins on one
+long edge in M4. Each macro sits behind ``vsq_ram_2p``, which gates its read and
+write clocks with their enables. Read data is valid 218 ps after the read clock
+and holds until the next read. Setup and hold are 50 ps on all inputs. Each
+macro has 142 inputs besides its two clocks, so 1,562 macro inputs need hold
+buffers. The kit's Verilog model has other ports, so the project has its own
+simulation model.
+
+The kit gives one typical Liberty view (0.7 V, 25 C). The macros are derated by
+10% at the slow and fast corners, and all figures that rest on them (their
+timing, their power and the IR drop near them) is an estimate.
+
+
+Floorplan
+=========
+
+Outline and bands
+-----------------
+
+The outline is a 2:1 rectangle with its long edges north and south, sized for
+43% utilization (cells, taps and macros over the core). The data flows from
+north to south, so the units sit in three bands.
+
+* North: the extractor under the ``sd_`` pins in the west, and the sequencer
+  under the ``dp_`` pins in the centre and east, next to the TLB pins.
+* Middle: the search array close to the south-eastern query pins, the two bank
+  macros west of it facing a shared pin channel, the store table towards the
+  west edge, and the coalescer tags, allocation and mask buffer above the column
+  macros.
+* South: the nine coalescer macros in one row along the south edge, in column
+  order from west to east with the mask macro in the middle (``col0`` to
+  ``col3``, ``mask``, ``col4`` to ``col7``). The L1 output register sits in the
+  macro channels and along the edge.
+
+Every macro stands upright, 28 um tall. In orientation ``R0`` its pin edge faces
+west and in ``MY`` east. The column macros are mirrored in pairs (``col0``,
+``col1``), (``col2``, ``col3``), (``col4``, ``col5``) and (``col6``, ``col7``),
+the western one ``MY`` and the eastern one ``R0``, so that each pair shares one
+pin channel, which also holds its hold buffers. The mask macro is ``R0`` with a
+channel of its own. The bank macros are a pair in the same way, ``u_bank0``
+``MY`` and ``u_bank1`` ``R0``. No macro lies in the eastern tenth of the
+outline.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 30
+
+   * - edge
+     - pins
+     - layer
+     - placement
+   * - north
+     - ``dp_``, ``sd_``
+     - M5
+     - ``sd_`` in the west, ``dp_`` in the centre and east
+   * - south
+     - ``l1_``, ``lq0_``, ``lq1_``
+     - M5
+     - ``l1_`` under the macro row in bit order, the query ports east of the
+       row
+   * - west
+     - ``rt_``, ``cmp_``, ``clk``, ``rst_n``, ``scan_``
+     - M4
+     - ``clk`` at the middle of the edge
+   * - east
+     - ``tlb_``
+     - M4
+     - in port order
+
+North and south pins stay out of the eastern tenth of their edges, which leaves
+room for revision B.
+
+Routing layers
+--------------
+
+Signals route on M1 to M7. One third of the M7 tracks belongs to the core's L2
+fill buses, so M7 is blocked in vertical stripes across the whole block: in each
+period of 96 M7 tracks (6.144 um) 32 adjacent tracks are blocked. Congestion is
+expected on M5 and M6 over the search array. M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, and M8 and
+M9 straps, with the block's supply pins on M9. M7 carries only the vias between
+M6 and M8. The macros connect through a macro grid of M5 straps over each macro,
+landing on its M4 supply stripes with multi-cut vias up to M8 and M9. The grid
+over the macro row is denser than over the logic, because it is sized for the
+macro power derived below.
+
+Threshold voltages
+------------------
+
+SLVT cells are at most 25% of all cells. LVT is the default, including the
+flops, the clock tree and the clock gates, and RVT is free.
+
+
+Sizes and margins
+=================
+
+Cells and area
+--------------
+
+The unit table sums to 51,500 cells before placement. Placement and the clock
+tree add hold buffers on the 1,562 macro inputs, hold repair between flops and
+the tree itself, about 5,000 to 8,000 cells, so 48 entries would give about
+56,000 to 59,000 placed cells.
+
+``SQ_ENTRIES`` is therefore set after the first synthesis and placement at 48
+entries, to the even value from 32 to 64 that brings the placed cell count
+nearest 50,000. One entry costs about 310 cells: about 150 in the queue (56
+flops and their allocation, drain and search-view logic) and about 80 in each
+search port. The estimate points to the low end of the range. The cost per entry
+and the chosen value are measured in run ``...``.
+
+Core size
+---------
+
+The first estimate, about 8,200 um2 of cells and 2,600 um2 of macros (11 times
+234 um2), gives a core area of::
+
+   (8,200 + 2,600) / 0.43 = 25,100 um2   ->   224 um x 112 um  (2:1)
+
+The core is fixed from the first synthesis at the chosen ``SQ_ENTRIES``, snapped
+to the row and site grid, and becomes a limit at RTL freeze. The synthesized
+area and the core are measured in run ``...``.
+
+Throughput
+----------
+
+Two elements a cycle are needed at each stage: the extractor selects two, the
+queue allocates two (one per bank) and drains two (one per bank), and the
+coalescer merges two. A four-field store of eight segments (32 elements) enters
+in 16 cycles.
+
+The coalescer needs its two buffers to keep that rate:
+
+* Mask buffer. Take back-to-back four-field, 64-bit unit-stride stores of eight
+  segments at base ``0x1020`` (32 modulo 64). The eight elements of each field
+  fall in lines 0, 1, 1, 2, 2, 3, 3 and 4, so each drained pair spans two
+  lines. With only the mask macro's one write port, the coalescer must split the
+  first pair, after which the pairs (1, 1), (2, 2) and (3, 3) fit and the last
+  element goes alone. A field takes 5 cycles and a store 20, or 1.6 elements a
+  cycle. A 48-entry queue fills in about 48 / (2 - 1.6) = 120
+  cycles, and entry then falls to 1.6. A three-field store (stride 24) gives 1.6
+  at any base. The buffer writes two lines' masks in one cycle.
+* Column buffer. An eight-field, 64-bit unit-stride store has a stride of 64, so
+  all elements of a field fall in one column macro. Only the pair that spans a
+  field boundary uses two columns, so 64 elements take 56 cycles, about 1.14
+  elements a cycle. With the column buffer, a field's column receives eight
+  elements in four cycles and writes four, and the other four are written during
+  the next field's four cycles while the next column builds up four. About five
+  elements of buffer keep the drain at two a cycle.
+
+A stream whose elements all fall in one column (one field with a stride that is
+a multiple of 64 bytes) is held to the column macro's write rate of one element
+a cycle. It is outside the throughput target.
+
+The workload run reports two figures. ``elements_per_cycle`` is the number of
+elements entered divided by the cycles from the first entry to the last, and
+must be at least 1.95. ``seg4x8_cycles`` counts the edges from the one that
+allocates the first two elements of one four-field, eight-segment, 64-bit store
+at base 32 modulo 64, entering an empty queue, to the one that allocates its
+last two, both included, and must be 16. Both are measured in run ``...``.
+
+Load-search timing
+------------------
+
+The search path runs from the query register through the address fan-out,
+compare, age mask and reduction to the response register. Of the 1,111 ps
+period, 33 ps go to uncertainty and about 50 ps to 5% OCV, which leaves about
+1,028 ps. The budget below is an allocation, not a measurement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - ps
+   * - clock to output of the query register
+     - 60
+   * - fan-out of each address bit to 80 to 90 comparators (three buffer levels
+       and the wire across the array)
+     - 200
+   * - compare (41-bit word compare under the range mask, byte-mask overlap)
+     - 180
+   * - age mask (one AND level, the older-than-load vector comes in parallel)
+     - 30
+   * - reduction of about 110 match terms (entries, lines, pipeline and column
+       items, L1 items, 16 busy flags)
+     - 170
+   * - wire to the response register
+     - 80
+   * - setup of the response register with its scan multiplexer
+     - 50
+   * - total
+     - 770
+
+The allocation leaves about 250 ps against the 1,028 ps. The slack of this path
+is measured in run ``...``.
+
+Port budgets
+------------
+
+Each port budget is the external input or output delay, with a
+``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. A handshake's reverse signal has
+its interface's budget, and the completion channel has the ROB's 611 ps because
+it belongs to the ROB interface. Valid and data inputs are registered near their
+pins, and each output comes from a register. What remains inside the block for
+the path from an input pin to its first register, or from a register to an
+output pin, is the period less the budget and the 33 ps of uncertainty, before
+OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - interface
+     - budget (ps)
+     - left inside (ps)
+   * - ``dp_`` dispatch
+     - 500
+     - 1,111 - 500 - 33 = 578
+   * - ``sd_`` store data
+     - 556
+     - 522
+   * - ``lq0_``, ``lq1_`` load query and response
+     - 444
+     - 634
+   * - ``rt_`` retire, ``cmp_`` completion
+     - 611
+     - 467
+   * - ``tlb_`` translation
+     - 444
+     - 634
+   * - ``l1_`` line write
+     - 500
+     - 578
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (``func``)
+     - 500
+     - 578
+   * - every port (``shift``)
+     - 5,000
+     - 4,967
+
+The 634 ps on the query inputs hold the decoding of the load's byte and range
+masks ahead of the query register.
+
+Ready inputs
+------------
+
+A ready input (``l1_ready``, ``cmp_ready``, ``tlb_req_ready``) enables its
+output register directly. A registered ready would let the partner take a line
+at one edge while the unit still drives it in the next cycle, which halves the
+output channels. The path from the ready pin through the enable and the hold
+multiplexer to all bits of the output register must fit in what remains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - input
+     - left inside (ps)
+     - loads
+   * - ``l1_ready``
+     - 578
+     - 614 flops along the south edge, and the take signal to the coalescer
+   * - ``cmp_ready``
+     - 467
+     - 21 flops
+   * - ``tlb_req_ready``
+     - 634
+     - 37 flops and the request queue's pointer
+
+No search or allocation logic may follow a ready input in the same cycle. The
+slack of these paths is measured in run ``...``.
+
+IR drop
+-------
+
+Static IR drop is at most 2% of 0.63 V, that is 12.6 mV, on each rail at the
+workload's power. The limit holds from the block's M9 supply pins, and the
+core's own grid above them has its own share.
+
+Each macro is counted at 1.5 mW on top of its Liberty power. The Liberty charges
+1.345 pJ on each edge of each of the two macro clocks, about 4.8 mW at 900 MHz
+with both clocks running, and 0.13 mW of leakage. Each macro therefore counts
+about 6.5 mW, the eleven about 71 mW, and the nine in the south row about 58 mW.
+The grid over the macro row is sized for that sum. Gating the macro clocks with
+their enables brings the figure nearer 1.5 mW on the workload. The limit and the
+1.5 mW stay as stated, so the check is stricter than the target.
+The Liberty is typical-only, so these figures are estimates. The cell power and
+the worst drop are measured in run ``...``.
+
+
+Revision B
+==========
+
+After revision A signs off, the data TLB to the east grows, and the east edge
+moves west by 8% of the width, a full-height strip of 8% of the area. With the
+224 um by 112 um core, the width becomes 206 um and the strip is 17.9 um wide,
+inside the 22.4 um of the eastern tenth that was kept clear. Utilization rises
+from 43% to 43 / 0.92 = 46.7% on the synthesized area, and to about 48% with the
+cells that placement, the tree and hold repair add. The result is measured in
+run ``...``.
+
+The frozen netlist of revision A is implemented again in the new outline, with
+only buffering and sizing changed. The layout is a scripted ECO on revision A's
+database, with its own sign-off configuration using the same limits and a table
+of the frozen design. The rules are:
+
+* north, south and west pins keep their positions and layers;
+* east pins move with the new edge, in the same order, at the same heights and
+  on the same layer;
+* macros may move;
+* the scan chains keep their order.
+
+The netlist of revision B is proved equivalent to the frozen netlist, and the
+frozen netlist to the RTL, with ``scan_en`` held at 0 and the scan outputs left
+out of the comparison.
+
+
+Protocol models
+===============
+
+The ordering and replay rules are a main job of the block, so they are
+model-checked in Murphi before the store queue and coalescer RTL are written.
+The message model covers stores, configurations, fences, translation
+invalidates, retire, flush, completion with faults, drain, line write-out and
+load queries. The pipeline model runs cycle by cycle from entry through drain,
+the two tag searches and allocations, the mask buffer with its row-valid flags,
+the column buffer and write-out, with a load search in each cycle. Both run at
+the smallest sizes at which requests collide. What each leaves out, and its
+result, is recorded in run ``...``, and each counterexample becomes
+a bench test.
+
+
+Verification
+============
+
+The self-checking testbench is written from this specification and the
+interface specification, and compares the L1 writes, completions and load
+answers with a reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - contents
+   * - ``test=workload``
+     - back-to-back four-field, eight-segment, 64-bit unit-stride stores with
+       bases stepping through every 8-byte offset of a line, the two throughput
+       figures, and the activity for power
+   * - ``test=random seed=1``, ``seed=2``
+     - random mixes of every micro-op kind, faults, flushes, loads on both
+       ports and dropping readies
+   * - ``test=pages``
+     - page boundaries and misaligned elements at every offset inside a
+       segment for ``nf`` 2 to 8, with the restart after each fault
+   * - ``test=flush``
+     - flushes against configurations, fences, held beats, held completions,
+       dispatch at the flush edge and faulting stores
+   * - ``test=loads``
+     - queries in every cycle across every hand-over of the visibility table,
+       with an L1 model of the stated timing
+   * - ``test=reset``
+     - reset alone, in mid-traffic with every valid held, and an access in the
+       first cycle after reset
+   * - ``test=l1rate``
+     - a stride-32 one-field store with ``l1_ready`` held high, one line a
+       cycle, duplicate lines flagged
+   * - ``test=throughput``
+     - three-field and eight-field 64-bit stores at 1.95 elements a cycle or
+       more
+   * - ``test=remask``
+     - lines that leave the mask buffer and re-enter it, with exact masks and
+       full-line detection
+   * - ``test=invalidate``
+     - translation invalidates with answers outstanding and remapped pages
+   * - ``test=wrap``
+     - 16 unretired stores across the tag wrap and queue traffic across the
+       bank wrap
