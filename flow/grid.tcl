@@ -1,0 +1,45 @@
+source [file dirname [info script]]/platform.tcl
+
+read_db $build/3_pins.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M5 straps sit midway between the reserved M7 stripes, so that their via stacks up
+# to M8 leave the stripes clear for the top level.
+set block [ord::get_db_block]
+set core_x [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
+set pair_width [expr {2 * 0.12 + 0.072}]
+set strap_offset [expr {$reserved_pitch - $pair_width / 2 - $core_x}]
+
+# standard cells: rails, a mesh on M5 and M6, and the top mesh on M8 and M9 with the block's pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $reserved_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $mesh_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing 1.0 -pitch $top_pitch -offset 3.5
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing 1.0 -pitch $top_pitch -offset 2.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M7 carries no straps. M6 and M8 both run east-west, so the M8 straps sit between the
+# M6 pairs and join the M5 straps by stacks through M6 and M7. The cuts keep the wider
+# pitch that V6 and V8 need on this kit.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Each macro draws about 6.3 mW with its clocks running, so it gets M5 straps across
+# its M4 rails at a close pitch, joined to the M6 mesh above.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master \
+  -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.5
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+write_db $build/4_grid.odb

@@ -1,0 +1,37 @@
+# floorplan
+set utilization 0.43
+set aspect_ratio 2.0
+set core_margin 1.08
+set east_keepout 0.10
+set tap_distance 25
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# macros
+set macro_master fakeregfile_64x64
+set macro_halo {1.08 1.08}
+set pin_channel 16.2
+set macro_row_lift 12.15
+set coalescer_order {u_col0 u_col1 u_col2 u_col3 u_mask u_col4 u_col5 u_col6 u_col7}
+set bank_order {u_bank0 u_bank1}
+
+# routing
+set signal_layers M1-M7
+set clock_layers M4-M7
+set reserved_layer M7
+set reserved_share 0.333
+set reserved_pitch 6.144
+
+# power grid
+set rail_width 0.018
+set mesh_pitch 10.8
+set top_pitch 21.6
+set top_width 1.6
+set macro_strap_pitch 2.0
+
+# scan
+set scan_chains 16
+set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+
+# placement
+set place_density 0.62
