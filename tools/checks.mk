@@ -1,0 +1,182 @@
+include tools/tools.mk
+
+DESIGN ?= vsq
+BUILD_DIR ?= build/$(DESIGN)
+CHECK_DIR ?= build/checks
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_THREADS ?= 4
+CHECK_PNR_FLAGS ?= -no_init -no_splash -exit -threads $(CHECK_THREADS)
+PLACED_NETLIST ?= $(BUILD_DIR)/6_place.v
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SYNTH_NETLIST ?= $(BUILD_DIR)/synth/vsq.v
+SYNTH_STAGES ?= $(BUILD_DIR)/synth/stages
+PYTHON ?= python3
+
+export PLATFORM_DIR
+
+CHECK_ROOT := $(abspath $(CHECK_DIR))
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SS_LIBS := $(filter-out %_FAKE.lib,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
+             $(LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_*.lib* $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)))
+MACRO_LIB := $(LIB_DIR)/fakeregfile_64x64.lib
+CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
+               $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+.PHONY: equiv check_place scan_sim xcheck xcheck_netlist \
+        test_equiv test_check_place test_scan_sim test_xcheck
+
+# equivalence: the placed netlist against the rtl
+
+EQUIV_BUDGET ?= 600
+comma := ,
+space := $(subst x, ,x)
+EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SS_LIBS) $(MACRO_LIB))))
+
+# The checker refuses a path through a symbolic link and inputs in its own folder, so it
+# runs in the resolved folder with everything it reads copied into in/ below it.
+define run_equiv
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH) ref --top vsq $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIB)) --remove-port scan_out \
+	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(abspath $(RTL_FILES)) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; echo "equiv: the reference was not written"; false; }
+	test -d $(SYNTH_STAGES) || { echo "equiv: no synthesis stages in $(SYNTH_STAGES)"; false; }
+	cp -rl $(SYNTH_STAGES) $(1)/in/stages 2>/dev/null || cp -r $(SYNTH_STAGES) $(1)/in/stages
+	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[15:0\] scan_out;$$/d' -e '/^ *assign scan_out\[/d' \
+	  $(2) > $(1)/in/net.v
+	@if grep -qE '^ *(output|input) .*\bscan_out\b|^ *scan_out[,)]' $(1)/in/net.v; then \
+	  echo "equiv: scan_out is still a port of the netlist copy"; false; fi
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(CHECK_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
+	  tools/equiv.yaml.in > $(1)/job.yaml
+	cd $$(readlink -f $(1)) && timeout $$(( $(EQUIV_BUDGET) + 120 )) $(EQUIV) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' run.log; \
+	  if [ $$status -ne 0 ]; then tail -5 run.log; echo "equiv: FAIL, exit $$status (0 equivalent, 1 not, 2 no answer, 3-5 refused or no run, 124 time-out)"; false; fi
+endef
+
+equiv: $(PLACED_NETLIST) $(RTL_FILES) tools/equiv.yaml.in
+	$(call run_equiv,$(CHECK_ROOT)/equiv,$(abspath $(PLACED_NETLIST)))
+	@echo "equiv: PASS, $(PLACED_NETLIST) is equivalent to the RTL"
+
+# the case ties dp_ready low in a copy of the netlist, which the proof must refute
+test_equiv: $(PLACED_NETLIST) $(RTL_FILES) tools/equiv.yaml.in
+	@mkdir -p $(CHECK_ROOT)/equiv_bad
+	sed -f tests/cases/equiv_dp_ready_low.sed $(PLACED_NETLIST) > $(CHECK_ROOT)/equiv_bad/dp_ready_low.v
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv \
+	    PLACED_NETLIST=$(CHECK_ROOT)/equiv_bad/dp_ready_low.v CHECK_DIR=$(CHECK_ROOT)/equiv_bad \
+	    > $(CHECK_ROOT)/equiv_bad.log 2>&1; then \
+	  echo "equiv passed the netlist with dp_ready tied low"; false; \
+	fi
+	@grep -h 'Verdict\|equiv: FAIL' $(CHECK_ROOT)/equiv_bad.log
+	@grep -q 'equiv: FAIL, exit 1 ' $(CHECK_ROOT)/equiv_bad.log \
+	  && grep -q 'difference for PO: dp_ready ' $(CHECK_ROOT)/equiv_bad/equiv/run.log \
+	  || { echo "equiv failed on the bad case, but not by a difference at dp_ready"; false; }
+	@echo "test_equiv: PASS, the bad netlist was refuted"
+
+# placement checks: constraints, macros, supplies
+
+PLACED_DEF ?= $(BUILD_DIR)/6_place.def
+PLACE_SDCS ?= constraints/vsq_func.sdc constraints/vsq_shift.sdc
+
+# the router reports an empty get_ports -filter as STA-3486, and the port budgets test for it
+SDC_ALLOWED ?= STA-3486
+
+define run_check_place
+	@mkdir -p $(CHECK_ROOT)
+	@status=0; for sdc in $(2); do \
+	  log=$(CHECK_ROOT)/check_place_$$(basename $$sdc .sdc).log; \
+	  echo "check_place: $(1) with $$sdc"; \
+	  PLACED_DEF=$(abspath $(1)) SDC_FILE=$(abspath $$sdc) SDC_ALLOWED="$(SDC_ALLOWED)" \
+	    timeout 300 $(PNR) $(CHECK_PNR_FLAGS) flow/check_place.tcl > $$log 2>&1; \
+	  code=$$?; grep -E '^(ok|FAIL|note) ' $$log; \
+	  if [ $$code -ne 0 ]; then tail -3 $$log; echo "check_place: FAIL with $$sdc (exit $$code)"; status=1; fi; \
+	done; exit $$status
+endef
+
+check_place: $(PLACED_DEF) $(PLACE_SDCS) flow/check_place.tcl
+	$(call run_check_place,$(PLACED_DEF),$(PLACE_SDCS))
+	@echo "check_place: PASS"
+
+test_check_place: flow/check_place.tcl tests/cases/check_place_bad.def tests/cases/check_place_bad.sdc
+	@mkdir -p $(CHECK_ROOT)
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check_place \
+	    PLACED_DEF=tests/cases/check_place_bad.def PLACE_SDCS=tests/cases/check_place_bad.sdc \
+	    > $(CHECK_ROOT)/check_place_bad.log 2>&1; then \
+	  cat $(CHECK_ROOT)/check_place_bad.log; echo "check_place passed tests/cases/check_place_bad.def"; false; \
+	fi
+	@grep '^FAIL' $(CHECK_ROOT)/check_place_bad.log
+	@for kind in 'unconstrained' 'not found' 'within the core' 'overlaps' 'on the grid' 'supply'; do \
+	  grep '^FAIL' $(CHECK_ROOT)/check_place_bad.log | grep -q "$$kind" \
+	    || { echo "check_place did not report: $$kind"; exit 1; }; done
+	@echo "test_check_place: PASS, every planted fault was reported"
+
+# scan shift through every chain
+
+SCAN_RUN := $(CHECK_ROOT)/scan
+CELL_DIR := $(CHECK_ROOT)/cells
+
+# The kit's models name the RVT cells, so a run-time copy renames them for each threshold
+# flavour in use; nothing else in the models changes.
+$(CELL_DIR)/cells.f: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	for model in $(CELL_MODELS); do \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(@D)/L_$$(basename $$model); \
+	done
+	for model in $(filter-out %/empty.v,$(CELL_MODELS)); do \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(@D)/SL_$$(basename $$model); \
+	done
+	ls $(@D)/*_asap7sc7p5t_*.v $(@D)/L_empty.v > $@
+
+define run_scan_sim
+	@mkdir -p $(1)
+	$(PYTHON) flow/scan_chains.py --netlist $(2) --chains 16 --out $(1)/scan_chains.svh
+	cd $(1) && timeout 600 $(SIM) sim -nospecify --threads $(CHECK_THREADS) -f $(CELL_DIR)/cells.f \
+	  $(abspath tb/models/fakeregfile_64x64.sv) $(abspath $(2)) -I $(1) $(abspath tb/scan_shift_tb.sv) \
+	  --top scan_shift_tb --seed 1 > sim.log 2>&1; \
+	  status=$$?; grep -h '^scan' sim.log | tail -20; \
+	  if [ $$status -ne 0 ] || ! grep -q '^scan: PASS' sim.log; then \
+	    tail -5 sim.log; echo "scan_sim: FAIL (exit $$status)"; false; fi
+endef
+
+scan_sim: $(SCAN_NETLIST) $(CELL_DIR)/cells.f flow/scan_chains.py tb/scan_shift_tb.sv
+	$(call run_scan_sim,$(SCAN_RUN),$(SCAN_NETLIST))
+
+test_scan_sim: $(CELL_DIR)/cells.f flow/scan_chains.py tb/scan_shift_tb.sv tests/cases/scan_stuck.v
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan_sim \
+	    SCAN_NETLIST=tests/cases/scan_stuck.v SCAN_RUN=$(CHECK_ROOT)/scan_bad \
+	    > $(CHECK_ROOT)/scan_bad.log 2>&1; then \
+	  cat $(CHECK_ROOT)/scan_bad.log; echo "scan_sim passed tests/cases/scan_stuck.v"; false; \
+	fi
+	@grep -h 'mismatch\|scan_sim: FAIL' $(CHECK_ROOT)/scan_bad.log | head -5
+	@grep -q 'chain 5 ' $(CHECK_ROOT)/scan_bad.log || { echo "scan_sim failed, but not on chain 5"; false; }
+	@echo "test_scan_sim: PASS, the stuck chain was found"
+
+# control outputs known after reset, from an x start
+
+XCHECK_RUN ?= $(CHECK_ROOT)/xcheck
+XCHECK_DESIGN ?= $(abspath $(RTL_FILES))
+
+define run_xcheck
+	@mkdir -p $(1)
+	cd $(1) && timeout 600 $(SIM) sim -nospecify --threads $(CHECK_THREADS) -f $(CELL_DIR)/cells.f \
+	  $(abspath tb/models/fakeregfile_64x64.sv) $(2) $(abspath tb/xcheck_tb.sv) \
+	  --top xcheck_tb --seed 1 > sim.log 2>&1; \
+	  status=$$?; grep -h '^xcheck' sim.log | tail -20; \
+	  if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS' sim.log; then \
+	    tail -5 sim.log; echo "xcheck: FAIL (exit $$status)"; false; fi
+endef
+
+xcheck: $(RTL_FILES) $(CELL_DIR)/cells.f tb/xcheck_tb.sv
+	$(call run_xcheck,$(XCHECK_RUN),$(XCHECK_DESIGN))
+
+xcheck_netlist: $(SYNTH_NETLIST) $(CELL_DIR)/cells.f tb/xcheck_tb.sv
+	$(call run_xcheck,$(CHECK_ROOT)/xcheck_netlist,$(abspath $(SYNTH_NETLIST)))
+
+test_xcheck: $(CELL_DIR)/cells.f tb/xcheck_tb.sv tests/cases/xcheck_unreset.sv
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xcheck \
+	    XCHECK_DESIGN=$(abspath tests/cases/xcheck_unreset.sv) XCHECK_RUN=$(CHECK_ROOT)/xcheck_bad \
+	    > $(CHECK_ROOT)/xcheck_bad.log 2>&1; then \
+	  cat $(CHECK_ROOT)/xcheck_bad.log; echo "xcheck passed tests/cases/xcheck_unreset.sv"; false; \
+	fi
+	@grep -h 'unknown\|xcheck: FAIL' $(CHECK_ROOT)/xcheck_bad.log | head -5
+	@grep -q 'rt_ready' $(CHECK_ROOT)/xcheck_bad.log || { echo "xcheck failed, but not on rt_ready"; false; }
+	@echo "test_xcheck: PASS, the unreset ready was found"
