@@ -1,0 +1,30 @@
+include flow/flow.mk
+include flow/checks.mk
+-include formal/model.mk
+
+SIGNOFF ?= signoff
+CONFIG ?= signoff/vsq.toml
+CI_DIR ?= build/ci
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci function early own_checks own_tests signoff release
+
+# design, bench and mutants on the sources
+function:
+	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/function
+
+# constraints and taps on the placed layout
+early: $(BUILD_DIR)/6_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/6_place.def --out $(CI_DIR)/early
+
+# the flow through global placement, then its checks and the equivalence proof
+own_checks: place check_place check_floorplan equiv
+
+# each own check must fail on its planted bad case
+own_tests: test_check_floorplan test_check_place test_targets
+
+ci: function own_checks early own_tests
+
+# every stage to GDS, then the whole sign-off and the project's own scripts
+signoff: $(BUILD_DIR)/$(FINAL_STAGE).gds checks
+	$(SIGNOFF) run $(CONFIG)
