@@ -36,6 +36,11 @@ module vsq_coal #(
   localparam int LINES = 32;
   localparam int SLOTS = 8;
   localparam int PENDING = 6;
+  localparam int RING_BITS = $clog2(COAL_PIPE);
+  localparam int RING_COUNT = RING_BITS + 1;
+  // the second element of a pair compares only these low line bits with the tags, and its
+  // upper bits once with the first element
+  localparam int LOW_BITS = 8;
 
   function automatic logic [63:0] byte_bits(input logic [7:0] mask);
     for (int b = 0; b < 8; b++) begin
@@ -47,7 +52,35 @@ module vsq_coal #(
     line_bytes = 64'(mask) << (8 * column);
   endfunction
 
-  // input queue, position 0 is the oldest
+  // lowest set bit, as a prefix tree
+  function automatic logic [31:0] lowest_one(input logic [31:0] bits);
+    logic [31:0] below;
+    below = bits << 1;
+    for (int d = 1; d < 32; d = d * 2) begin
+      below = below | (below << d);
+    end
+    lowest_one = bits & ~below;
+  endfunction
+
+  function automatic logic [4:0] one_index(input logic [31:0] one);
+    one_index = '0;
+    for (int i = 0; i < 32; i++) begin
+      one_index = one_index | ({5{one[i]}} & 5'(i));
+    end
+  endfunction
+
+  function automatic logic [15:0] lowest_one16(input logic [15:0] bits);
+    lowest_one16 = 16'(lowest_one(32'(bits)));
+  endfunction
+
+  function automatic logic [3:0] lowest_index16(input logic [15:0] bits);
+    lowest_index16 = 4'(one_index(lowest_one(32'(bits))));
+  endfunction
+
+  // input ring, written at the tail and read at the head
+  logic [RING_BITS-1:0]        in_head_q;
+  logic [RING_BITS-1:0]        in_tail_q;
+  logic [RING_COUNT-1:0]       in_count_q;
   logic [COAL_PIPE-1:0]        in_valid_q;
   logic [COAL_PIPE-1:0][40:0]  in_word_q;
   logic [COAL_PIPE-1:0][7:0]   in_mask_q;
@@ -62,11 +95,15 @@ module vsq_coal #(
   logic [LINES-1:0][2:0]       slot_of_q;
   logic [LINES-1:0]            row_valid_q;
   logic [LINES-1:0]            full_q;
-  logic [LINES-1:0][7:0]       idle_count_q;
+  logic [LINES-1:0][1:0]       idle_ticks_q;
+  logic [7:0]                  idle_timer_q;
+  logic                        idle_tick_q;
 
   // allocation order of the open lines that are not closing
   logic [LINES-1:0][4:0]       order_q;
   logic [5:0]                  order_count_q;
+  logic [1:0]                  order_new_valid_q;
+  logic [1:0][4:0]             order_new_line_q;
 
   // mask write-back buffer
   logic [SLOTS-1:0]            slot_valid_q;
@@ -78,6 +115,8 @@ module vsq_coal #(
   logic [SLOTS-1:0]            slot_full_q;
   logic                        evict_valid_q;
   logic [2:0]                  evict_slot_q;
+  logic [4:0]                  evict_row_q;
+  logic [LINES-1:0]            evict_line_q;
   logic                        readback_valid_q;
   logic [2:0]                  readback_slot_q;
 
@@ -124,47 +163,41 @@ module vsq_coal #(
 
   // drain acceptance
   always_comb begin
-    drain_take[0] = drain_valid[0] & !flush_all & !in_valid_q[COAL_PIPE-1];
-    drain_take[1] = drain_valid[1] & drain_take[0] & !in_valid_q[COAL_PIPE-2];
+    drain_take[0] = drain_valid[0] & !flush_all & (in_count_q < RING_COUNT'(COAL_PIPE));
+    drain_take[1] = drain_valid[1] & drain_take[0] & (in_count_q < RING_COUNT'(COAL_PIPE - 1));
   end
 
   // free lines and slots
-  logic [4:0] free_low;
-  logic [4:0] free_high;
-  logic       free_low_any;
-  logic       free_high_any;
+  logic [4:0]       free_low;
+  logic [4:0]       free_high;
+  logic             free_low_any;
+  logic             free_high_any;
   logic [LINES-1:0] free_low_line;
   logic [LINES-1:0] free_high_line;
-  logic [2:0] spare_first;
-  logic [2:0] spare_last;
-  logic       spare_any;
-  logic       spare_two;
+  logic [2:0]       spare_first;
+  logic [2:0]       spare_last;
+  logic [SLOTS-1:0] spare_first_slot;
+  logic [SLOTS-1:0] spare_last_slot;
+  logic             spare_any;
+  logic             spare_two;
 
   always_comb begin
     // each half of the lines takes at most one allocation a cycle, so its tags need one write port
-    free_low = '0;
-    free_high = '0;
-    for (int i = LINES / 2 - 1; i >= 0; i--) begin
-      if (!open_q[i]) begin
-        free_low = 5'(i);
-      end
-    end
-    for (int i = LINES / 2; i < LINES; i++) begin
-      if (!open_q[i]) begin
-        free_high = 5'(i);
-      end
-    end
+    free_low = {1'b0, lowest_index16(~open_q[LINES/2-1:0])};
+    free_high = {1'b1, lowest_index16(~open_q[LINES-1:LINES/2])};
     free_low_any = !(&open_q[LINES/2-1:0]);
     free_high_any = !(&open_q[LINES-1:LINES/2]);
     free_low_line = '0;
-    free_low_line[free_low] = free_low_any;
+    free_low_line[LINES/2-1:0] = lowest_one16(~open_q[LINES/2-1:0]);
     free_high_line = '0;
-    free_high_line[free_high] = free_high_any;
+    free_high_line[LINES-1:LINES/2] = lowest_one16(~open_q[LINES-1:LINES/2]);
 
+    spare_first_slot = ~slot_valid_q & ~(~slot_valid_q - SLOTS'(1));
+    spare_last_slot = '0;
     spare_first = '0;
     spare_last = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!slot_valid_q[s]) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (spare_first_slot[s]) begin
         spare_first = 3'(s);
       end
     end
@@ -173,35 +206,57 @@ module vsq_coal #(
         spare_last = 3'(s);
       end
     end
+    spare_last_slot[spare_last] = 1'b1;
     spare_any = !(&slot_valid_q);
-    spare_two = spare_any & (spare_first != spare_last);
+    spare_two = spare_any & !spare_first_slot[spare_last];
   end
 
-  // tag lookup for the two oldest queue positions
+  // the two oldest elements of the ring
+  logic [RING_BITS-1:0]        head_next;
+  logic [1:0]                  elem_valid;
+  logic [1:0][40:0]            elem_word;
+  logic [1:0][7:0]             elem_mask;
+  logic [1:0][63:0]            elem_data;
+
+  always_comb begin
+    head_next = in_head_q + RING_BITS'(1);
+    elem_valid[0] = in_count_q != '0;
+    elem_valid[1] = in_count_q > RING_COUNT'(1);
+    elem_word[0] = in_word_q[in_head_q];
+    elem_mask[0] = in_mask_q[in_head_q];
+    elem_data[0] = in_data_q[in_head_q];
+    elem_word[1] = in_word_q[head_next];
+    elem_mask[1] = in_mask_q[head_next];
+    elem_data[1] = in_data_q[head_next];
+  end
+
+  // tag lookup
   logic [LINES-1:0]            active;
-  logic [LINES-1:0]            evict_line;
   logic [LINES-1:0]            buffered_now;
   logic [1:0][37:0]            look_line;
+  logic [LINES-1:0]            upper_hits;
+  logic                        upper_same;
   logic [1:0][LINES-1:0]       look_hits;
   logic [1:0]                  look_hit;
-  logic [1:0][4:0]             look_index;
   logic [1:0]                  look_buffered;
   logic [1:0]                  look_full;
   logic [1:0][2:0]             look_slot;
 
   always_comb begin
     active = open_q & ~closing_q;
-    evict_line = '0;
-    evict_line[slot_line_q[evict_slot_q]] = evict_valid_q;
     // a line whose slot is being evicted must take a new slot, a full line needs none
-    buffered_now = buffered_q & ~evict_line & ~full_q;
+    buffered_now = buffered_q & ~evict_line_q & ~full_q;
     for (int j = 0; j < 2; j++) begin
-      look_line[j] = in_word_q[j][40:3];
-      look_index[j] = '0;
+      look_line[j] = elem_word[j][40:3];
+    end
+    upper_same = look_line[0][37:LOW_BITS] == look_line[1][37:LOW_BITS];
+    for (int i = 0; i < LINES; i++) begin
+      upper_hits[i] = active[i] & (tag_q[i][37:LOW_BITS] == look_line[0][37:LOW_BITS]);
+    end
+    for (int j = 0; j < 2; j++) begin
       look_slot[j] = '0;
       for (int i = 0; i < LINES; i++) begin
-        look_hits[j][i] = active[i] & (tag_q[i] == look_line[j]);
-        look_index[j] = look_index[j] | ({5{look_hits[j][i]}} & 5'(i));
+        look_hits[j][i] = upper_hits[i] & (tag_q[i][LOW_BITS-1:0] == look_line[j][LOW_BITS-1:0]);
         look_slot[j] = look_slot[j] | ({3{look_hits[j][i]}} & slot_of_q[i]);
       end
       look_hit[j] = |look_hits[j];
@@ -211,73 +266,85 @@ module vsq_coal #(
   end
 
   // advance decision
-  logic [1:0]       go;
-  logic [1:0]       need_line;
-  logic [1:0]       need_slot;
-  logic [1:0][4:0]  go_line;
-  logic [1:0][2:0]  go_slot;
-  logic             same_line;
-  logic             same_word;
-  logic             second_slot_ok;
-  logic             first_low;
-  logic             second_low;
-  logic             second_line_ok;
-  logic             slot_stall;
-  logic             pending_room;
-  logic [63:0]      merged_data;
+  logic [1:0]             go;
+  logic [1:0]             need_line;
+  logic [1:0]             need_slot;
+  logic [1:0][LINES-1:0]  go_target;
+  logic [1:0][4:0]        go_line;
+  logic [1:0][2:0]        go_slot;
+  logic [1:0][SLOTS-1:0]  go_new_slot;
+  logic                   same_line;
+  logic                   same_word;
+  logic                   first_ok;
+  logic                   second_ok;
+  logic                   second_slot_ok;
+  logic                   first_low;
+  logic                   second_low;
+  logic                   second_line_ok;
+  logic                   slot_stall;
+  logic                   pending_room;
+  logic [63:0]            merged_data;
 
   always_comb begin
-    same_line = look_line[0] == look_line[1];
-    same_word = in_word_q[0] == in_word_q[1];
+    same_line = upper_same & (look_line[0][LOW_BITS-1:0] == look_line[1][LOW_BITS-1:0]);
+    same_word = same_line & (elem_word[0][2:0] == elem_word[1][2:0]);
 
     need_line[0] = !look_hit[0];
     need_slot[0] = !look_buffered[0] & !look_full[0];
     first_low = free_low_any;
-    go_line[0] = need_line[0] ? (first_low ? free_low : free_high) : look_index[0];
+    go_target[0] = need_line[0] ? (first_low ? free_low_line : free_high_line) : look_hits[0];
     go_slot[0] = need_slot[0] ? spare_first : look_slot[0];
+    go_new_slot[0] = spare_first_slot;
     // with merging off an element waits until the open line it hits is on its way out
-    go[0] = in_valid_q[0] & (!need_line[0] | free_low_any | free_high_any) & (!need_slot[0] | spare_any) & (cfg_merge | !look_hit[0]);
+    first_ok = (!need_line[0] | free_low_any | free_high_any) & (!need_slot[0] | spare_any) & (cfg_merge | !look_hit[0]);
+    go[0] = elem_valid[0] & first_ok;
 
     // the second element shares the line of the first, else takes a line from the other half
     need_line[1] = !same_line & !look_hit[1];
     need_slot[1] = !same_line & !look_buffered[1] & !look_full[1];
     second_low = !need_line[0] & free_low_any;
     second_line_ok = need_line[0] ? (first_low & free_high_any) : (free_low_any | free_high_any);
-    go_line[1] = same_line ? go_line[0] : (need_line[1] ? (second_low ? free_low : free_high) : look_index[1]);
+    if (same_line) begin
+      go_target[1] = go_target[0];
+    end else if (need_line[1]) begin
+      go_target[1] = second_low ? free_low_line : free_high_line;
+    end else begin
+      go_target[1] = look_hits[1];
+    end
     go_slot[1] = same_line ? go_slot[0] : (!need_slot[1] ? look_slot[1] : (need_slot[0] ? spare_last : spare_first));
+    go_new_slot[1] = need_slot[0] ? spare_last_slot : spare_first_slot;
     second_slot_ok = !need_slot[1] | (need_slot[0] ? spare_two : spare_any);
-    go[1] = go[0] & in_valid_q[1] & (!need_line[1] | second_line_ok) & second_slot_ok & (same_word | pending_room) & (cfg_merge | (!same_line & !look_hit[1]));
+    // a second element whose upper line bits differ from the first one's waits a cycle
+    second_ok = elem_valid[1] & upper_same & (!need_line[1] | second_line_ok) & second_slot_ok & (same_word | pending_room) & (cfg_merge | (!same_line & !look_hit[1]));
+    go[1] = go[0] & second_ok;
 
-    slot_stall = (in_valid_q[0] & need_slot[0] & !spare_any) | (go[0] & in_valid_q[1] & !second_slot_ok);
+    for (int j = 0; j < 2; j++) begin
+      go_line[j] = '0;
+      for (int i = 0; i < LINES; i++) begin
+        go_line[j] = go_line[j] | ({5{go_target[j][i]}} & 5'(i));
+      end
+    end
+
+    slot_stall = (elem_valid[0] & need_slot[0] & !spare_any) | (go[0] & elem_valid[1] & !second_slot_ok);
 
     for (int b = 0; b < 8; b++) begin
-      merged_data[8*b +: 8] = in_mask_q[1][b] ? in_data_q[1][8*b +: 8] : in_data_q[0][8*b +: 8];
+      merged_data[8*b +: 8] = elem_mask[1][b] ? elem_data[1][8*b +: 8] : elem_data[0][8*b +: 8];
     end
   end
 
-  // input queue update
-  logic [COAL_PIPE+1:0]        extend_valid;
-  logic [COAL_PIPE+1:0][40:0]  extend_word;
-  logic [COAL_PIPE+1:0][7:0]   extend_mask;
-  logic [COAL_PIPE+1:0][63:0]  extend_data;
-  logic [COAL_PIPE-1:0]        shift_valid;
-  logic [COAL_PIPE+1:0]        filled;
+  // input ring update
   logic [1:0]                  keep;
   logic [1:0]                  arrive_count;
   logic [40:0]                 arrive_word;
   logic [7:0]                  arrive_mask;
   logic [63:0]                 arrive_data;
-  logic [COAL_PIPE-1:0]        in_valid_d;
-  logic [COAL_PIPE-1:0][40:0]  in_word_d;
-  logic [COAL_PIPE-1:0][7:0]   in_mask_d;
-  logic [COAL_PIPE-1:0][63:0]  in_data_d;
+  logic [RING_BITS-1:0]        tail_next;
+  logic [COAL_PIPE-1:0]        fill_first;
+  logic [COAL_PIPE-1:0]        fill_second;
+  logic [COAL_PIPE-1:0]        drop;
+  logic [1:0]                  go_count;
 
   always_comb begin
-    extend_valid = {2'b00, in_valid_q};
-    extend_word = {82'd0, in_word_q};
-    extend_mask = {16'd0, in_mask_q};
-    extend_data = {128'd0, in_data_q};
-
     // empty masks are taken and dropped
     keep[0] = drain_take[0] & (|drain_mask[0]);
     keep[1] = drain_take[1] & (|drain_mask[1]);
@@ -285,53 +352,39 @@ module vsq_coal #(
     arrive_word = keep[0] ? drain_word[0] : drain_word[1];
     arrive_mask = keep[0] ? drain_mask[0] : drain_mask[1];
     arrive_data = keep[0] ? drain_data[0] : drain_data[1];
-
+    tail_next = in_tail_q + RING_BITS'(1);
+    go_count = 2'(go[0]) + 2'(go[1]);
     for (int p = 0; p < COAL_PIPE; p++) begin
-      if (go[1]) begin
-        shift_valid[p] = extend_valid[p + 2];
-        in_word_d[p] = extend_word[p + 2];
-        in_mask_d[p] = extend_mask[p + 2];
-        in_data_d[p] = extend_data[p + 2];
-      end else if (go[0]) begin
-        shift_valid[p] = extend_valid[p + 1];
-        in_word_d[p] = extend_word[p + 1];
-        in_mask_d[p] = extend_mask[p + 1];
-        in_data_d[p] = extend_data[p + 1];
-      end else begin
-        shift_valid[p] = extend_valid[p];
-        in_word_d[p] = extend_word[p];
-        in_mask_d[p] = extend_mask[p];
-        in_data_d[p] = extend_data[p];
-      end
-    end
-
-    filled = {shift_valid, 2'b11};
-    for (int p = 0; p < COAL_PIPE; p++) begin
-      in_valid_d[p] = shift_valid[p];
-      if (!filled[p + 2] && filled[p + 1] && arrive_count != 2'd0) begin
-        in_valid_d[p] = 1'b1;
-        in_word_d[p] = arrive_word;
-        in_mask_d[p] = arrive_mask;
-        in_data_d[p] = arrive_data;
-      end
-      if (!filled[p + 2] && !filled[p + 1] && filled[p] && arrive_count == 2'd2) begin
-        in_valid_d[p] = 1'b1;
-        in_word_d[p] = drain_word[1];
-        in_mask_d[p] = drain_mask[1];
-        in_data_d[p] = drain_data[1];
-      end
+      fill_first[p] = (arrive_count != 2'd0) & (in_tail_q == RING_BITS'(p));
+      fill_second[p] = (arrive_count == 2'd2) & (tail_next == RING_BITS'(p));
+      drop[p] = (go[0] & in_head_q == RING_BITS'(p)) | (go[1] & head_next == RING_BITS'(p));
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid_q <= '0;
+      in_head_q <= '0;
+      in_tail_q <= '0;
+      in_count_q <= '0;
     end else begin
-      in_valid_q <= in_valid_d;
+      in_valid_q <= (in_valid_q & ~drop) | fill_first | fill_second;
+      in_head_q <= in_head_q + RING_BITS'(go_count);
+      in_tail_q <= in_tail_q + RING_BITS'(arrive_count);
+      in_count_q <= in_count_q - RING_COUNT'(go_count) + RING_COUNT'(arrive_count);
     end
-    in_word_q <= in_word_d;
-    in_mask_q <= in_mask_d;
-    in_data_q <= in_data_d;
+    for (int p = 0; p < COAL_PIPE; p++) begin
+      if (fill_first[p]) begin
+        in_word_q[p] <= arrive_word;
+        in_mask_q[p] <= arrive_mask;
+        in_data_q[p] <= arrive_data;
+      end
+      if (fill_second[p]) begin
+        in_word_q[p] <= drain_word[1];
+        in_mask_q[p] <= drain_mask[1];
+        in_data_q[p] <= drain_data[1];
+      end
+    end
   end
 
   // write stage registers
@@ -346,17 +399,17 @@ module vsq_coal #(
     write_slot_q <= go_slot;
     write_slotted_q[0] <= !look_full[0];
     write_slotted_q[1] <= same_line ? !look_full[0] : !look_full[1];
-    write_column_q[0] <= in_word_q[0][2:0];
-    write_column_q[1] <= in_word_q[1][2:0];
-    write_mask_q[1] <= in_mask_q[1];
-    write_data_q[1] <= in_data_q[1];
+    write_column_q[0] <= elem_word[0][2:0];
+    write_column_q[1] <= elem_word[1][2:0];
+    write_mask_q[1] <= elem_mask[1];
+    write_data_q[1] <= elem_data[1];
     // two elements in one word are written as one, younger bytes on top
     if (go[1] && same_word) begin
-      write_mask_q[0] <= in_mask_q[0] | in_mask_q[1];
+      write_mask_q[0] <= elem_mask[0] | elem_mask[1];
       write_data_q[0] <= merged_data;
     end else begin
-      write_mask_q[0] <= in_mask_q[0];
-      write_data_q[0] <= in_data_q[0];
+      write_mask_q[0] <= elem_mask[0];
+      write_data_q[0] <= elem_data[0];
     end
   end
 
@@ -556,11 +609,13 @@ module vsq_coal #(
   logic                        select_fire;
   logic                        read_pending;
   logic                        read_ready;
-  logic                        out_free;
   logic                        read_issue;
   logic [SLOTS-1:0]            readback_candidate;
   logic [2:0]                  readback_pick;
   logic                        readback_issue;
+  logic [1:0]                  issue_by;
+  logic [1:0]                  fire_by;
+  logic [1:0]                  readback_by;
 
   always_comb begin
     // with more than 28 lines open the oldest leaves, which covers the write-out latency
@@ -577,22 +632,10 @@ module vsq_coal #(
     end
     select_turn = select_candidate & turn_mask_q;
     select_any = |select_candidate;
-    select_line = '0;
-    for (int i = LINES - 1; i >= 0; i--) begin
-      if (select_candidate[i]) begin
-        select_line = 5'(i);
-      end
-    end
-    if (|select_turn) begin
-      for (int i = LINES - 1; i >= 0; i--) begin
-        if (select_turn[i]) begin
-          select_line = 5'(i);
-        end
-      end
-    end
+    select_line = (|select_turn) ? one_index(lowest_one(select_turn)) : one_index(lowest_one(select_candidate));
 
     // no read while a write to the row is still on its way
-    read_pending = evict_valid_q & (slot_line_q[evict_slot_q] == read_line_q);
+    read_pending = evict_valid_q & (evict_row_q == read_line_q);
     for (int j = 0; j < 2; j++) begin
       read_pending = read_pending | (write_valid_q[j] & write_row_q[j] == read_line_q);
     end
@@ -600,9 +643,6 @@ module vsq_coal #(
       read_pending = read_pending | (pending_valid_q[k] & pending_row_q[k] == read_line_q);
     end
     read_ready = read_valid_q & !read_pending;
-    out_free = !out_valid_q | wo_take;
-    read_issue = read_ready & out_free;
-    select_fire = select_any & (!read_valid_q | read_issue);
 
     // the mask read port is shared with readback, and its output holds the line being offered
     readback_pick = '0;
@@ -612,7 +652,17 @@ module vsq_coal #(
         readback_pick = 3'(s);
       end
     end
-    readback_issue = (|readback_candidate) & !read_ready & out_free;
+
+    // wo_take arrives late from l1_ready. Every state that it touches is computed for both
+    // values (index 1 when the output register is taken) and picked by it in the last level.
+    for (int t = 0; t < 2; t++) begin
+      issue_by[t] = read_ready & (!out_valid_q | t[0]);
+      fire_by[t] = select_any & (!read_valid_q | issue_by[t]);
+      readback_by[t] = (|readback_candidate) & !read_ready & (!out_valid_q | t[0]);
+    end
+    read_issue = wo_take ? issue_by[1] : issue_by[0];
+    select_fire = wo_take ? fire_by[1] : fire_by[0];
+    readback_issue = wo_take ? readback_by[1] : readback_by[0];
   end
 
   // macro ports
@@ -620,7 +670,7 @@ module vsq_coal #(
     mask_ren = read_issue | readback_issue;
     mask_raddr = read_ready ? read_line_q : slot_line_q[readback_pick];
     mask_wen = evict_valid_q;
-    mask_waddr = slot_line_q[evict_slot_q];
+    mask_waddr = evict_row_q;
     mask_wdata = slot_merged[evict_slot_q];
     // a line leaving the buffer the first time writes its whole row
     mask_wmask = slot_fresh_q[evict_slot_q] ? '1 : slot_merged[evict_slot_q];
@@ -655,7 +705,10 @@ module vsq_coal #(
   // mask buffer registers
   logic [SLOTS-1:0]            slot_assign;
   logic [SLOTS-1:0]            slot_assign_second;
-  logic [SLOTS-1:0]            slot_release;
+  logic [1:0][SLOTS-1:0]       slot_release;
+  logic [1:0][SLOTS-1:0]       slot_valid_by;
+  logic [1:0][SLOTS-1:0]       slot_full_by;
+  logic [1:0][SLOTS-1:0]       slot_readback_by;
   logic                        read_buffered;
   logic [2:0]                  read_slot;
 
@@ -663,9 +716,18 @@ module vsq_coal #(
     read_buffered = buffered_q[read_line_q];
     read_slot = slot_of_q[read_line_q];
     for (int s = 0; s < SLOTS; s++) begin
-      slot_assign_second[s] = go[1] & need_slot[1] & (go_slot[1] == 3'(s));
-      slot_assign[s] = (go[0] & need_slot[0] & (go_slot[0] == 3'(s))) | slot_assign_second[s];
-      slot_release[s] = slot_full_q[s] | (evict_valid_q & evict_slot_q == 3'(s)) | (read_issue & read_buffered & read_slot == 3'(s));
+      slot_assign_second[s] = go[1] & need_slot[1] & go_new_slot[1][s];
+      slot_assign[s] = (go[0] & need_slot[0] & go_new_slot[0][s]) | slot_assign_second[s];
+      for (int t = 0; t < 2; t++) begin
+        slot_release[t][s] = slot_full_q[s] | (evict_valid_q & evict_slot_q == 3'(s)) | (issue_by[t] & read_buffered & read_slot == 3'(s));
+        slot_valid_by[t][s] = slot_assign[s] | (slot_valid_q[s] & !slot_release[t][s]);
+        slot_full_by[t][s] = slot_full[s] & !slot_release[t][s];
+        if (slot_assign[s]) begin
+          slot_readback_by[t][s] = slot_assign_second[s] ? !need_line[1] : !need_line[0];
+        end else begin
+          slot_readback_by[t][s] = slot_readback_q[s] & !(readback_by[t] & readback_pick == 3'(s));
+        end
+      end
     end
   end
 
@@ -676,25 +738,25 @@ module vsq_coal #(
       evict_valid_q <= 1'b0;
       readback_valid_q <= 1'b0;
     end else begin
-      slot_valid_q <= slot_assign | (slot_valid_q & ~slot_release);
-      slot_full_q <= slot_full & ~slot_release;
+      slot_valid_q <= wo_take ? slot_valid_by[1] : slot_valid_by[0];
+      slot_full_q <= wo_take ? slot_full_by[1] : slot_full_by[0];
       evict_valid_q <= evict_go;
       readback_valid_q <= readback_issue;
     end
     evict_slot_q <= evict_pick;
+    evict_row_q <= slot_line_q[evict_pick];
+    evict_line_q <= '0;
+    evict_line_q[slot_line_q[evict_pick]] <= evict_go;
     readback_slot_q <= readback_pick;
+    slot_readback_q <= wo_take ? slot_readback_by[1] : slot_readback_by[0];
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_assign[s]) begin
         slot_line_q[s] <= slot_assign_second[s] ? go_line[1] : go_line[0];
         slot_fresh_q[s] <= slot_assign_second[s] ? need_line[1] : need_line[0];
-        slot_readback_q[s] <= slot_assign_second[s] ? !need_line[1] : !need_line[0];
         slot_mask_q[s] <= '0;
         slot_age_q[s] <= '0;
       end else begin
         slot_mask_q[s] <= slot_merged[s];
-        if (readback_issue && readback_pick == 3'(s)) begin
-          slot_readback_q[s] <= 1'b0;
-        end
         if (slot_written[s]) begin
           slot_age_q[s] <= '0;
         end else if (slot_age_q[s] != 3'd7) begin
@@ -708,10 +770,15 @@ module vsq_coal #(
   logic [LINES-1:0]            alloc;
   logic [LINES-1:0]            line_written;
   logic [LINES-1:0]            buffer_enter;
+  logic [1:0][LINES-1:0]       enter_line;
   logic [LINES-1:0]            buffer_leave;
   logic [LINES-1:0]            idle_expire;
-  logic [LINES-1:0]            taken;
-  logic [LINES-1:0]            selected;
+  logic [LINES-1:0]            read_one;
+  logic [LINES-1:0]            out_one;
+  logic [LINES-1:0]            select_one;
+  logic [1:0][LINES-1:0]       open_by;
+  logic [1:0][LINES-1:0]       closing_by;
+  logic [1:0][LINES-1:0]       buffered_by;
   logic [37:0]                 tag_low_data;
   logic                        alloc_low;
   logic                        alloc_high;
@@ -725,22 +792,28 @@ module vsq_coal #(
     tag_low_data = (need_line[0] & first_low) ? look_line[0] : look_line[1];
     tag_high_data = (need_line[0] & !first_low) ? look_line[0] : look_line[1];
     line_written = '0;
-    buffer_enter = '0;
     for (int j = 0; j < 2; j++) begin
       line_written[write_row_q[j]] = line_written[write_row_q[j]] | write_valid_q[j];
-      buffer_enter[go_line[j]] = buffer_enter[go_line[j]] | (go[j] & need_slot[j]);
+      enter_line[j] = go_target[j] & {LINES{go[j] & need_slot[j]}};
     end
-    buffer_leave = evict_line;
+    buffer_enter = enter_line[0] | enter_line[1];
+    buffer_leave = evict_line_q;
     for (int s = 0; s < SLOTS; s++) begin
       buffer_leave[slot_line_q[s]] = buffer_leave[slot_line_q[s]] | slot_full_q[s];
     end
-    buffer_leave[read_line_q] = buffer_leave[read_line_q] | read_issue;
-    taken = '0;
-    taken[out_line_q] = wo_take;
-    selected = '0;
-    selected[select_line] = select_fire;
+    read_one = '0;
+    read_one[read_line_q] = 1'b1;
+    out_one = '0;
+    out_one[out_line_q] = 1'b1;
+    select_one = '0;
+    select_one[select_line] = 1'b1;
+    for (int t = 0; t < 2; t++) begin
+      open_by[t] = alloc | (open_q & ~(out_one & {LINES{t[0]}}));
+      closing_by[t] = (select_one & {LINES{fire_by[t]}}) | (closing_q & ~(out_one & {LINES{t[0]}}));
+      buffered_by[t] = buffer_enter | (buffered_q & ~buffer_leave & ~(read_one & {LINES{issue_by[t]}}));
+    end
     for (int i = 0; i < LINES; i++) begin
-      idle_expire[i] = active[i] & !line_written[i] & (idle_count_q[i] == 8'd1);
+      idle_expire[i] = active[i] & !line_written[i] & idle_tick_q & (idle_ticks_q[i] == 2'd2);
     end
   end
 
@@ -752,25 +825,41 @@ module vsq_coal #(
       buffered_q <= '0;
       full_q <= '0;
     end else begin
-      open_q <= alloc | (open_q & ~taken);
-      closing_q <= selected | (closing_q & ~taken);
+      open_q <= wo_take ? open_by[1] : open_by[0];
+      closing_q <= wo_take ? closing_by[1] : closing_by[0];
       want_q <= ~alloc & (want_q | (line_hit & open_q) | idle_expire | full_line);
-      buffered_q <= buffer_enter | (buffered_q & ~buffer_leave);
+      buffered_q <= wo_take ? buffered_by[1] : buffered_by[0];
       full_q <= ~alloc & (full_q | full_line);
     end
     for (int i = 0; i < LINES; i++) begin
       if (buffer_enter[i]) begin
-        slot_of_q[i] <= (go[0] & need_slot[0] & go_line[0] == 5'(i)) ? go_slot[0] : go_slot[1];
+        slot_of_q[i] <= enter_line[0][i] ? go_slot[0] : go_slot[1];
       end
       if (alloc[i]) begin
         row_valid_q[i] <= 1'b0;
-      end else if (evict_line[i]) begin
+      end else if (evict_line_q[i]) begin
         row_valid_q[i] <= 1'b1;
       end
       if (line_written[i]) begin
-        idle_count_q[i] <= cfg_idle;
-      end else if (open_q[i] && idle_count_q[i] != 8'd0) begin
-        idle_count_q[i] <= idle_count_q[i] - 8'd1;
+        idle_ticks_q[i] <= '0;
+      end else if (idle_tick_q && idle_ticks_q[i] != 2'd3) begin
+        idle_ticks_q[i] <= idle_ticks_q[i] + 2'd1;
+      end
+    end
+  end
+
+  // idle time in coarse steps of half the setting. A line expires at the third tick after
+  // its last write, which is between the idle time and one and a half times it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_timer_q <= '0;
+      idle_tick_q <= 1'b0;
+    end else begin
+      idle_tick_q <= (cfg_idle != 8'd0) & (idle_timer_q <= 8'd1);
+      if (idle_timer_q <= 8'd1) begin
+        idle_timer_q <= {1'b0, cfg_idle[7:1]};
+      end else begin
+        idle_timer_q <= idle_timer_q - 8'd1;
       end
     end
   end
@@ -794,7 +883,8 @@ module vsq_coal #(
     assign tag_q[i] = line_tag_q;
   end
 
-  // allocation order, the oldest open line at position 0
+  // allocation order, the oldest open line at position 0. New lines join it a cycle after
+  // their allocation, which is still before their selection for write-out can remove them.
   logic [LINES-1:0]            order_match;
   logic [LINES-1:0]            order_shift;
   logic [5:0]                  order_kept;
@@ -812,17 +902,17 @@ module vsq_coal #(
       end
     end
     order_kept = order_count_q - 6'(|order_match);
-    order_add = 2'(go[0] & need_line[0]) + 2'(go[1] & need_line[1]);
+    order_add = 2'(order_new_valid_q[0]) + 2'(order_new_valid_q[1]);
     for (int p = 0; p < LINES; p++) begin
       order_d[p] = order_q[p];
       if (order_shift[p] && p < LINES - 1) begin
         order_d[p] = order_q[(p + 1) % LINES];
       end
       if (6'(p) == order_kept && order_add != 2'd0) begin
-        order_d[p] = (go[0] & need_line[0]) ? go_line[0] : go_line[1];
+        order_d[p] = order_new_valid_q[0] ? order_new_line_q[0] : order_new_line_q[1];
       end
       if (6'(p) == order_kept + 6'd1 && order_add == 2'd2) begin
-        order_d[p] = go_line[1];
+        order_d[p] = order_new_line_q[1];
       end
     end
   end
@@ -830,13 +920,29 @@ module vsq_coal #(
   always_ff @(posedge clk) begin
     if (rst) begin
       order_count_q <= '0;
+      order_new_valid_q <= '0;
     end else begin
       order_count_q <= order_kept + 6'(order_add);
+      order_new_valid_q[0] <= go[0] & need_line[0];
+      order_new_valid_q[1] <= go[1] & need_line[1];
     end
     order_q <= order_d;
+    order_new_line_q <= go_line;
   end
 
   // write-out stages
+  logic [LINES-1:0]            turn_next;
+  logic [1:0][LINES-1:0]       turn_by;
+  logic [1:0][4:0]             read_line_by;
+
+  always_comb begin
+    turn_next = ~((LINES'(2) << select_line) - LINES'(1));
+    for (int t = 0; t < 2; t++) begin
+      turn_by[t] = fire_by[t] ? turn_next : turn_mask_q;
+      read_line_by[t] = fire_by[t] ? select_line : read_line_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       turn_mask_q <= '0;
@@ -844,16 +950,12 @@ module vsq_coal #(
       read_new_q <= 1'b0;
       out_valid_q <= 1'b0;
     end else begin
-      if (select_fire) begin
-        turn_mask_q <= ~((LINES'(2) << select_line) - LINES'(1));
-      end
-      read_valid_q <= select_fire | (read_valid_q & !read_issue);
+      turn_mask_q <= wo_take ? turn_by[1] : turn_by[0];
+      read_valid_q <= wo_take ? (fire_by[1] | (read_valid_q & !issue_by[1])) : (fire_by[0] | (read_valid_q & !issue_by[0]));
       read_new_q <= select_fire;
-      out_valid_q <= read_issue | (out_valid_q & !wo_take);
+      out_valid_q <= wo_take ? issue_by[1] : (issue_by[0] | out_valid_q);
     end
-    if (select_fire) begin
-      read_line_q <= select_line;
-    end
+    read_line_q <= wo_take ? read_line_by[1] : read_line_by[0];
     if (read_issue) begin
       out_line_q <= read_line_q;
       out_buffer_mask_q <= (read_buffered ? slot_mask_q[read_slot] : '0) | {64{full_q[read_line_q]}};
