@@ -94,9 +94,21 @@ module vsq_extract (
   assign beat_nf = tag_bypass ? dq_nf : desc_nf[desc_head];
   assign beat_eew = tag_bypass ? dq_eew : desc_eew[desc_head];
   assign beat_vl = tag_bypass ? dq_vl : desc_vl[desc_head];
+
+  // the sums of the tagger count come from registers, so the late descriptor only meets compares
+  logic [3:0][10:0] count_reach;
+  logic [10:0]      field_reach;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      count_reach[e] = 11'(tagger_count) + 11'(6'd32 >> e);
+    end
+  end
+
+  assign field_reach = count_reach[beat_eew];
   assign beat_left = beat_vl - tagger_count;
   assign beat_capacity = 6'd32 >> beat_eew;
-  assign beat_field_end = beat_left <= 10'(beat_capacity);
+  assign beat_field_end = 11'(beat_vl) <= field_reach;
   assign beat_elements = beat_field_end ? beat_left[5:0] : beat_capacity;
   assign beat_store_end = beat_field_end & (tagger_field == beat_nf);
 
@@ -203,25 +215,29 @@ module vsq_extract (
   logic [255:0] head_data;
   logic [31:0]  head_enable;
   logic [1:0]   head_eew;
-  logic [5:0]   head_elements;
   logic         head_killed;
 
   assign head_valid = buf_empty ? port_valid : 1'b1;
   assign head_data = buf_empty ? port_data : buf_data[buf_rd[0]];
   assign head_enable = buf_empty ? port_enable : buf_enable[buf_rd[0]];
   assign head_eew = buf_empty ? beat_eew : buf_eew[buf_rd[0]];
-  assign head_elements = buf_empty ? beat_elements : buf_elements[buf_rd[0]];
   assign head_killed = buf_empty ? port_killed : buf_kill[buf_rd[0]];
 
   // selector
   logic [4:0]  slot_q;
-  logic [5:0]  slot_left;
   logic        select_last;
   logic        select_fire;
   logic        el_room;
 
-  assign slot_left = head_elements - 6'(slot_q);
-  assign select_last = slot_left <= 6'd2;
+  // last pair of the head beat, taken apart for the port beat and the buffered one
+  logic [10:0] slot_reach;
+  logic        port_last;
+  logic        buffer_last;
+
+  assign slot_reach = 11'(tagger_count) + 11'(slot_q) + 11'd2;
+  assign port_last = beat_field_end ? (11'(beat_vl) <= slot_reach) : (7'(beat_capacity) <= 7'(slot_q) + 7'd2);
+  assign buffer_last = buf_elements[buf_rd[0]] <= 6'(slot_q) + 6'd2;
+  assign select_last = buf_empty ? port_last : buffer_last;
   assign select_fire = head_valid & el_room & !flush_now;
 
   logic [1:0][4:0]  element;
@@ -322,18 +338,26 @@ module vsq_extract (
     assign buf_elements[s] = elements;
   end
 
-  // ready assumes a transfer at this edge
+  // ready assumes a transfer at this edge, and is formed for both values of the late select_last
   logic [1:0] buf_count;
-  logic [2:0] buf_count_next;
+  logic       keep_push;
+  logic       last_push;
+  logic       last_pop;
+  logic       ready_keep;
+  logic       ready_last;
 
   assign buf_count = buf_wr - buf_rd;
-  assign buf_count_next = 3'(buf_count) + 3'(buf_push) - 3'(buf_pop);
+  assign keep_push = port_valid & !port_killed;
+  assign last_push = keep_push & !(select_fire & buf_empty);
+  assign last_pop = select_fire & !buf_empty;
+  assign ready_keep = (3'(buf_count) + 3'(keep_push) + 3'(sd_ready_q)) <= 3'd1;
+  assign ready_last = (3'(buf_count) + 3'(last_push) + 3'(sd_ready_q) - 3'(last_pop)) <= 3'd1;
 
   always_ff @(posedge clk) begin
     if (rst_ready) begin
       sd_ready_q <= 1'b0;
     end else begin
-      sd_ready_q <= (buf_count_next + 3'(sd_ready_q)) <= 3'd1;
+      sd_ready_q <= select_last ? ready_last : ready_keep;
     end
   end
 

@@ -130,6 +130,7 @@ module vsq_seq (
   logic [3:0]         buf_inval;
   logic [3:0][4:0]    buf_tag;
   logic [3:0][47:0]   buf_base;
+  logic [3:0][47:0]   buf_base1;
   logic [3:0][47:0]   buf_stride;
   logic [3:0][2:0]    buf_nf;
   logic [3:0][1:0]    buf_eew;
@@ -204,6 +205,30 @@ module vsq_seq (
     end
   end
 
+  // the second element's base is summed in its own cycle and written one edge after the entry,
+  // so a head that was pushed at the last edge takes it from the sum register
+  logic [47:0] base1_sum_q;
+  logic [1:0]  base1_slot_q;
+  logic        base1_write_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base1_write_q <= 1'b0;
+    end else begin
+      base1_write_q <= buf_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buf_push) begin
+      base1_sum_q <= dq_base_q + dq_stride_q;
+      base1_slot_q <= buf_wr_fixed[1:0];
+    end
+    if (base1_write_q) begin
+      buf_base1[base1_slot_q] <= base1_sum_q;
+    end
+  end
+
   // ready assumes a transfer at this edge
   logic [2:0] buf_count;
   logic [3:0] buf_count_next;
@@ -225,22 +250,17 @@ module vsq_seq (
 
   assign dp_ready = dp_ready_q;
 
-  // page table
-  logic [3:0]         page_used;
-  logic [3:0]         page_answered;
-  logic [3:0][35:0]   page_vpn;
-  logic [3:0][31:0]   page_ppn;
-  logic [3:0]         page_fault;
-
-  // address generator, one canonical pair a cycle
+  // address generator, one pair of virtual addresses a cycle
   logic               gen_valid;
   logic [4:0]         gen_tag;
   logic [1:0]         gen_eew;
+  logic               gen_empty;
   logic [9:0]         gen_vl;
   logic [9:0]         gen_vstart;
   logic [2:0]         gen_nf;
   logic [2:0]         gen_field;
   logic [9:0]         gen_index;
+  logic [9:0]         gen_left;
   logic               gen_first;
   logic [47:0]        gen_addr0;
   logic [47:0]        gen_addr1;
@@ -248,19 +268,215 @@ module vsq_seq (
   logic [47:0]        gen_next1;
   logic [47:0]        gen_step;
 
-  logic [9:0]         gen_left;
   logic [1:0]         gen_count;
   logic               gen_field_last;
   logic               gen_store_last;
   logic [47:0]        gen_width;
 
-  assign gen_left = gen_vl - gen_index;
-  assign gen_count = (gen_vl == '0) ? 2'd0 : (gen_left >= 10'd2) ? 2'd2 : 2'd1;
+  assign gen_count = gen_empty ? 2'd0 : (gen_left >= 10'd2) ? 2'd2 : 2'd1;
   assign gen_field_last = gen_left <= 10'd2;
-  assign gen_store_last = (gen_vl == '0) | (gen_field_last & (gen_field == gen_nf));
+  assign gen_store_last = gen_empty | (gen_field_last & (gen_field == gen_nf));
   assign gen_width = 48'd1 << gen_eew;
 
-  // page lookup of both elements
+  // split add, in which the offset carry picks one of two page number sums
+  function automatic logic [47:0] add_split(input logic [47:0] a, input logic [47:0] b);
+    logic [12:0] offset;
+    logic [35:0] page;
+    logic [35:0] page_carry;
+    offset = {1'b0, a[11:0]} + {1'b0, b[11:0]};
+    page = a[47:12] + b[47:12];
+    page_carry = a[47:12] + b[47:12] + 36'd1;
+    add_split = {offset[12] ? page_carry : page, offset[11:0]};
+  endfunction
+
+  logic [47:0] step_addr0;
+  logic [47:0] step_addr1;
+  logic [47:0] field_next0;
+  logic [47:0] field_next1;
+
+  assign step_addr0 = add_split(gen_addr0, gen_step);
+  assign step_addr1 = add_split(gen_addr1, gen_step);
+  assign field_next0 = add_split(gen_next0, gen_width);
+  assign field_next1 = add_split(gen_next1, gen_width);
+
+  // misaligned elements
+  logic [1:0] gen_misaligned;
+  logic [2:0] size_low;
+
+  assign size_low = 3'((4'd1 << gen_eew) - 4'd1);
+  assign gen_misaligned[0] = |(gen_addr0[2:0] & size_low);
+  assign gen_misaligned[1] = |(gen_addr1[2:0] & size_low);
+
+  // virtual pairs waiting for the page lookup
+  logic [1:0]         vq_valid;
+  logic [1:0][4:0]    vq_tag;
+  logic [1:0][1:0]    vq_count;
+  logic [1:0]         vq_first;
+  logic [1:0]         vq_last;
+  logic [1:0][9:0]    vq_segment;
+  logic [1:0][1:0]    vq_started;
+  logic [1:0][1:0]    vq_misaligned;
+  logic [1:0][1:0]    vq_eew;
+  logic [1:0][47:0]   vq_addr0;
+  logic [1:0][47:0]   vq_addr1;
+  logic [1:0]         vq_rd;
+  logic [1:0]         vq_wr;
+  logic [1:0]         vq_wr_fixed;
+  logic [1:0]         vq_used;
+  logic [1:0]         vq_used_next;
+  logic [1:0]         vq_kill;
+  logic               vq_room_q;
+  logic               vq_push;
+  logic               vq_pop;
+  logic               vq_empty;
+
+  assign vq_used = vq_wr - vq_rd;
+  assign vq_empty = vq_used == 2'd0;
+
+  // generator control, from registers only
+  logic gen_advance;
+  logic gen_done;
+  logic gen_start;
+  logic inval_start;
+  logic hold_q;
+  logic [4:0] hold_tag_q;
+  logic req_empty;
+  logic [3:0] aq_used;
+
+  assign gen_advance = gen_valid & vq_room_q & !flush_now;
+  assign gen_done = gen_advance & gen_store_last;
+  assign gen_start = head_valid & !head_inval & !hold_q & !flush_now & (!gen_valid | gen_done);
+  assign inval_start = head_valid & head_inval & !gen_valid & vq_empty & (aq_used == '0) & req_empty & !flush_now;
+  assign buf_pop = gen_start | inval_start;
+  assign vq_push = gen_advance;
+
+  logic [1:0]  head_eew;
+  logic [47:0] head_base;
+  logic [47:0] head_base1;
+  logic [47:0] head_stride;
+  logic [47:0] head_width;
+
+  assign head_eew = buf_eew[head_slot];
+  assign head_base = buf_base[head_slot];
+  assign head_base1 = (base1_write_q & (base1_slot_q == head_slot)) ? base1_sum_q : buf_base1[head_slot];
+  assign head_stride = buf_stride[head_slot];
+  assign head_width = 48'd1 << head_eew;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gen_valid <= 1'b0;
+    end else if (gen_start) begin
+      gen_valid <= 1'b1;
+    end else if (gen_done | (gen_valid & killed(gen_tag, flush_now, flush_kill))) begin
+      gen_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gen_start) begin
+      gen_tag <= buf_tag[head_slot];
+      gen_eew <= head_eew;
+      gen_empty <= buf_vl[head_slot] == '0;
+      gen_vl <= buf_vl[head_slot];
+      gen_left <= buf_vl[head_slot];
+      gen_vstart <= buf_vstart[head_slot];
+      gen_nf <= buf_nf[head_slot];
+      gen_field <= '0;
+      gen_index <= '0;
+      gen_first <= 1'b1;
+      gen_step <= {head_stride[46:0], 1'b0};
+      gen_addr0 <= head_base;
+      gen_addr1 <= head_base1;
+      gen_next0 <= head_base + head_width;
+      gen_next1 <= head_base1 + head_width;
+    end else if (gen_advance) begin
+      gen_first <= 1'b0;
+      if (gen_field_last) begin
+        gen_field <= gen_field + 3'd1;
+        gen_index <= '0;
+        gen_left <= gen_vl;
+        gen_addr0 <= gen_next0;
+        gen_addr1 <= gen_next1;
+        gen_next0 <= field_next0;
+        gen_next1 <= field_next1;
+      end else begin
+        gen_index <= gen_index + 10'd2;
+        gen_left <= gen_left - 10'd2;
+        gen_addr0 <= step_addr0;
+        gen_addr1 <= step_addr1;
+      end
+    end
+  end
+
+  // killed pairs are the youngest, so the write pointer steps back over them
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      vq_kill[s] = vq_valid[s] & killed(vq_tag[s], flush_now, flush_kill);
+    end
+    vq_wr_fixed = vq_wr;
+    if (vq_kill[vq_rd[0]]) begin
+      vq_wr_fixed = vq_rd;
+    end else if (vq_kill[!vq_rd[0]]) begin
+      vq_wr_fixed = vq_rd + 2'd1;
+    end
+  end
+
+  assign vq_used_next = vq_wr_fixed + 2'(vq_push) - vq_rd - 2'(vq_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vq_valid <= '0;
+      vq_rd <= '0;
+      vq_wr <= '0;
+      vq_room_q <= 1'b1;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (vq_kill[s] | (vq_pop & (vq_rd[0] == 1'(s)))) begin
+          vq_valid[s] <= 1'b0;
+        end
+      end
+      if (vq_push) begin
+        vq_valid[vq_wr[0]] <= 1'b1;
+      end
+      vq_wr <= vq_wr_fixed + 2'(vq_push);
+      vq_rd <= vq_rd + 2'(vq_pop);
+      vq_room_q <= vq_used_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (vq_push) begin
+      vq_tag[vq_wr[0]] <= gen_tag;
+      vq_count[vq_wr[0]] <= gen_count;
+      vq_first[vq_wr[0]] <= gen_first;
+      vq_last[vq_wr[0]] <= gen_store_last;
+      vq_segment[vq_wr[0]] <= gen_index;
+      vq_started[vq_wr[0]] <= {gen_index + 10'd1 >= gen_vstart, gen_index >= gen_vstart};
+      vq_misaligned[vq_wr[0]] <= gen_misaligned;
+      vq_eew[vq_wr[0]] <= gen_eew;
+      vq_addr0[vq_wr[0]] <= gen_addr0;
+      vq_addr1[vq_wr[0]] <= gen_addr1;
+    end
+  end
+
+  // page lookup of the oldest virtual pair
+  logic               look_valid;
+  logic [1:0]         look_count;
+  logic [47:0]        look_addr0;
+  logic [47:0]        look_addr1;
+
+  assign look_valid = vq_valid[vq_rd[0]];
+  assign look_count = vq_count[vq_rd[0]];
+  assign look_addr0 = vq_addr0[vq_rd[0]];
+  assign look_addr1 = vq_addr1[vq_rd[0]];
+
+  // page table
+  logic [3:0]         page_used;
+  logic [3:0]         page_answered;
+  logic [3:0][35:0]   page_vpn;
+  logic [3:0][31:0]   page_ppn;
+  logic [3:0]         page_fault;
+
   logic [35:0]        vpn0;
   logic [35:0]        vpn1;
   logic [3:0]         hit0;
@@ -281,10 +497,10 @@ module vsq_seq (
   logic [35:0]        alloc_vpn;
   logic               pair_ready;
 
-  assign vpn0 = gen_addr0[47:12];
-  assign vpn1 = gen_addr1[47:12];
-  assign need0 = gen_count != 2'd0;
-  assign need1 = gen_count == 2'd2;
+  assign vpn0 = look_addr0[47:12];
+  assign vpn1 = look_addr1[47:12];
+  assign need0 = look_count != 2'd0;
+  assign need1 = look_count == 2'd2;
   assign same_page = vpn0 == vpn1;
 
   always_comb begin
@@ -345,7 +561,6 @@ module vsq_seq (
   logic [QUEUE_DEPTH-1:0][11:0]  aq_offset1;
   logic [3:0]                    aq_rd;
   logic [3:0]                    aq_wr;
-  logic [3:0]                    aq_used;
   logic [2:0]                    aq_head;
   logic                          aq_push;
   logic                          aq_pop;
@@ -353,91 +568,17 @@ module vsq_seq (
   assign aq_used = aq_wr - aq_rd;
   assign aq_head = aq_rd[2:0];
 
-  assign page_alloc = gen_valid & (miss0 | miss1) & victim_any & !flush_now;
+  assign page_alloc = look_valid & (miss0 | miss1) & victim_any & !flush_now;
   assign alloc_vpn = miss0 ? vpn0 : vpn1;
   assign pair_ready = !both_miss & (!(miss0 | miss1) | victim_any);
-  assign aq_push = gen_valid & pair_ready & (aq_used < 4'(QUEUE_DEPTH)) & !flush_now;
+  assign aq_push = look_valid & pair_ready & (aq_used < 4'(QUEUE_DEPTH)) & !flush_now;
+  assign vq_pop = aq_push;
 
   logic [1:0] push_page0;
   logic [1:0] push_page1;
 
   assign push_page0 = miss0 ? victim : index0;
   assign push_page1 = miss1 ? victim : (need1 & same_page & miss0) ? victim : index1;
-
-  // misaligned elements
-  logic [1:0] push_misaligned;
-  logic [2:0] size_low;
-
-  assign size_low = 3'((4'd1 << gen_eew) - 4'd1);
-  assign push_misaligned[0] = |(gen_addr0[2:0] & size_low);
-  assign push_misaligned[1] = |(gen_addr1[2:0] & size_low);
-
-  // generator control
-  logic gen_advance;
-  logic gen_done;
-  logic gen_start;
-  logic inval_start;
-  logic hold_q;
-  logic [4:0] hold_tag_q;
-  logic req_empty;
-
-  assign gen_advance = aq_push;
-  assign gen_done = gen_advance & gen_store_last;
-  assign gen_start = head_valid & !head_inval & !hold_q & !flush_now & (!gen_valid | gen_done);
-  assign inval_start = head_valid & head_inval & !gen_valid & (aq_used == '0) & req_empty & !flush_now;
-  assign buf_pop = gen_start | inval_start;
-
-  logic [1:0]  head_eew;
-  logic [47:0] head_base;
-  logic [47:0] head_stride;
-  logic [47:0] head_width;
-
-  assign head_eew = buf_eew[head_slot];
-  assign head_base = buf_base[head_slot];
-  assign head_stride = buf_stride[head_slot];
-  assign head_width = 48'd1 << head_eew;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      gen_valid <= 1'b0;
-    end else if (gen_start) begin
-      gen_valid <= 1'b1;
-    end else if (gen_done | (gen_valid & killed(gen_tag, flush_now, flush_kill))) begin
-      gen_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (gen_start) begin
-      gen_tag <= buf_tag[head_slot];
-      gen_eew <= head_eew;
-      gen_vl <= buf_vl[head_slot];
-      gen_vstart <= buf_vstart[head_slot];
-      gen_nf <= buf_nf[head_slot];
-      gen_field <= '0;
-      gen_index <= '0;
-      gen_first <= 1'b1;
-      gen_step <= {head_stride[46:0], 1'b0};
-      gen_addr0 <= head_base;
-      gen_addr1 <= head_base + head_stride;
-      gen_next0 <= head_base + head_width;
-      gen_next1 <= head_base + head_stride + head_width;
-    end else if (gen_advance) begin
-      gen_first <= 1'b0;
-      if (gen_field_last) begin
-        gen_field <= gen_field + 3'd1;
-        gen_index <= '0;
-        gen_addr0 <= gen_next0;
-        gen_addr1 <= gen_next1;
-        gen_next0 <= gen_next0 + gen_width;
-        gen_next1 <= gen_next1 + gen_width;
-      end else begin
-        gen_index <= gen_index + 10'd2;
-        gen_addr0 <= gen_addr0 + gen_step;
-        gen_addr1 <= gen_addr1 + gen_step;
-      end
-    end
-  end
 
   // no translation for younger stores until the invalidate retires
   always_ff @(posedge clk) begin
@@ -455,7 +596,6 @@ module vsq_seq (
       hold_tag_q <= buf_tag[head_slot];
     end
   end
-
   // address queue
   logic [QUEUE_DEPTH-1:0] aq_kill;
   logic [QUEUE_DEPTH-1:0] aq_boundary;
@@ -501,18 +641,18 @@ module vsq_seq (
 
   always_ff @(posedge clk) begin
     if (aq_push) begin
-      aq_tag[aq_wr[2:0]] <= gen_tag;
-      aq_count[aq_wr[2:0]] <= gen_count;
-      aq_first[aq_wr[2:0]] <= gen_first;
-      aq_last[aq_wr[2:0]] <= gen_store_last;
-      aq_segment[aq_wr[2:0]] <= gen_index;
-      aq_started[aq_wr[2:0]] <= {gen_index + 10'd1 >= gen_vstart, gen_index >= gen_vstart};
-      aq_misaligned[aq_wr[2:0]] <= push_misaligned;
-      aq_eew[aq_wr[2:0]] <= gen_eew;
+      aq_tag[aq_wr[2:0]] <= vq_tag[vq_rd[0]];
+      aq_count[aq_wr[2:0]] <= look_count;
+      aq_first[aq_wr[2:0]] <= vq_first[vq_rd[0]];
+      aq_last[aq_wr[2:0]] <= vq_last[vq_rd[0]];
+      aq_segment[aq_wr[2:0]] <= vq_segment[vq_rd[0]];
+      aq_started[aq_wr[2:0]] <= vq_started[vq_rd[0]];
+      aq_misaligned[aq_wr[2:0]] <= vq_misaligned[vq_rd[0]];
+      aq_eew[aq_wr[2:0]] <= vq_eew[vq_rd[0]];
       aq_page0[aq_wr[2:0]] <= push_page0;
       aq_page1[aq_wr[2:0]] <= push_page1;
-      aq_offset0[aq_wr[2:0]] <= gen_addr0[11:0];
-      aq_offset1[aq_wr[2:0]] <= gen_addr1[11:0];
+      aq_offset0[aq_wr[2:0]] <= look_addr0[11:0];
+      aq_offset1[aq_wr[2:0]] <= look_addr1[11:0];
     end
   end
 
