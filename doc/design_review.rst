@@ -12,12 +12,14 @@ again in the same way, which found S1 to S6, and the plan was fixed once more.
 Every fix is part of the specification. Later work that changes the
 architecture is reviewed the same way.
 
-Each finding is covered by a bench run (``test=NAME``) or a flow run. The result
-column is filled in as the runs are made.
+Each finding is covered by a bench run (``test=NAME``), a protocol model or a
+flow run. The results are those of the twelve bench runs and the two models on
+the RTL at 32 entries, and of the placement runs p1 to p3 recorded with the
+runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 19 8
+   :widths: 5 27 8 27 16 17
 
    * - id
      - failing case
@@ -34,7 +36,9 @@ column is filled in as the runs are made.
      - An 8-line mask write-back buffer in flops in front of the mask macro,
        with two tag searches and up to two allocations a cycle.
      - ``test=workload``, ``test=throughput``, pipeline model
-     - pending
+     - pass: 1.992 elements a cycle and ``seg4x8_cycles`` 16
+       (``test=workload``), 2.0 for three fields (``test=throughput``),
+       pipeline model without error
    * - R2
      - A three-field, 8-bit store at ``0x2FF0`` with ``vl`` 16 over an
        unmapped page at ``0x3000`` faults at segment 6 in field 0 and at
@@ -45,7 +49,7 @@ column is filled in as the runs are made.
        cut, and the completion goes out after the last field with the lowest
        faulting segment.
      - ``test=pages``, message model
-     - pending
+     - pass: ``test=pages``, message model without error
    * - R3
      - With a store, a configuration and another store in flight, a flush named
        by store tag cannot tell whether the configuration, or a fence in its
@@ -55,7 +59,7 @@ column is filled in as the runs are made.
        ROB index with a wrap bit, the flush names the oldest flushed ROB index,
        and configurations act at retire.
      - ``test=flush``, message model
-     - pending
+     - pass: ``test=flush``, message model without error
    * - R4
      - With ``l1_ready`` registered, a line taken by the L1 is still driven in
        the next cycle, so it is either written twice or every output channel
@@ -65,15 +69,17 @@ column is filled in as the runs are made.
        578 ps (``l1_ready``), 467 ps (``cmp_ready``) and 634 ps
        (``tlb_req_ready``).
      - ``test=l1rate``, timing reports of the first synthesis
-     - pending
+     - pass: one line a cycle (``test=l1rate``), ready paths met at placement
+       (p3) after missing by 108 ps in p1
    * - R5
      - With 47 entries, entries 46 and 0 both sit in bank 0, so allocating or
        draining them together across the wrap needs two accesses to one port.
      - serious
      - ``SQ_ENTRIES`` is even, and an odd value fails elaboration.
-     - ``test=wrap`` with a bank-port assertion, elaboration at
-       ``SQ_ENTRIES = 47`` (must fail)
-     - pending
+     - ``test=wrap``, elaboration at ``SQ_ENTRIES = 47`` in a unit run (must
+       fail), because the testbench cannot override parameters
+     - pass: ``test=wrap``, and ``SQ_ENTRIES`` = 47 stops elaboration in a unit
+       run
    * - R6
      - A retire presented in the cycle after ``rst_n`` is registered completes
        its handshake at the edge that clears the logic and is lost, and a load
@@ -84,7 +90,7 @@ column is filled in as the runs are made.
        the logic leaves reset, and the query ports get a ready. Dropping ready
        combinationally from ``rst_n`` would need 1,144 ps against 1,111.
      - ``test=reset``
-     - pending
+     - pass: ``test=reset``
    * - R7
      - With 16 unretired stores holding tags 0 to 15, a load dispatched after
        them carries tag 0 like the oldest store, sees an empty age mask and
@@ -93,7 +99,7 @@ column is filled in as the runs are made.
      - Store tags get a wrap bit on dispatch and on load queries, and at most
        16 micro-ops are in flight.
      - ``test=wrap``, pipeline model
-     - pending
+     - pass: ``test=wrap``, pipeline model without error
    * - R8
      - The macro Liberty charges about 4.8 mW per macro with both clocks
        running, so with the added 1.5 mW the eleven macros count about 70 mW
@@ -103,7 +109,8 @@ column is filled in as the runs are made.
        their enables, and the limit kept as stated.
      - power on the synthesized netlist with the activity of
        ``test=workload``, IR analysis on the first routed database
-     - pending
+     - open: 7.6% on VDD and 7.4% on VSS against 2% in a routed trial on earlier
+       RTL
    * - R9
      - The unit table sums to about 51,000 cells and placement adds 5,000 to
        8,000, so 48 entries give 56,000 to 59,000 placed cells and revision B
@@ -113,7 +120,7 @@ column is filled in as the runs are made.
        even value that comes nearest 50,000 placed cells, counting hold and
        tree cells.
      - first placement and clock-tree runs
-     - pending
+     - open: 71,000 placed cells at 32 entries (p3)
    * - S1
      - After a change of address space a store uses a page that the page table
        still holds from the old space, and writes the wrong physical line.
@@ -122,7 +129,7 @@ column is filled in as the runs are made.
        requested, empties the page table, and holds translation for younger
        stores until it is retired.
      - ``test=invalidate``, message model
-     - pending
+     - pass: ``test=invalidate``, message model without error
    * - S2
      - A line whose mask row was written to the macro and that re-enters the
        mask buffer is written out with only its new bytes, and is never seen
@@ -131,7 +138,7 @@ column is filled in as the runs are made.
      - A row-valid flag per line, the mask row read back and ORed on re-entry,
        and full-line detection on the combined mask.
      - ``test=remask``, pipeline model
-     - pending
+     - pass: ``test=remask``, pipeline model without error
    * - S3
      - The flush that follows a fault removes the faulting store's segments
        below the cut as well, and the restart at the reported segment skips
@@ -141,7 +148,7 @@ column is filled in as the runs are made.
        instruction, and the ROB retires nothing younger than a store before
        that store's completion.
      - ``test=pages``, ``test=flush``
-     - pending
+     - pass: ``test=pages``, ``test=flush``
    * - S4
      - After a flush, a beat held for a flushed store is taken as data of the
        next store, and a held completion of a flushed micro-op completes the
@@ -151,7 +158,7 @@ column is filled in as the runs are made.
        only beats of surviving or new stores, buffered beats of flushed stores
        are discarded, and held completions of flushed micro-ops are withdrawn.
      - ``test=flush``
-     - pending
+     - pass: ``test=flush``
    * - S5
      - A load that reads the L1 in the cycle its line is accepted gets the old
        data, and is answered clear because the line has left the output
@@ -160,7 +167,7 @@ column is filled in as the runs are made.
      - Accepted line addresses stay in the search for two cycles, and the L1
        write-visibility timing that this relies on is specified.
      - ``test=loads``
-     - pending
+     - pass: ``test=loads``
    * - S6
      - Eight-field, 64-bit unit-stride stores put every element of a field in
        one column macro, so drained pairs split except at field boundaries
@@ -170,4 +177,5 @@ column is filled in as the runs are made.
        in order per column and covered by the search and by write-out, and
        the eight-field store added to the throughput run.
      - ``test=throughput``
-     - pending
+     - pass: 1.988 elements a cycle for eight fields (``test=throughput``)
+       with a six-entry buffer

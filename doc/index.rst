@@ -3,11 +3,13 @@ Malolos-VSQ
 ===========
 
 Malolos-VSQ is the vector segment-store queue and line coalescer of the server
-vector core, one flat ASAP7 block ``vsq`` at 900 MHz with about 50,000 cells and
-11 ``fakeregfile_64x64`` macros. The specification is also the block's plan,
-with its floorplan, clocking and derived sizes. The interface specification
-gives every port and register with its cycle-level behaviour, and the design
-review keeps the faults found in the plan with their fixes and coverage.
+vector core, one flat ASAP7 block ``vsq`` at 900 MHz with 11
+``fakeregfile_64x64`` macros and 32 store-queue entries. It was planned at about
+50,000 placed cells and is placed at about 71,000. The specification is also the
+block's plan, with its floorplan, clocking and derived sizes. The interface
+specification gives every port and register with its cycle-level behaviour, and
+the design review keeps the faults found in the plan with their fixes,
+coverage and results.
 
 .. toctree::
    :maxdepth: 2

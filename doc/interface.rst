@@ -75,8 +75,8 @@ Clock, reset and scan
      - 500
      - scan chain outputs
 
-Dispatch
---------
+Dispatch ports
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +168,8 @@ Dispatch
      - 500
      - configuration: merge enable
 
-Store data
-----------
+Store data ports
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -206,8 +206,8 @@ Store data
      - 556
      - element enables of the beat
 
-Retire and flush
-----------------
+Retire and flush ports
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +245,8 @@ Retire and flush
      - retire: ROB index of the retired micro-op, flush: ROB index of the
        oldest flushed instruction
 
-Completion
-----------
+Completion ports
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +295,8 @@ Completion
      - 611
      - lowest faulting segment
 
-Translation
------------
+Translation ports
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +351,8 @@ Translation
      - 444
      - the page faults
 
-Load query (``N`` = 0, 1)
--------------------------
+Load query ports (``N`` = 0, 1)
+-------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -425,8 +425,8 @@ Load query (``N`` = 0, 1)
      - 444
      - index of the blocking item
 
-L1 write
---------
+L1 write ports
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +490,7 @@ older stores still in the unit. They cannot be read back.
      - ``dp_cfg_idle``
      - 8
      - 64
-     - cycles that a line may go without an element write before it is
+     - cycles ``T`` that a line may go without an element write before it is
        written out, 0 for never
    * - merge enable
      - ``dp_cfg_merge``
@@ -499,7 +499,9 @@ older stores still in the unit. They cannot be read back.
      - 0 writes each line out right after each element write
 
 A retired configuration governs write-out decisions from cycle ``r+2`` on, where
-``r`` is the edge of its retire.
+``r`` is the edge of its retire. The idle time is counted in steps of
+``floor(T/2)`` cycles, so a new idle time applies from the first step that
+begins after cycle ``r+2``, at most half the previous idle time later.
 
 
 Addresses, tags and ages
@@ -522,19 +524,19 @@ Every micro-op carries its ROB index and the next store tag, since tags count
 micro-ops of all four kinds in dispatch order. The unit keeps at most 16
 micro-ops in flight and holds ``dp_ready`` low while the slot of the next tag is
 in use, so the sender needs no count of its own. A slot is freed when its
-micro-op is retired and complete and, for a store, none of its queue entries
-remain. ``dp_tag`` always equals the unit's own next tag, which is 0 after
-reset.
+micro-op is retired and complete, its completion has transferred and, for a
+store, none of its queue entries remain. ``dp_tag`` always equals the unit's own
+next tag, which is 0 after reset.
 
 Store fields apply to kind 0 only, and the configuration fields to kind 1 only.
 Other fields are ignored. Field ``f``, element ``i`` of a store is written at
 ``VA = base + i * stride + f * 2**eew`` (modulo ``2**48``). Elements with
-``i < vstart`` are not written. A store with ``vl = 0`` or ``vstart >= vl``
-writes nothing, sends no beats and completes. The unit does not check the ISA's
-limit on ``EMUL * nf``.
+``i < vstart`` are not written. A store with ``vstart >= vl`` writes nothing,
+but its beats still come as stated under store data. A store with ``vl = 0`` has
+no beats. The unit does not check the ISA's limit on ``EMUL * nf``.
 
 A store accepted at edge ``t`` counts as a busy store for the load search from
-cycle ``t`` on.
+cycle ``t`` on. A micro-op can be retired at its own dispatch edge or later.
 
 
 Store data
@@ -546,12 +548,17 @@ from element 0. Element ``k`` of beat ``b`` of a field is element ``i = b * (32
 >> eew) + k``. Its bytes are ``sd_data[k * (8 << eew) +: (8 << eew)]`` and its
 enable is ``sd_en[k]``. Enable bits beyond the elements of a beat are ignored.
 
-An element is active when it is enabled, ``i >= vstart`` and its segment lies
-below the store's cut. An inactive element is not written and cannot fault.
+The first beat of a store can be accepted at the edge of its dispatch, never
+before. An element is active when it is enabled, ``i >= vstart`` and its segment
+lies below the store's cut. An inactive element is not written and cannot
+fault.
 
 A beat accepted at edge ``t``, whose addresses are translated, into an idle
 extractor and a queue with room, has its first two elements allocated in the
-queue at edge ``t+3``.
+queue at edge ``t+3``. ``sd_ready`` is a register. Beats of 64-bit elements,
+which take two cycles each, follow each other without a gap while the queue has
+room. A partial last beat of one or two elements can be followed by a cycle with
+``sd_ready`` low.
 
 
 Translation
@@ -561,9 +568,10 @@ The unit sends one request, the virtual page number, for each page that its
 page table of four pages does not hold when the address stream enters it. It
 may request pages of inactive elements, including pages past a later cut,
 because addresses run ahead of the enables. The number of requests therefore
-depends on the page table's replacement and is not fixed. A request, once valid,
-stays valid until it transfers, also across a flush. ``tlb_req_ready`` enables
-the request register directly.
+depends on the page table's replacement and is not fixed, and so is the delay
+from a dispatch to its first request. A request, once valid, stays valid until
+it transfers, also across a flush. ``tlb_req_ready`` enables the request
+register directly.
 
 The TLB answers each request once, in request order. The answer to
 a request transferred at edge ``q`` can transfer at edge ``q+1`` at the
@@ -597,7 +605,9 @@ nothing was removed.
 * A held completion of a flushed micro-op is withdrawn: ``cmp_valid`` in cycle
   ``f`` and later does not belong to a flushed micro-op, and ``cmp_valid`` may
   fall without a transfer. A completion that transfers at edge ``f`` counts as
-  sent.
+  sent. A held completion of a micro-op that survives stays held, and no other
+  completion is loaded at edge ``f``, so ``cmp_valid`` in cycle ``f`` stands
+  only for a completion held before the flush.
 * Removed micro-ops are no longer searched from cycle ``f+2`` on. In cycles
   ``f`` and ``f+1`` they can still make a query replay.
 * A faulting store is retired before the flush that follows its fault, and that
@@ -623,23 +633,35 @@ completion register directly.
    * - store
      - after the last element up to its cut has entered the queue. If that
        element is allocated at edge ``u``, ``cmp_valid`` is high from cycle
-       ``u+1`` when the completion register is free. A store without elements
-       completes without waiting for anything.
+       ``u+1`` when the completion register is free. A store with
+       ``vstart >= vl > 0`` completes in the same way once all its elements,
+       with empty masks, have entered the queue. A store with ``vl = 0``
+       completes when its place in the address stream reaches the data, after
+       the elements of older stores, with no fixed latency.
    * - configuration
      - without waiting for anything
    * - fence
      - when all older stores have been written to the L1, that is when their
-       last lines have been accepted by the L1
+       last lines have been accepted by the L1, and only while it is the
+       oldest micro-op in the unit
    * - translation invalidate
-     - when the answers to all requests sent before it have arrived and the
-       page table is empty
+     - when the addresses of older stores have all met their data, the
+       answers to all requests sent before it have arrived and the page table
+       is empty
 
 ``cmp_fault`` is 1 when an active element of the store faulted, and
-``cmp_segment`` is then the lowest faulting segment over all fields.
-``cmp_misaligned`` is 1 when a fault at that segment was a misaligned address,
-and a misaligned element wins over a page fault at the same segment.
-``cmp_fault``, ``cmp_misaligned`` and ``cmp_segment`` are 0 for a store without
-a fault and for the other kinds.
+``cmp_segment`` is then the lowest faulting segment over all fields. The first
+fault sets the store's cut at its segment, each later fault at a lower segment
+lowers it, and elements at or past the cut are inactive. ``cmp_misaligned`` is 1
+when the first fault found at the reported segment was a misaligned address.
+An element that is both misaligned and on a faulting page counts as misaligned.
+An element of a later field at the same segment is past the cut and cannot
+change the kind. ``cmp_fault``, ``cmp_misaligned`` and ``cmp_segment`` are 0 for
+a store without a fault and for the other kinds.
+
+Elements of earlier fields that were written before the cut moved lower stay
+written. Bytes at or past the final cut of a faulting store can therefore be
+written, but only by aligned elements on pages that do not fault.
 
 
 Load query
@@ -669,8 +691,9 @@ overlaps it, and clear otherwise:
   shares a byte with the load (an empty mask matches nothing);
 * a busy store, that is one dispatched whose elements have not all entered the
   queue, at any address;
-* a coalescer item of the load's line: an open line, or an element in a
-  coalescer pipeline register or the column buffer;
+* a coalescer item of the load's line: an open line, or an element in the
+  coalescer's input queue (an element in the column buffer belongs to an open
+  line);
 * the L1 output register, or a line accepted by the L1 at one of the two edges
   before the search, of the load's line.
 
@@ -697,14 +720,16 @@ Blocking report
      - ``tag[3:0]``
    * - 2
      - coalescer
-     - line index 0 to 31, or 32 plus the index of a pipeline register or
-       column-buffer element
+     - line index 0 to 31, or 32 plus the position 0 to 3 of an input-queue
+       element (a position in a ring, not an age order)
    * - 3
      - L1
      - 0 output register, 1 and 2 the lines accepted one and two edges before
        the search
 
-When several items match, which one is reported is free.
+When several items match, the report names the first of them in this order:
+queue entries by lowest index, busy stores by lowest ``tag[3:0]``, coalescer
+items by lowest ``blk_id``, and L1 items by lowest ``blk_id``.
 
 A query that matches an open line makes that line be written out. While
 ``l1_ready`` is held high, the line is accepted by the L1 within 64 cycles of
@@ -719,15 +744,23 @@ cycle and no line is presented twice for one write-out. The data of bytes whose
 mask bit is 0 is undefined. A line is written out:
 
 * when all 64 of its bytes are valid;
-* when a line must be allocated and none is free, the line allocated earliest
-  first;
-* when it has had no element write for the idle time, no earlier than the idle
-  time and no later than twice the idle time after its last element write, plus
-  any wait for the output register (never when the idle time is 0);
+* when more than 28 lines are open, the line allocated earliest, one a cycle;
+* when its idle time has run out (never when the idle time is 0);
 * when a load query matches it, as stated above;
-* right after each element write when merge is disabled, one write for the
-  elements merged into the line in that cycle;
+* right after its element write when merge is disabled;
 * on a fence, all open lines.
+
+Lines that are due leave in round-robin order, one a cycle. A line is closing
+from the cycle in which it is chosen until the output register takes it. An
+element that reaches the coalescer for the address of a closing line goes into
+a new line, which is written out after the closing one.
+
+With an idle time ``T``, a line's idle time runs out from ``T`` to ``1.5 T``
+cycles after its last element write, and 3 cycles after it when ``T`` is 1 or 2.
+The line is then written out with the same delay as a line that a query matched.
+With merge disabled, an element whose line is open waits until that line is
+closing and then goes into a new line, so each element is written in its own
+line write.
 
 Masks are exact. Every byte written by an active element of a retired store
 reaches the L1 with its mask bit set, and every byte that was not written has
@@ -762,7 +795,8 @@ Latencies
    * - line accepted by the L1 at edge ``a``
      - searched through cycle ``a+1``
    * - configuration retired at edge ``r``
-     - in effect from cycle ``r+2``
+     - merge enable in effect from cycle ``r+2``, idle time from the first
+       step of the idle timer after cycle ``r+2``
    * - flush accepted at edge ``f``
      - flushed completions and beats gone from cycle ``f``, flushed micro-ops
        out of the search from cycle ``f+2``
@@ -841,8 +875,15 @@ Where requests can meet on one address or resource, the outcome is as follows.
    * - case
      - outcome
    * - two drained elements in one column macro, different lines
-     - both are taken when the column buffer has room and are written in drain
-       order, one a cycle, otherwise the second waits a cycle
+     - both are taken unless the six-entry column buffer could overflow, and
+       are written in drain order, one a cycle, otherwise the second waits a
+       cycle
+   * - two elements looked up in one cycle whose line addresses differ in bits
+       ``[37:8]`` (different 16 KiB regions)
+     - the second waits a cycle
+   * - two elements looked up in one cycle that both need new lines
+     - both are allocated when one line comes from lines 0 to 15 and the
+       other from lines 16 to 31, otherwise the second waits a cycle
    * - two drained elements in one word of one line
      - one write, and where their bytes overlap the younger element's bytes are
        written
@@ -851,8 +892,9 @@ Where requests can meet on one address or resource, the outcome is as follows.
    * - an element for a line allocated in the previous cycle
      - it merges into that line
    * - an element for a line that is being written out
-     - it is in that write or in a later write of the same address, which one
-       is free, and it is not lost
+     - when the line is closing at the element's lookup, the element goes into
+       a new line that is written out after it, otherwise it is in that
+       write. It is not lost.
    * - a line that leaves the mask buffer and re-enters it
      - it keeps its earlier bytes, and full-line detection and write-out use
        the combined mask
@@ -865,8 +907,8 @@ Where requests can meet on one address or resource, the outcome is as follows.
    * - a query and an entry taken by the coalescer at edge ``d``
      - the entry is searched through cycle ``d-1`` and the coalescer item from
        cycle ``d``, and an overlapping query replays in both
-   * - a query and an element in the coalescer (pipeline register, column
-       buffer, open line)
+   * - a query and an element in the coalescer (input queue, column buffer,
+       open line)
      - replay when it is the load's line
    * - a query and a line read for write-out but not yet in the output register
      - the line is still open, replay
@@ -889,13 +931,20 @@ Where requests can meet on one address or resource, the outcome is as follows.
    * - a flush and a translation invalidate
      - an unretired invalidate is removed and its hold on translation ends
    * - a dispatch at the flush edge
-     - it survives and carries the next tag as it stands after the flush
+     - it survives and carries the next tag as it stands after the flush, and
+       it takes its slot even when the flush removes the micro-op that held
+       that slot
+   * - a retire at the dispatch edge of its micro-op
+     - it is taken
+   * - a store's first beat at its dispatch edge
+     - it is taken
    * - a held beat at a flush
      - the sender withdraws it from cycle ``f``, and a beat of a flushed store
        transferred at edge ``f`` is discarded
    * - a held completion at a flush
-     - withdrawn from cycle ``f`` without a transfer, and one transferred at
-       edge ``f`` counts as sent
+     - withdrawn from cycle ``f`` without a transfer when its micro-op is
+       flushed, held on otherwise, and one transferred at edge ``f`` counts as
+       sent
    * - a held TLB request of a flushed store
      - it still transfers, and its answer fills the page table
    * - a ready of the unit that drops
@@ -909,10 +958,14 @@ Where requests can meet on one address or resource, the outcome is as follows.
        younger stores send requests only after the invalidate retires
    * - a fence and younger retired stores
      - their entries wait in the queue until the fence completes
-   * - an allocation with no free line
-     - the line allocated earliest is written out, and the element waits
+   * - more than 28 open lines
+     - the line allocated earliest is written out, one a cycle, and an element
+       that finds no free line waits
+   * - several items matched by one query
+     - the blocking report names the first in the order given above
    * - a configuration and older stores still in the unit
-     - the new values apply to all lines from cycle ``r+2`` on
+     - the new values apply to all lines, from the cycles given under
+       latencies
    * - reset in mid-traffic
      - as in the reset table, all stores not yet accepted by the L1 are lost
 
@@ -929,4 +982,10 @@ Assumptions on the partners
   before its completion and for a faulting store.
 * The TLB answers in request order, one answer per request.
 * The L1 follows the timing stated under the L1 write and accepts any line.
-* All partners take the same reset.
+* All partners take the same reset and drop their held transfers in it.
+
+Where the ROB's order of retires is left open above, the testbench's ROB may
+retire a fence or a configuration before its completion. It retires a store
+before its completion only when the store has more elements than the queue
+holds, and then retires nothing younger until that completion arrives. It
+retires a translation invalidate only after its completion.

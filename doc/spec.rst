@@ -11,11 +11,13 @@ both load pipes search in each cycle. After retire it merges the elements into
 96 cores of the server part carries one.
 
 The block is one flat level, ``vsq``, in ASAP7. It runs at 900 MHz (1,111 ps) at
-the slow corner (SS, 0.63 V, 100 C) with OCV, contains about 50,000 cells and 11
-``fakeregfile_64x64`` macros, and sustains two elements a cycle. This document
-is the plan of the block and its specification. Ports, registers and cycle-level
-behaviour are given in the interface specification, and the faults found in the
-review of the plan, with their fixes, in the design review.
+the slow corner (SS, 0.63 V, 100 C) with OCV, contains 11 ``fakeregfile_64x64``
+macros and sustains two elements a cycle. It was planned at about 50,000 placed
+cells and is placed at about 71,000 with 32 queue entries, as derived under the
+sizes and margins below. This document is the plan of the block and its
+specification. Ports, registers and cycle-level behaviour are given in the
+interface specification, and the faults found in the review of the plan, with
+their fixes, in the design review.
 
 
 Units
@@ -37,8 +39,9 @@ Units
    * - sequencer
      - ``vsq_seq``
      - dispatch buffer (4 micro-ops), unit settings, crack counters, two
-       element address generators, page table (4 pages), TLB request queue,
-       translation hold
+       element address generators, two-entry virtual address queue, page table
+       (4 pages), TLB request queue, eight-pair address queue in front of the
+       data, translation hold
      - 7,000
    * - store table
      - ``vsq_stores``
@@ -61,14 +64,15 @@ Units
      - 6,000 each
    * - coalescer
      - ``vsq_coal``
-     - 32 line tags with row-valid flags and idle state, two tag searches and
-       allocations with bypass, 8-line mask write-back buffer, column buffer,
-       write-out selection, eight column macros, mask macro
+     - four-entry input queue, 32 line tags with row-valid, full and idle
+       state, two tag searches and allocations with bypass, 8-line mask
+       write-back buffer, 6-entry column buffer, write-out order list, eight
+       column macros, mask macro
      - 13,000
    * - L1 writer
      - ``vsq_l1out``
-     - line output register (38-bit address, 512 data bits, 64 mask bits) and
-       two-line history of accepted lines
+     - line output register (38-bit address, 512 data bits, 64 mask bits),
+       clock-gated, and two-line history of accepted lines
      - 2,000
    * - wrappers
      - ``vsq_ram_2p``, ``vsq_clock_gate``
@@ -79,10 +83,12 @@ Units
      -
      - 51,500
 
-The sizing parameter is ``SQ_ENTRIES``, an even number from 32 to 64, planned at
-48. An odd value fails elaboration, because two consecutive entries would then
-share a data bank at the wrap. The value is chosen as described under the sizes
-and margins below. Each module is at full size from its first synthesis.
+The sizing parameter is ``SQ_ENTRIES``, an even number from 32 to 64. It was
+planned at 48 and is set to 32 by the rule given under the sizes and margins
+below. Any other value fails elaboration, an odd one because two consecutive
+entries would then share a data bank at the wrap. The coalescer's parameter
+``COAL_PIPE``, the depth of its input queue, must be a power of two and is 4.
+Each module is at full size from its first synthesis.
 
 
 Store path
@@ -101,7 +107,7 @@ each store, a flush cannot leave a stale length behind.
 
 A configuration micro-op sets the unit's own settings, the coalescer's idle time
 and merge enable, and takes effect when it is retired. A fence completes when
-all older stores have been written to the L1. A translation invalidate (issued
+all older stores have been written to the L1. A translation invalidate (sent
 for SFENCE.VMA and for a change of address space or privilege) makes younger
 stores translate afresh.
 
@@ -113,23 +119,41 @@ The sequencer cracks a store into ``nf`` field micro-ops in field order. Field
 
    VA = base + i * stride + f * eew/8     (modulo 2**48)
 
-Elements below ``vstart`` are not written, and a store with ``vl = 0`` or
-``vstart >= vl`` writes nothing and completes at once. Two element addresses are
-generated a cycle. The unit does not check the ISA's limit on ``EMUL * nf``. Any
-combination that fits the fields of the dispatch port is carried out.
+Elements below ``vstart`` are not written. Two element addresses are generated a
+cycle. The unit does not check the ISA's limit on ``EMUL * nf``. Any combination
+that fits the fields of the dispatch port is carried out.
+
+A store with ``vstart >= vl > 0`` writes nothing, but it is cracked and its
+beats come as for any other store, and every element takes a queue entry with an
+empty byte mask. A store with ``vl = 0`` has no elements and no beats. It
+completes when its place in the address stream reaches the join with the data,
+so its completion waits for the older stores ahead of it in the sequencer.
+
+The generator writes virtual addresses into a two-entry queue and advances on a
+registered room flag. Each step adder is split at bit 12 with a carry select,
+and base plus stride is held in its own register. The page lookup and the TLB
+request follow a cycle later. For a store that reaches an idle unit,
+``tlb_req_valid`` therefore rises from edge ``d+5`` for a dispatch at edge
+``d``. This is not a fixed latency of the interface.
 
 Translation and page table
 --------------------------
 
-The page table holds four pages (virtual page number, physical page number and
-a fault bit). Pages are 4 KiB, so ``VPN = VA[47:12]``, ``PPN = PA[43:12]`` and
+The page table holds four pages (virtual page number, physical page number and a
+fault bit). Pages are 4 KiB, so ``VPN = VA[47:12]``, ``PPN = PA[43:12]`` and
 ``PA = {PPN, VA[11:0]}``. Whenever the address stream enters a page that the
-table does not hold, one TLB request is sent. Answers return in request order. A
-faulting answer is kept in the table like a translation, so a later store on
-that page faults without asking again. The address stream runs ahead of the data
-by up to the four pages of the table, which hides the translation latency. The
-replacement order is the sequencer's own choice, but a page is not replaced
-while an address generated earlier still waits for it.
+table does not hold, one TLB request is sent. Pages of inactive elements can be
+requested, because the addresses run ahead of the enables. At most one new page
+is allocated a cycle. Answers return in request order. A faulting answer is kept
+in the table like a translation, so a later store on that page faults without
+asking again. A TLB answer accepted at edge ``a`` makes its page usable at the
+join from cycle ``a+1``.
+
+The address stream runs ahead of the data by up to 10 pairs (the two-entry
+virtual address queue and the eight-pair address queue), within the four pages
+of the table, which hides the translation latency. The replacement order is the
+sequencer's own choice, but a page is not replaced while an address generated
+earlier still waits for it.
 
 Faults and the cut
 ------------------
@@ -144,13 +168,17 @@ The first fault sets the store's cut at its segment, and each later fault at a
 lower segment lowers the cut. The remaining field micro-ops still run, up to the
 cut. Elements at or past the cut are inactive. With this rule the reported
 segment is the lowest faulting segment over all fields, whatever order the
-faults are found in. When a misaligned element and a page fault fall on the same
-lowest segment, the fault is reported as misaligned.
+faults are found in. An element that is both misaligned and on a faulting page
+is reported as misaligned. A later field's element at the segment of the cut is
+inactive and cannot fault, so the kind of the first fault found at the lowest
+segment is the one reported. Without a fault the reported segment is 0.
 
-Elements of earlier fields at or past the final cut may already be queued. They
-are written, which the RISC-V "V" vector extension permits for idempotent memory
-(section "Precise vector traps"), because the restart at ``vstart`` equal to the
-reported segment writes them again with the same data.
+Elements of earlier fields at or past the final cut may already be queued when
+the cut moves lower. They stay written, which the RISC-V "V" vector extension
+permits for idempotent memory (section "Precise vector traps"), because the
+restart at ``vstart`` equal to the reported segment writes them again with the
+same data. Such elements are aligned and lie on pages that do not fault, since
+they were active when they met their data.
 
 Store data and extraction
 -------------------------
@@ -164,17 +192,29 @@ cycle, so a beat lasts from two cycles (64-bit elements) to sixteen cycles
 mask, which no search matches and the coalescer skips. Elements past the cut may
 instead be dropped, and either choice is correct.
 
+``sd_ready`` is a register. It is computed on the assumption that a beat
+transfers at every edge, for both outcomes of the test for the last pair of a
+beat, and the outcome selects between them at the end of the cycle. Beats of
+64-bit elements, which last two cycles, are therefore taken without a bubble. A
+partial last beat of one or two elements can be followed by a cycle with
+``sd_ready`` low.
+
 Queue allocation
 ----------------
 
 An element enters the store queue when its data and its physical address are
-both present. Entries are allocated in order, two a cycle. Entry ``e`` keeps its
-data in bank ``e[0]``, row ``e >> 1``, so two consecutive entries do not share a
-bank, including at the wrap. The entry's flops hold the word address
-(``PA[43:3]``), the byte mask within the 8-byte word, the store tag and the
-entry state. The data is stored in its byte lanes of the word. The latency from
-a beat to its first entries is fixed, and is given with the other latencies in
-the interface specification.
+both present. Entries are allocated in order, two a cycle. The queue's
+allocation ready is a register that is set when at least two entries are free
+after the edge, counting entries freed at that edge, and allocations presented
+while it is low are ignored. Entry ``e`` keeps its data in bank ``e[0]``, row
+``e >> 1``, so two consecutive entries do not share a bank, including at the
+wrap. The entry's flops hold the word address (``PA[43:3]``), the byte mask
+within the 8-byte word, the store tag and the entry state. The data is stored in
+its byte lanes of the word, and each bank write uses a bit mask of all ones. An
+entry is searchable while it is held and its byte mask is not empty, so entries
+with an empty mask never reach the search. The latency from a beat to its first
+entries is fixed, and is given with the other latencies in the interface
+specification.
 
 Completion
 ----------
@@ -182,9 +222,10 @@ Completion
 The store table sends one completion for each micro-op that is not flushed. A
 store completes once all its elements up to the cut have entered the queue, in
 the cycle after its last element is allocated when the completion register is
-free, and reports any fault with its lowest faulting segment. A configuration
-completes at once, a fence as described below, and a translation invalidate when
-the page table is empty. The order of completions between micro-ops is free.
+free, and reports any fault with its lowest faulting segment. A store with
+``vl = 0`` completes as described above. A configuration completes at once, a
+fence and a translation invalidate as described below. The order of completions
+between micro-ops is free.
 
 
 Store tags and ROB indices
@@ -193,9 +234,10 @@ Store tags and ROB indices
 Store tags have five bits, an index ``tag[3:0]`` and a wrap bit ``tag[4]``.
 Micro-ops of all four kinds take tags, in dispatch order. At most 16
 micro-ops are in flight (dispatched and not yet freed), and the unit enforces
-this by holding ``dp_ready`` low while the slot of the next tag is still in use.
-A slot is freed when its micro-op is retired and complete and, for a store, no
-entry of it remains in the queue.
+this by holding ``dp_ready`` low while the slot of the next tag is still in use,
+because the sender cannot see the slots being freed. A slot is freed when its
+micro-op is retired and complete, its completion has transferred and, for a
+store, no entry of it remains in the queue. The next tag is 0 after reset.
 
 Tags are compared relative to ``oldest``, the tag of the oldest live micro-op in
 the unit, or the next tag when the unit holds none. Tag ``a`` is older than tag
@@ -223,10 +265,23 @@ legal store can hold up to 512 elements against a queue of ``SQ_ENTRIES``. Once
 the ROB has retired a store whose completion has not arrived, it retires nothing
 younger until that completion arrives, because the store can still fault.
 
+A micro-op can be retired at its own dispatch edge or later. A configuration
+takes effect when it is retired, and reaches the coalescer at edge ``r+1`` for a
+retire at edge ``r``. A translation invalidate releases its hold on translation
+when it is retired.
+
 Retired entries drain in order, two a cycle, one from each bank, into the
 coalescer. An entry is drainable when its store is retired and no older fence is
-incomplete. A configuration takes effect when it is retired, and a translation
-invalidate releases its hold on translation when it is retired.
+incomplete. The store table's drainable flag of a tag never falls while the tag
+still has entries in the queue. Drain slot 0 always holds the head entry, and
+slot 1 is valid only with slot 0. The word address and byte mask come from
+registers and the data straight from the bank macro outputs. An entry is read
+from its bank at the edge at which the previous entry of that bank is taken, or
+at the edge after its own drainable register is set, whichever is later. Its
+data is valid 218 ps into the cycle and holds until the next read of that bank.
+An entry that becomes drainable in cycle ``k`` is registered as drainable at
+edge ``k+1``, read at edge ``k+2`` and presented to the coalescer in cycle
+``k+2``.
 
 
 Flush
@@ -247,7 +302,8 @@ removed the same way:
 After the flush the next tag is the oldest removed tag, on both sides of the
 interface, and it is unchanged when nothing was removed. A micro-op dispatched
 at edge ``f`` itself is younger than the flush, survives it and carries that
-next tag. Its slot may be one that the flush has just freed.
+next tag. Its slot may be one that the flush has just freed, and its write to
+the store table wins over the removal of the same slot.
 
 From cycle ``f`` on, the store-data port carries only beats of stores that
 survive the flush or are dispatched after it. The unit discards the buffered
@@ -255,11 +311,23 @@ beats of flushed stores, including a beat transferred at edge ``f``. A held
 completion of a flushed micro-op is withdrawn, so that ``cmp_valid`` in cycle
 ``f`` or later does not stand for a flushed micro-op and a reused ROB index
 cannot be completed by an old completion. A completion that transfers at edge
-``f`` has been sent.
+``f`` has been sent. A held completion that survives the flush stays held, and
+no new completion is loaded at edge ``f``.
 
-Removed micro-ops leave the load search by cycle ``f+2``. Until then they can
-cause extra replays but no missed ones, because each removed store is younger
-than all surviving loads.
+To withdraw the completion at edge ``f`` itself, ``rt_valid``, ``rt_flush`` and
+``rt_rob`` are compared with the held ROB index ahead of the retire port
+register. This is the one input path that does not end at a port register,
+and its timing is given under the port budgets.
+
+The sequencer, extractor and store table are clean of removed micro-ops from
+edge ``f+1``. The store table passes the flush to the store queue in cycle
+``f+1``. The queue removes the entries of removed tags at edge ``f+2``, together
+with any allocation of a removed tag in cycle ``f+1``, and moves its allocation
+pointer back at edge ``f+3``. Its allocation ready is low in cycle ``f+2`` only,
+so that nothing is allocated at the edge that moves the pointer. Removed
+micro-ops leave the load search by cycle ``f+2``. Until then they can cause
+extra replays but no missed ones, because each removed store is younger than all
+surviving loads.
 
 A store that faults is retired before the flush that follows the fault, and that
 flush names the next instruction. The segments of the store below its cut are
@@ -271,34 +339,57 @@ Fence and translation invalidate
 ================================
 
 When a fence is the oldest live micro-op, all older stores have drained into
-the coalescer. The coalescer then writes out all open lines and takes no new
-drain. The fence completes when the coalescer holds no line and nothing in its
-pipeline or buffers, and the L1 output register is empty. Entries of younger
-stores that have already been retired wait in the queue until the fence
-completes.
+the coalescer. The store table then raises the coalescer's write-out request
+(``flush_all``). While it is high the coalescer takes no drain and writes out
+every open line. The fence completes only while it is the oldest live micro-op,
+once the request has been high for a cycle, the coalescer is idle (no open line
+and an empty input queue) and the L1 output register is empty. Entries of
+younger stores that have already been retired wait in the queue until the fence
+completes. A flush that removes an unretired fence drops the request in the
+next cycle.
 
-The sequencer reaches a translation invalidate in order. It waits for the
-answers to all requests already sent, which serve the older stores, then
-empties the page table and completes. It sends no request for a younger store
-until the invalidate is retired. Every page that a younger store touches is
-therefore translated after the invalidate.
+The sequencer reaches a translation invalidate in order. It waits until its
+address queue is empty and the answers to all requests already sent, which
+serve the older stores, have arrived. It then empties the page table and
+completes. It sends no request for a younger store until the invalidate is
+retired or flushed. Every page that a younger store touches is therefore
+translated after the invalidate.
 
 
 Coalescer
 =========
 
-Tag search and allocation
--------------------------
+Input queue and tag search
+--------------------------
 
-Each cycle the coalescer takes up to two drained elements. Both line addresses
-(``PA[43:6]``) are compared with the 32 line tags and with the lines allocated
-in the previous cycle, and with each other. Each element that misses allocates a
-line, so up to two lines are allocated a cycle, and two elements of one new line
-share one allocation. An element in the cycle after its line's allocation merges
-into that line. At most one open line holds a given line address.
+The coalescer takes up to two drained elements a cycle into an input queue of
+``COAL_PIPE`` = 4 elements, kept as a ring. An element taken at edge ``t`` is in
+the input queue from cycle ``t``, and it is looked up in cycle ``t`` when it is
+among the two oldest. Both line addresses (``PA[43:6]``) are compared with the
+32 line tags, with the lines allocated in the previous cycle, and with each
+other. Each element that misses allocates a line, so up to two lines are
+allocated a cycle, and two elements of one new line share one allocation. An
+element in the cycle after its line's allocation merges into that line. The
+element's line is open from edge ``t+1`` at the earliest, and its bytes are
+written into the column macro at edge ``t+2`` or later.
 
-When no line is free, the open line that was allocated earliest is written out
-and the element waits for its slot.
+The second element of a cycle goes with the first only when both of these hold,
+and otherwise it waits a cycle:
+
+* its line address bits ``[37:8]`` equal those of the first element, so both
+  lie in one 16 KiB region;
+* when both need new lines, the two lines come from different halves of the
+  line set (lines 0 to 15 and 16 to 31).
+
+A line is closing from the cycle in which it is selected for write-out until
+the L1 writer takes it. An element for the address of a closing line opens a new
+line, which is always written out after the closing one. Apart from closing
+lines, at most one open line holds a given line address.
+
+When more than 28 lines are open, the open line allocated earliest is written
+out, one a cycle. New lines join the write-out order one cycle after their
+allocation, so up to 30 lines can be open when this rule acts. An element that
+finds no free line waits.
 
 Line data and masks
 -------------------
@@ -318,43 +409,67 @@ written to the macro, one row a cycle, when the line leaves the buffer. A newly
 allocated line writes its whole row, so it needs no read-modify-write. The
 buffer lets two elements of different lines merge in one cycle.
 
+A line leaves the buffer, one a cycle, only when an element waits for a buffer
+slot, or when fewer than three slots are free and a slot has had no write for
+four cycles. Slots that still wait for their mask row to be read back leave
+last. A line that becomes full leaves the buffer and keeps a full flag, so its
+write-out mask is all ones.
+
 Each line has a row-valid flag, set when its mask row is first written to the
 macro. A line whose flag is set and that re-enters the buffer has its row read
 back and ORed with the new bits. Full-line detection and write-out use the
-combined mask, so a line keeps its earlier bytes and is recognized as full.
+combined mask, so a line keeps its earlier bytes and is recognized as full. On
+the mask macro's read port, write-out reads take priority over read-backs, and
+no read-back is made while a line is offered to the L1 writer.
 
 Column conflicts and the column buffer
 --------------------------------------
 
 Two elements of one cycle that fall in one word of one line combine into one
 write, and where their bytes overlap the younger element's bytes are written.
-Two elements of different lines in one column macro cannot both be written in
-one cycle. A column buffer of about five elements, in front of the column
-macros, takes them. It writes each column in drain order, one element per column
-and cycle. The search covers the elements in the column buffer, and a line is
-not read for write-out while the buffer holds an element of it. Only when the
-buffer is full does the second element of a pair wait a cycle.
+Otherwise two elements in one column macro cannot both be written in one cycle,
+and the second goes into a column buffer of six elements in front of the column
+macros. The buffer writes each column in drain order, one element per column and
+cycle. The second element of a pair waits a cycle only when the buffer could
+overflow. A line is not read for write-out while a column write or a mask-buffer
+eviction for it is pending, so an element in the column buffer stays covered by
+the search through its open line.
 
 Write-out
 ---------
 
-A line is written out:
+A line wants to be written out:
 
 * when all 64 bytes are valid;
-* when a line must be allocated and none is free (the line allocated earliest);
-* when it has received no element for the configured idle time (not when the
-  idle time is 0);
+* when more than 28 lines are open (the line allocated earliest);
+* when its idle time has run out (never when the idle time is 0);
 * when a load query matches it;
-* right after each element write when merge is disabled;
+* when merge is disabled (every open line);
 * on a fence (every open line).
 
-Write-out reads the line's row from the eight column macros and the mask macro,
-taking the mask from the buffer where the line is still there, into the L1
-output register. A row is not read and written in the same cycle. The line
-stays open, and searched, until the output register takes it. ``l1_ready``
-enables the output register directly, so one line can leave each cycle. The
-idle timer may be coarse, within the window that the interface specification
-allows.
+Lines that want out are selected round-robin, one a cycle. Write-out reads the
+line's row from the eight column macros and the mask macro into the L1 writer,
+taking the mask from the buffer where the line is still there. A row is not read
+and written in the same cycle. The line stays open, and searched, until the L1
+writer takes it. ``l1_ready`` enables the output register directly, so one line
+can leave each cycle, and the take signal only selects between next states of
+the coalescer that were computed in advance. The search ports report the lines
+that a query sent in cycle ``c`` matched in a register that is high in cycle
+``c+2`` only. With nothing ahead of it, such a line is offered to the L1 writer
+in cycle ``c+5``.
+
+The idle time ``T`` is counted in coarse steps. One common timer ticks every
+``floor(T/2)`` cycles, at least every cycle. Each line keeps a 2-bit count of
+ticks, cleared by each element write, and expires at the third tick after its
+last element write. A line therefore expires from ``T`` to ``1.5 T`` cycles
+after its last element write, and after 3 cycles when ``T`` is 1 or 2. A new
+idle time applies from the next reload of the timer, which comes at most half
+the previous idle time after cycle ``r+2`` for a configuration retired at edge
+``r``.
+
+With merge disabled every open line wants out at once. An element whose line is
+open waits until that line is closing and then opens a new line, so each element
+is written out in its own line write.
 
 Masks and order
 ---------------
@@ -364,17 +479,25 @@ merged into that line since its allocation. Stores drain in order, and two
 writes of one line address reach the L1 in the order of their bytes' age, so the
 younger store's byte is the one left in the L1.
 
+L1 writer
+---------
+
+The L1 writer holds the output register and a history of the lines accepted by
+the L1 at the last two edges. It takes a line from the coalescer when the output
+register is empty or ``l1_ready`` is high. The output register is clock-gated,
+so the L1 writer has its own ``scan_en`` input. The fence waits for the output
+register to be empty.
+
 
 Load search and visibility
 ==========================
 
 Each load pipe sends a query with its physical address, its size (1 to 64 bytes,
 naturally aligned) and its store tag. The query is registered at the port. In
-the next cycle it is compared with all queue entries, busy stores, coalescer
-pipeline registers, column-buffer elements and open lines, the L1 output
-register and the two-line history. The clear-or-replay answer is registered at
-the end of that cycle and leaves in the following one. The blocking entry
-follows one cycle later.
+the next cycle it is compared with all queue entries, busy stores, the
+coalescer's input queue and open lines, the L1 output register and the two-line
+history. The clear-or-replay answer is registered at the end of that cycle and
+leaves in the following one. The blocking entry follows one cycle later.
 
 The answer is replay when an older store byte that the L1 cannot serve yet may
 overlap the load. Queue entries match by byte, busy stores (dispatched, not all
@@ -405,9 +528,10 @@ holders below, and each hand-over leaves no cycle uncovered.
    * - queue entry
      - its allocation edge
      - the edge at which the coalescer takes it
-   * - coalescer pipeline register or column buffer
+   * - coalescer input queue
      - the edge at which the coalescer takes the entry
-     - the edge at which the bytes are in their line
+     - the edge at which the element leaves the queue, by which its line is
+       open
    * - open line
      - its allocation edge
      - the edge at which the output register takes it
@@ -430,15 +554,19 @@ query. A query sent in cycle ``a`` read the old data and is searched in cycle
 Search timing
 -------------
 
-The search is the block's critical path. Each query address bit fans out to 80
-to 90 comparators per port, and the reduction spans the entries, the lines and
-the pipeline items. It must fit in one cycle at SS with OCV, scan flops and
+The search is the critical path of the plan. At 32 entries each query address
+bit fans out to 71 comparators per port (32 entries, 32 lines, four input-queue
+items and three L1 items), and the reduction spans the entries, the lines and
+the input queue. It must fit in one cycle at SS with OCV, scan flops and
 33 ps of uncertainty. The entries are therefore placed as one compact array with
-the two query registers at its centre. The load's byte mask and range mask are
-decoded in the input cycle, ahead of the query register, and the older-than-load
-vector over the 16 tag slots is computed in parallel with the address compare.
-The blocking entry is encoded in the following cycle, off the critical path. The
-budget is derived under the sizes and margins below.
+the two query registers at its centre. The load's byte mask, range mask and tag
+are decoded in the input cycle, ahead of the query register. The query register
+is kept in four copies, two for the entries and two for the lines, to split the
+fan-out. The entry matches are gathered by tag index, together with the busy
+flags, and only these 16 terms are masked with the older-than-load vector, which
+is computed in parallel with the address compare. The blocking entry is encoded
+in the following cycle, off the critical path. The budget is derived under the
+sizes and margins below.
 
 
 Reset
@@ -455,7 +583,7 @@ cleared by ``r2``.
 The block is one clock domain, so its reset is the whole block's. All partners
 of the unit take the same reset and have no transfer in progress after it, so a
 TLB answer that was outstanding is not delivered. A reset in mid-traffic loses
-all stores that has not reached the L1.
+all stores that have not reached the L1.
 
 The table shows a reset sampled low at edges 10 to 15 and high from edge 16.
 "Cycle k" is the interval after edge k.
@@ -528,9 +656,23 @@ port budgets of ``func`` are given below, and in ``shift`` each port has 50% of
 the period.
 
 Every flop is a scan flop. There are 16 chains (``scan_in[15:0]``,
-``scan_out[15:0]``), balanced within one flop and stitched by location after the
-first global placement. The RTL ties ``scan_out`` low and leaves ``scan_in``
-unread. ``scan_en`` is given its own buffer tree.
+``scan_out[15:0]``), balanced within one flop. The RTL ties ``scan_out`` low and
+leaves ``scan_in`` unread. After the floorplan every flop is replaced by the
+scan flop of the same drive (``SDFH`` or ``SDFL``). After the first global
+placement the flops are sorted into 16 bands of rows with equal counts, and each
+chain runs east along the lower half of its band and back west along the upper
+half. ``scan_en`` is given its own buffer tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - scan structure at 48 entries (p1)
+     - measured
+   * - flops per chain
+     - 755 or 756
+   * - ``scan_en`` tree
+     - 678 buffers in 13 levels
 
 Clock gates (``vsq_clock_gate``, one ICG cell each) gate the entry payloads, the
 line tags, the page table, the extractor buffer, the L1 output register and the
@@ -567,8 +709,12 @@ macro has 142 inputs besides its two clocks, so 1,562 macro inputs need hold
 buffers. The kit's Verilog model has other ports, so the project has its own
 simulation model.
 
+A bank row is never read and written in the same cycle, because reads go only
+to held entries and writes only to free ones. The coalescer never reads and
+writes one row in the same cycle either, as stated above.
+
 The kit gives one typical Liberty view (0.7 V, 25 C). The macros are derated by
-10% at the slow and fast corners, and all figures that rest on them (their
+10% at the slow and fast corners, and every figure that rests on them (their
 timing, their power and the IR drop near them) is an estimate.
 
 
@@ -578,14 +724,16 @@ Floorplan
 Outline and bands
 -----------------
 
-The outline is a 2:1 rectangle with its long edges north and south, sized for
-43% utilization (cells, taps and macros over the core). The data flows from
-north to south, so the units sit in three bands.
+The die is exactly 2:1 with its long edges north and south, and the core lies
+1.08 um inside it on every side. The core is sized for 43% utilization: its
+height is solved from the area of the cells, taps and macros divided by 0.43
+and snapped to 0.54 um. The data flows from north to south, so the units sit in
+three bands.
 
 * North: the extractor under the ``sd_`` pins in the west, and the sequencer
   under the ``dp_`` pins in the centre and east, next to the TLB pins.
 * Middle: the search array close to the south-eastern query pins, the two bank
-  macros west of it facing a shared pin channel, the store table towards the
+  macros west of it facing one pin channel, the store table towards the
   west edge, and the coalescer tags, allocation and mask buffer above the column
   macros.
 * South: the nine coalescer macros in one row along the south edge, in column
@@ -600,7 +748,28 @@ the western one ``MY`` and the eastern one ``R0``, so that each pair shares one
 pin channel, which also holds its hold buffers. The mask macro is ``R0`` with a
 channel of its own. The bank macros are a pair in the same way, ``u_bank0``
 ``MY`` and ``u_bank1`` ``R0``. No macro lies in the eastern tenth of the
-outline.
+outline. Every macro has a halo of 1.08 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - macro placement
+     - value
+   * - coalescer row, height above the core's south edge
+     - 12.15 um
+   * - coalescer row, horizontal position
+     - centred on the western nine tenths of the core
+   * - pin channel of a column pair
+     - 16.2 um
+   * - gap between back-to-back macros
+     - 2.16 um
+   * - pin channel of the mask macro, on its west side
+     - 8.1 um
+   * - bank pair, centre of its channel
+     - 45% of the core width, 58% of the core height
+   * - pin channel of the bank pair
+     - 16.2 um
 
 Pins
 ----
@@ -616,23 +785,27 @@ Pins
    * - north
      - ``dp_``, ``sd_``
      - M5
-     - ``sd_`` in the west, ``dp_`` in the centre and east
+     - ``sd_`` over 2% to 42% and ``dp_`` over 46% to 98% of the western nine
+       tenths of the edge
    * - south
      - ``l1_``, ``lq0_``, ``lq1_``
      - M5
-     - ``l1_`` under the macro row in bit order, the query ports east of the
-       row
+     - under each column macro its 64 ``l1_data`` bits, ``l1_mask`` under the
+       mask macro, ``l1_valid``, ``l1_ready`` and ``l1_addr`` west of the row,
+       the query ports between the row's east end and the eastern tenth
    * - west
      - ``rt_``, ``cmp_``, ``clk``, ``rst_n``, ``scan_``
      - M4
-     - ``clk`` at the middle of the edge
+     - ``clk`` at the middle of the edge, ``scan_`` and ``rst_n`` below it,
+       ``rt_`` and ``cmp_`` above it
    * - east
      - ``tlb_``
      - M4
-     - in port order
+     - over 20% to 80% of the edge
 
-North and south pins stay out of the eastern tenth of their edges, which leaves
-room for revision B.
+On each edge the pins follow the order of their declaration in the RTL, bit 0
+first. North and south pins stay out of the eastern tenth of their edges, which
+leaves room for revision B.
 
 Routing layers
 --------------
@@ -646,11 +819,31 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, and M8 and
-M9 straps, with the block's supply pins on M9. M7 carries only the vias between
-M6 and M8. The macros connect through a macro grid of M5 straps over each macro,
-landing on its M4 supply stripes with multi-cut vias up to M8 and M9. The grid
-over the macro row is denser than over the logic, because it is sized for the
-macro power derived below.
+M9 straps, with the block's supply pins on M9. The M5 strap pairs lie midway
+between the blocked M7 stripes, and each M8 strap joins them by via stacks
+through M6 and M7. M7 carries nothing else. The macros connect through a macro
+grid of M5 straps over each macro, landing on its M4 supply rails and joined to
+M6. The grid over the macro row is denser than over the logic, because it is
+sized for the macro power derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - layer
+     - straps
+   * - M1, M2
+     - rails along the cell rows
+   * - M5
+     - pairs every 6.144 um, midway between M7 stripes
+   * - M5 over a macro
+     - every 2.0 um
+   * - M6
+     - every 10.8 um
+   * - M7
+     - only the via stacks from the M5 pairs to M8, at a cut pitch of 0.114 um
+   * - M8, M9
+     - 1.6 um wide every 21.6 um, supply pins on M9
 
 Threshold voltages
 ------------------
@@ -662,32 +855,96 @@ flops, the clock tree and the clock gates, and RVT is free.
 Sizes and margins
 =================
 
+Placement runs
+--------------
+
+The figures below come from three runs of the flow through global placement
+with scan stitched, at SS with the functional constraints and an ideal clock.
+Run p1 used the RTL of the working tree between commits 4f1fc9f and 7acba21 at
+48 entries, p2 commit 49476cd with ``SQ_ENTRIES`` set to 32, and p3 commits
+7c85164 and 58e8add, which restructure the sequencer and the coalescer for
+timing, at 32 entries. Slacks of paths that start or end at a macro rest on the
+typical-only macro Liberty and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - p1 (48)
+     - p2 (32)
+     - p3 (32)
+   * - cells after synthesis
+     - 68,756
+     - 64,272
+     - 63,994
+   * - registers
+     - 12,083
+     - 11,271
+     - 11,643
+   * - placed cells
+     - 72,519 without taps
+     -
+     - 71,086 with taps
+   * - die (um)
+     - 241.92 x 120.96
+     -
+     - 235.44 x 117.72
+   * - core (um)
+     - 239.76 x 118.80
+     -
+     - 233.28 x 115.56
+   * - utilization at floorplan
+     - 43.03%
+     -
+     - 43.07%
+   * - worst setup slack (ps)
+     - -108.1
+     - -271.5
+     - +32.4
+   * - total negative slack (ns)
+     - -16.5
+     - -21.0
+     - 0.0
+
 Cells and area
 --------------
 
 The unit table sums to 51,500 cells before placement. Placement and the clock
 tree add hold buffers on the 1,562 macro inputs, hold repair between flops and
-the tree itself, about 5,000 to 8,000 cells, so 48 entries would give about
-56,000 to 59,000 placed cells.
+the tree itself, about 5,000 to 8,000 cells, so 48 entries were expected to give
+about 56,000 to 59,000 placed cells.
 
-``SQ_ENTRIES`` is therefore set after the first synthesis and placement at 48
-entries, to the even value from 32 to 64 that brings the placed cell count
-nearest 50,000. One entry costs about 310 cells: about 150 in the queue (56
-flops and their allocation, drain and search-view logic) and about 80 in each
-search port. The estimate points to the low end of the range. The cost per entry
-and the chosen value are measured in run ``...``.
+``SQ_ENTRIES`` is set after the first synthesis and placement at 48 entries, to
+the even value from 32 to 64 that brings the placed cell count nearest 50,000.
+One entry was estimated at about 310 cells: about 150 in the queue (56 flops and
+their allocation, drain and search-view logic) and about 80 in each search
+port. At 48 entries the block synthesized to 68,756 cells and placed at 72,519
+cells without taps (p1). At 32 entries it synthesizes to 63,994 cells and places
+at about 71,000 cells with taps (p3). The 16 entries between them account for
+68,756 - 63,994 = 4,762 synthesized cells, about 300 an entry, although p3 also
+contains the timing changes. Every entry adds cells, so the value nearest
+50,000 is the lower bound, and ``SQ_ENTRIES`` is 32.
+
+The placed design exceeds the planned 50,000 cells by about 21,000 (42%), and
+no value of ``SQ_ENTRIES`` brings it near the plan. The queue and search arrays
+are not where the size goes. The excess lies in the coalescer, which is about
+23,300 cells at 32 entries (p3) against the 13,000 planned, mostly in its two
+tag searches, its column write selection with the six-entry column buffer and
+the merge in the mask buffer. The rest comes from the inverters on the outputs
+of the scan flops, which the plan did not count.
 
 Core size
 ---------
 
 The first estimate, about 8,200 um2 of cells and 2,600 um2 of macros (11 times
-234 um2), gives a core area of::
+234 um2), gave a core area of::
 
    (8,200 + 2,600) / 0.43 = 25,100 um2   ->   224 um x 112 um  (2:1)
 
-The core is fixed from the first synthesis at the chosen ``SQ_ENTRIES``, snapped
-to the row and site grid, and becomes a limit at RTL freeze. The synthesized
-area and the core are measured in run ``...``.
+The core is solved from the synthesized design at the chosen ``SQ_ENTRIES`` as
+stated under the floorplan, and becomes a limit at RTL freeze. At 32 entries it
+is 233.28 um by 115.56 um in a die of 235.44 um by 117.72 um, at 43.07% (p3).
 
 Throughput
 ----------
@@ -705,7 +962,7 @@ The coalescer needs its two buffers to keep that rate:
   lines. With only the mask macro's one write port, the coalescer must split the
   first pair, after which the pairs (1, 1), (2, 2) and (3, 3) fit and the last
   element goes alone. A field takes 5 cycles and a store 20, or 1.6 elements a
-  cycle. A 48-entry queue fills in about 48 / (2 - 1.6) = 120
+  cycle. A 32-entry queue fills in about 32 / (2 - 1.6) = 80
   cycles, and entry then falls to 1.6. A three-field store (stride 24) gives 1.6
   at any base. The buffer writes two lines' masks in one cycle.
 * Column buffer. An eight-field, 64-bit unit-stride store has a stride of 64, so
@@ -714,7 +971,7 @@ The coalescer needs its two buffers to keep that rate:
   elements a cycle. With the column buffer, a field's column receives eight
   elements in four cycles and writes four, and the other four are written during
   the next field's four cycles while the next column builds up four. About five
-  elements of buffer keep the drain at two a cycle.
+  elements of buffer keep the drain at two a cycle, and the buffer holds six.
 
 A stream whose elements all fall in one column (one field with a stride that is
 a multiple of 64 bytes) is held to the column macro's write rate of one element
@@ -722,10 +979,41 @@ a cycle. It is outside the throughput target.
 
 The workload run reports two figures. ``elements_per_cycle`` is the number of
 elements entered divided by the cycles from the first entry to the last, and
-must be at least 1.95. ``seg4x8_cycles`` counts the edges from the one that
+must be at least 1.95. A store counts ``nf * vl`` elements, and none when
+``vstart >= vl``. ``seg4x8_cycles`` counts the edges from the one that
 allocates the first two elements of one four-field, eight-segment, 64-bit store
 at base 32 modulo 64, entering an empty queue, to the one that allocates its
-last two, both included, and must be 16. Both are measured in run ``...``.
+last two, both included, and must be 16. The throughput run applies the same
+1.95 to three-field and eight-field stores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 32 17 17
+
+   * - run
+     - figure
+     - required
+     - measured
+   * - ``test=workload``
+     - ``elements_per_cycle``
+     - 1.95 or more
+     - 1.992
+   * - ``test=workload``
+     - ``seg4x8_cycles``
+     - 16
+     - 16
+   * - ``test=throughput``
+     - three-field stores, elements a cycle
+     - 1.95 or more
+     - 2.0
+   * - ``test=throughput``
+     - eight-field stores, elements a cycle
+     - 1.95 or more
+     - 1.988
+   * - ``test=l1rate``
+     - lines a cycle
+     - 1
+     - 1
 
 Load-search timing
 ------------------
@@ -743,15 +1031,16 @@ period, 33 ps go to uncertainty and about 50 ps to 5% OCV, which leaves about
      - ps
    * - clock to output of the query register
      - 60
-   * - fan-out of each address bit to 80 to 90 comparators (three buffer levels
-       and the wire across the array)
+   * - fan-out of each address bit from its copy of the query register to
+       the comparators (three buffer levels and the wire across the array)
      - 200
    * - compare (41-bit word compare under the range mask, byte-mask overlap)
      - 180
-   * - age mask (one AND level, the older-than-load vector comes in parallel)
+   * - age mask on the 16 tag-index terms (one AND level, the older-than-load
+       vector comes in parallel)
      - 30
-   * - reduction of about 110 match terms (entries, lines, pipeline and column
-       items, L1 items, 16 busy flags)
+   * - reduction, of the entry matches into the 16 tag-index terms and then of
+       55 terms (tag indices, 32 lines, four input-queue items, three L1 items)
      - 170
    * - wire to the response register
      - 80
@@ -760,8 +1049,10 @@ period, 33 ps go to uncertainty and about 50 ps to 5% OCV, which leaves about
    * - total
      - 770
 
-The allocation leaves about 250 ps against the 1,028 ps. The slack of this path
-is measured in run ``...``.
+The allocation leaves about 250 ps against the 1,028 ps. At placement the path
+(``query_word_q`` to ``rsp_replay``) keeps +105.3 ps at 32 entries (p3), against
++12.8 ps in a trial at 48 entries. The routed slack is measured in run
+``...``.
 
 Port budgets
 ------------
@@ -808,7 +1099,14 @@ OCV.
      - 4,967
 
 The 634 ps on the query inputs hold the decoding of the load's byte and range
-masks ahead of the query register.
+masks and of its tag ahead of the query register.
+
+One input path does not end at a port register. ``rt_valid``, ``rt_flush`` and
+``rt_rob`` are also compared with the ROB index of the held completion, so that
+a flushed completion is withdrawn at the flush edge itself. This takes about
+150 ps of logic within the 467 ps left inside, and the path from ``rt_rob`` to
+the completion valid register is the worst of the block at placement, with
++32.4 ps (p3).
 
 Ready inputs
 ------------
@@ -836,7 +1134,11 @@ multiplexer to all bits of the output register must fit in what remains:
      - 634
      - 37 flops and the request queue's pointer
 
-No search or allocation logic may follow a ready input in the same cycle. The
+No search or allocation logic may follow a ready input in the same cycle. In
+p1, ``l1_ready`` reached the coalescer's write-out order through the take signal
+in the same cycle and missed by 108 ps on 166 endpoints. The coalescer now
+computes its next states in advance, and the take signal only selects between
+them. All paths meet at placement, with +32.4 ps worst slack (p3). The routed
 slack of these paths is measured in run ``...``.
 
 IR drop
@@ -862,11 +1164,11 @@ Revision B
 
 After revision A signs off, the data TLB to the east grows, and the east edge
 moves west by 8% of the width, a full-height strip of 8% of the area. With the
-224 um by 112 um core, the width becomes 206 um and the strip is 17.9 um wide,
-inside the 22.4 um of the eastern tenth that was kept clear. Utilization rises
-from 43% to 43 / 0.92 = 46.7% on the synthesized area, and to about 48% with the
-cells that placement, the tree and hold repair add. The result is measured in
-run ``...``.
+die of 235.44 um by 117.72 um at 32 entries (p3), the width becomes 216.60 um
+and the strip is 18.84 um wide, inside the 23.54 um of the eastern tenth that
+was kept clear. Utilization rises from 43.07% to 43.07 / 0.92 = 46.8% at the
+floorplan, and to about 48% with the cells that the tree and hold repair add.
+The result is measured in run ``...``.
 
 The frozen netlist of revision A is implemented again in the new outline, with
 only buffering and sizing changed. The layout is a scripted ECO on revision A's
@@ -888,15 +1190,69 @@ Protocol models
 ===============
 
 The ordering and replay rules are a main job of the block, so they are
-model-checked in Murphi before the store queue and coalescer RTL are written.
-The message model covers stores, configurations, fences, translation
-invalidates, retire, flush, completion with faults, drain, line write-out and
-load queries. The pipeline model runs cycle by cycle from entry through drain,
-the two tag searches and allocations, the mask buffer with its row-valid flags,
-the column buffer and write-out, with a load search in each cycle. Both run at
-the smallest sizes at which requests collide. What each leaves out, and its
-result, is recorded in run ``...``, and each counterexample becomes
-a bench test.
+model-checked in Murphi before the store queue and coalescer RTL are written
+(``make model``, outside CI). The message model covers stores, configurations,
+fences, translation invalidates, retire, flush, completion with faults, drain,
+line write-out and load queries. The pipeline model runs cycle by cycle from
+entry through drain, the two tag searches and allocations, the mask buffer with
+its row-valid flags, the column buffer and write-out, with a load search in each
+cycle. Both run at the smallest sizes at which requests collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 16 10 10
+
+   * - model
+     - size
+     - states
+     - time
+     - result
+   * - messages
+     - two tags in flight (one index bit and the wrap bit), three program
+       slots, stores of two segments of two one-byte fields, a two-entry
+       queue, two open lines of two bytes, pages of two bytes
+     - 1,798,915
+     - 125 s
+     - no error
+   * - pipeline
+     - three one-element stores (the third wraps the tag), a four-entry queue
+       in two banks, two line slots over two line addresses, two columns, a
+       two-line mask buffer, a two-deep L1 history
+     - 14,390
+     - 2 s
+     - no error
+
+The models leave out the following.
+
+* Messages: elements other than one byte (so no misaligned faults and no
+  enables), the store-data channel, reset, the page table limit, more than one
+  TLB request at a time, more than one mispredict flush and one faulting answer
+  a run, and the idle time. Loads are atomic.
+* Pipeline: more than one element a store (a two-element version did not finish
+  in five minutes), flush, fence, configuration, the front and data values. The
+  case with no free line cannot be reached with two line slots, and the mask
+  buffer holds two lines.
+
+Copies of the models with one rule broken on purpose each gave a
+counterexample, and each counterexample has a test in the testbench. The broken
+rules, with the failure where it is not plain from the rule, are:
+
+* a completion is still presented after a flush (the ROB drops a completion that
+  transfers after the flush is presented and before it is accepted);
+* a held completion is not withdrawn at a flush;
+* the next tag is not reset to the oldest flushed tag;
+* a store completes at its first fault (an element below the final cut is not
+  written);
+* the L1 output register is not searched;
+* the L1 history is one cycle deep;
+* allocation has no bypass (two open lines for one address);
+* a re-entered line is not ORed with its mask row (the L1 mask misses a byte);
+* a line is written out while the pipeline register holds an element of it (the
+  mask sets a byte that was never written);
+* tag age is taken without the wrap bit.
+
+A drain that does not wait for an older fence gave no failure in 300 s, because
+in-order retire already implies the wait. The wait is kept as a safeguard.
 
 
 Verification
@@ -904,7 +1260,9 @@ Verification
 
 The self-checking testbench is written from this specification and the
 interface specification, and compares the L1 writes, completions and load
-answers with a reference model.
+answers with a reference model. All twelve runs below pass at 32 entries. The
+testbench cannot override the parameters, so the elaboration failure at
+``SQ_ENTRIES`` = 47 is checked in a unit run.
 
 .. list-table::
    :header-rows: 1
