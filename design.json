@@ -60,8 +60,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/vsq_func.sdc",
-      "constraints/vsq_shift.sdc"
+      "constraints/vsq_func.sdc"
     ]
   },
   "goal": {

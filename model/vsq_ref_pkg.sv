@@ -367,13 +367,28 @@ package vsq_ref_pkg;
       return found;
     endfunction
 
-    function bit store_between(int seq_low, int seq_high);
-      for (int n = stores.size() - 1; n >= 0; n--) begin
-        if (stores[n].seq < seq_low) begin
-          return 0;
-        end
-        if (stores[n].seq < seq_high) begin
+    // does a store older than seq_limit write pa?
+    function bit older_write(longint unsigned pa, int seq_limit);
+      if (!history.exists(pa)) begin
+        return 0;
+      end
+      foreach (history[pa][n]) begin
+        if (history[pa][n].seq < seq_limit) begin
           return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // does a retired store write a byte of the line at line_pa?
+    function bit retired_write_in_line(longint unsigned line_pa);
+      for (int b = 0; b < 64; b++) begin
+        if (history.exists(line_pa + b)) begin
+          foreach (history[line_pa + b][n]) begin
+            if (by_seq.exists(history[line_pa + b][n].seq) && by_seq[history[line_pa + b][n].seq].retired) begin
+              return 1;
+            end
+          end
         end
       end
       return 0;

@@ -1,5 +1,5 @@
 module vsq #(
-  parameter int SQ_ENTRIES = 48
+  parameter int SQ_ENTRIES = 32
 ) (
   input  logic          clk,
   input  logic          rst_n,

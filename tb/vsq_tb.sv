@@ -6,7 +6,7 @@ module vsq_tb;
   import vsq_ref_pkg::*;
   import vsq_tb_pkg::*;
 
-  localparam int QUEUE_ENTRIES = 48;
+  localparam int QUEUE_ENTRIES = 32;
   localparam int MAX_IN_FLIGHT = 16;
   localparam int SEQ_ALL = 32'h7fff_ffff;
 
@@ -285,6 +285,11 @@ module vsq_tb;
   // load pipes
   query_t       inflight [2][$];
   longint       blk_expected_edge [2];
+  query_t       blk_query [2];
+  bit           l1_cycle_valid [8];
+  bit [37:0]    l1_cycle_addr [8];
+  bit           l1_accept_valid [8];
+  bit [37:0]    l1_accept_addr [8];
   bit [43:0]    hot_pa [$];
   bit           quiet_valid;
   int           quiet_seq;
@@ -292,7 +297,8 @@ module vsq_tb;
   bit           directed_query;
   bit [43:0]    directed_addr;
   int           directed_size;
-  int           directed_tag_mode;  // 0 next tag, 1 oldest unretired
+  int           directed_tag_mode;  // 0 next tag, 1 oldest unretired, 2 just before directed_op, 3 just after it
+  bench_op      directed_op;
   int           directed_port_mask;
 
   // knobs
@@ -312,16 +318,19 @@ module vsq_tb;
   longint progress_edge;
 
   // scenario counters
+  int  sd_held_cycles;
   int  count_held_beat_withdrawn;
   int  count_held_cmp_withdrawn;
   int  count_dispatch_at_flush;
   int  count_flushes;
   int  count_stale_replayed;
   int  count_must_clear;
+  int  count_busy_replays;
+  int  count_blocking;
   int  count_faults;
   int  count_queries;
 
-  // helpers
+  // common tasks
 
   function automatic void fail(string message);
     error_count++;
@@ -730,6 +739,9 @@ module vsq_tb;
       if (lq_pending[p].seq_limit > oldest_flushed_seq) begin
         lq_pending[p].waived = 1;
       end
+      if (blk_query[p].seq_limit > oldest_flushed_seq) begin
+        blk_query[p].waived = 1;
+      end
     end
   endfunction
 
@@ -799,13 +811,18 @@ module vsq_tb;
           last = first + 48'(op.element_bytes() - 1);
           store_pages[first[47:12]] = 1;
           store_pages[last[47:12]] = 1;
+          if (op.element_write(f, i) != 0) begin
+            op.lines[longint'(op.element_pa(f, i)) >> 6] = 1;
+          end
         end
       end
+      op.beats_left = 0;
       for (int f = 0; f < op.nf; f++) begin
         for (int b = 0; b < op.beats_per_field(); b++) begin
           beat item;
           item = new(op, f, b);
           beats.push_back(item);
+          op.beats_left++;
         end
       end
       for (int n = 0; n < 4 && op.vl > 0; n++) begin
@@ -924,8 +941,9 @@ module vsq_tb;
     if (k < flush_wait_edge + active_flush.delay) begin
       return 0;
     end
-    if (active_flush.want_held_beat && k < flush_wait_edge + 400) begin
-      if (!(sd_current != null && sd_current.op.doomed && drive_sd_valid && !sd_ready)) begin
+    // a short stall of the extractor can end at the flush edge, so wait for the queue to be full
+    if (active_flush.want_held_beat && k < flush_wait_edge + 1000) begin
+      if (!(sd_current != null && sd_current.op.doomed && sd_held_cycles >= 8)) begin
         return 0;
       end
     end
@@ -1110,6 +1128,8 @@ module vsq_tb;
           if ((blk_src == 2'd0 && blk_id >= QUEUE_ENTRIES) || (blk_src == 2'd1 && blk_id >= 16)
               || (blk_src == 2'd3 && blk_id > 2)) begin
             fail($sformatf("lq%0d blocking entry source %0d id %0d out of range", p, blk_src, blk_id));
+          end else if (blk_expected_edge[p] == k && !blk_query[p].waived) begin
+            check_blocking(p, blk_src, blk_id, blk_query[p]);
           end
         end
       end
@@ -1133,32 +1153,43 @@ module vsq_tb;
         end
       end
       if (expected && rsp_valid) begin
+        bit must_clear;
         count_queries++;
         if (!query.waived) begin
+          must_clear = query.line_clear && query.accept_edge >= last_flush_edge + 2
+                       && !older_store_unfinished(query.seq_limit, query.accept_edge);
           if (!rsp_replay && query.stale) begin
             fail($sformatf("lq%0d answered clear for %h size %0d, but an older store byte was not in the L1 at its read",
                            p, query.addr, 1 << query.size));
           end
-          if (rsp_replay && query.must_clear) begin
-            fail($sformatf("lq%0d replayed %h size %0d with no older store in the unit",
-                           p, query.addr, 1 << query.size));
+          if (!rsp_replay && query.busy_replay) begin
+            fail($sformatf("lq%0d answered clear for %h size %0d registered at edge %0d, while an older store still had beats to come",
+                           p, query.addr, 1 << query.size, query.accept_edge));
+          end
+          if (rsp_replay && must_clear) begin
+            fail($sformatf("lq%0d replayed %h size %0d registered at edge %0d, with no older store busy or on its line in the unit",
+                           p, query.addr, 1 << query.size, query.accept_edge));
           end
           if (rsp_replay && query.stale) begin
             count_stale_replayed++;
           end
-          if (query.must_clear) begin
+          if (query.busy_replay) begin
+            count_busy_replays++;
+          end
+          if (must_clear) begin
             count_must_clear++;
           end
         end
         if (rsp_replay && !r2_at(k - 1)) begin
           blk_expected_edge[p] = k + 1;
+          blk_query[p] = query;
         end
       end
 
     end
   endfunction
 
-  function automatic void accept_queries(longint k);
+  function automatic void accept_queries(longint k, bit dispatched);
     for (int p = 0; p < 2; p++) begin
       bit ready;
       ready = (p == 0) ? lq0_ready : lq1_ready;
@@ -1166,8 +1197,99 @@ module vsq_tb;
         query_t query;
         query = lq_pending[p];
         query.accept_edge = k;
+        if (query.ahead && !dispatched) begin
+          query.waived = 1;
+        end
         inflight[p].push_back(query);
       end
+    end
+  endfunction
+
+  // a store whose last beat has not arrived cannot have all its elements in the queue, unless a fault cuts it
+  function automatic void mark_busy_queries(longint k);
+    for (int p = 0; p < 2; p++) begin
+      for (int n = inflight[p].size() - 1; n >= 0 && inflight[p][n].accept_edge == k; n--) begin
+        inflight[p][n].busy_replay = 0;
+        foreach (live[m]) begin
+          if (live[m].kind == KIND_STORE && live[m].seq < inflight[p][n].seq_limit && live[m].beats_left > 0
+              && live[m].element_count() > 0 && !live[m].fault) begin
+            inflight[p][n].busy_replay = 1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // a store is no longer busy once its completion has been presented
+  function automatic bit older_store_unfinished(int seq_limit, longint search_edge);
+    foreach (live[n]) begin
+      if (live[n].kind == KIND_STORE && live[n].seq < seq_limit
+          && (live[n].cmp_seen_edge < 0 || live[n].cmp_seen_edge > search_edge + 1)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // no store since the last completed fence and older than the load writes its line
+  function automatic bit line_untouched(bit [43:0] addr, int seq_limit);
+    longint unsigned line;
+    line = longint'(addr) >> 6;
+    if (!quiet_valid) begin
+      return 0;
+    end
+    for (int n = model.stores.size() - 1; n >= 0; n--) begin
+      bench_op op;
+      if (model.stores[n].seq < quiet_seq) begin
+        break;
+      end
+      if (model.stores[n].seq < seq_limit) begin
+        if (!$cast(op, model.stores[n]) || op.lines.exists(line)) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  // the reported item must be one that can block the load
+  function automatic void check_blocking(int p, bit [1:0] source, bit [5:0] id, query_t query);
+    longint search;
+    bit     found;
+    bit [37:0] line;
+    search = query.accept_edge;
+    line = query.addr[43:6];
+    found = 0;
+    count_blocking++;
+    case (source)
+      2'd0: begin
+        for (int b = 0; b < (1 << query.size); b++) begin
+          found |= model.older_write(longint'(query.addr) + b, query.seq_limit);
+        end
+      end
+      2'd1: begin
+        foreach (model.stores[n]) begin
+          bench_op op;
+          if ($cast(op, model.stores[n]) && op.tag[3:0] == id[3:0] && op.seq < query.seq_limit
+              && op.dispatch_edge <= search && (op.cmp_seen_edge < 0 || op.cmp_seen_edge > search + 1)) begin
+            found = 1;
+          end
+        end
+      end
+      2'd2: begin
+        found = model.retired_write_in_line(longint'(line) << 6);
+      end
+      default: begin
+        if (id == 6'd0) begin
+          found = l1_cycle_valid[search % 8] && l1_cycle_addr[search % 8] == line;
+        end else begin
+          found = l1_accept_valid[(search - id + 1) % 8] && l1_accept_addr[(search - id + 1) % 8] == line;
+        end
+      end
+    endcase
+    if (!found) begin
+      fail($sformatf("lq%0d blocking report source %0d id %0d for %h size %0d searched in cycle %0d names no item that can block it",
+                     p, source, id, query.addr, 1 << query.size, search));
     end
   endfunction
 
@@ -1189,9 +1311,11 @@ module vsq_tb;
       int       seq_limit;
       int       size;
       bit [43:0] addr;
+      bit       ahead;
       bench_op  oldest;
       bench_op  unretired [$];
       drive_lq_valid[p] = 0;
+      ahead = 0;
       if (directed_query && directed_port_mask[p]) begin
         size = directed_size;
         addr = directed_addr;
@@ -1199,6 +1323,12 @@ module vsq_tb;
         if (directed_tag_mode == 1 && oldest != null) begin
           tag = oldest.tag;
           seq_limit = oldest.seq;
+        end else if (directed_tag_mode == 2) begin
+          tag = directed_op.tag;
+          seq_limit = directed_op.seq;
+        end else if (directed_tag_mode == 3) begin
+          tag = directed_op.tag + 5'd1;
+          seq_limit = directed_op.seq + 1;
         end else begin
           tag = next_tag;
           seq_limit = next_seq;
@@ -1229,6 +1359,13 @@ module vsq_tb;
           tag = unretired[pick].tag;
           seq_limit = unretired[pick].seq;
         end
+
+        // a load behind the store on the dispatch port, searched right at its dispatch edge
+        if (drive_dp_valid && dp_current != null && dp_current.kind == KIND_STORE && prng.chance(25)) begin
+          tag = drive_dp_tag + 5'd1;
+          seq_limit = next_seq + 1;
+          ahead = 1;
+        end
       end else begin
         continue;
       end
@@ -1240,8 +1377,10 @@ module vsq_tb;
       lq_pending[p].size = size;
       lq_pending[p].seq_limit = seq_limit;
       lq_pending[p].waived = 0;
+      lq_pending[p].ahead = ahead;
+      lq_pending[p].busy_replay = 0;
       lq_pending[p].stale = query_stale(addr, size, seq_limit);
-      lq_pending[p].must_clear = quiet_valid && k >= quiet_edge && !model.store_between(quiet_seq, seq_limit);
+      lq_pending[p].line_clear = !ahead && k >= quiet_edge && line_untouched(addr, seq_limit);
     end
   endfunction
 
@@ -1253,7 +1392,9 @@ module vsq_tb;
       drive_lq_tag[p] = 5'(prng.next());
       lq_pending[p].waived = 1;
       lq_pending[p].stale = 0;
-      lq_pending[p].must_clear = 0;
+      lq_pending[p].line_clear = 0;
+      lq_pending[p].ahead = 0;
+      lq_pending[p].busy_replay = 0;
       lq_pending[p].seq_limit = 0;
     end
   endfunction
@@ -1333,11 +1474,15 @@ module vsq_tb;
                lq0_rsp_replay, lq0_blk_valid, lq1_valid, lq1_ready, lq1_addr, lq1_rsp_valid, lq1_rsp_replay,
                lq1_blk_valid, l1_valid, l1_ready, l1_addr, l1_mask);
     end
+    l1_cycle_valid[(k - 1) % 8] = l1_valid;
+    l1_cycle_addr[(k - 1) % 8] = l1_addr;
+    l1_accept_valid[k % 8] = l1_valid && l1_ready;
+    l1_accept_addr[k % 8] = l1_addr;
     check_output_rules(k);
     judge_queries(k);
-    accept_queries(k);
 
     dp_taken = drive_dp_valid && dp_ready;
+    accept_queries(k, dp_taken);
     sd_taken = drive_sd_valid && sd_ready;
     rt_taken = drive_rt_valid && rt_ready;
     cmp_taken = cmp_valid && cmp_ready;
@@ -1405,11 +1550,18 @@ module vsq_tb;
         if (sd_current.op.first_beat_edge < 0) begin
           sd_current.op.first_beat_edge = k;
         end
+        sd_current.op.beats_left--;
         void'(beats.pop_front());
         progress_edge = k;
       end
+      mark_busy_queries(k);
       free_finished();
       tlb_edge(k);
+      if (drive_sd_valid && !sd_taken) begin
+        sd_held_cycles++;
+      end else begin
+        sd_held_cycles = 0;
+      end
 
       decide_rob(k, rt_taken);
       decide_dispatch(k, dp_taken);
@@ -1876,6 +2028,11 @@ module vsq_tb;
     end
     wait_idle();
     measure_stream("seg8_elements_per_cycle", stream, 1.95);
+
+    // every element of a store in one column, which keeps the column buffer full
+    for (int c = 0; c < 8; c++) begin
+      push(make_store({region_vpn + 36'd6, 12'h000} + 48'(c * 8), 48'd64, 1, 3, 40, 0, 100));
+    end
     finish_epoch();
   endtask
 
@@ -1934,6 +2091,19 @@ module vsq_tb;
       set_stalls(1);
     end
 
+    // every element on a page of its own, so pairs split while the next page is translated
+    tlb_latency_min = 4;
+    tlb_latency_max = 10;
+    for (int n = 0; n < 24; n++) begin
+      int eew;
+      eew = n % 3;
+      op = make_store({region_vpn + 36'(n % 8), 12'(prng.next())} & ~48'((1 << eew) - 1),
+                      48'(4096 + ((n / 3) << eew)), prng.range(1, 3), eew, prng.range(9, 20), 0, 100);
+      push_store_with_restart(op, 0);
+    end
+    wait_idle();
+    set_stalls(1);
+
     // strided and page-crossing stores, misaligned elements, faults at the same segment
     for (int n = 0; n < 40; n++) begin
       int        nf;
@@ -1959,6 +2129,8 @@ module vsq_tb;
     flush_point      point;
     longint unsigned line;
     int              writes;
+    int              held_beats_before;
+    int              l1_ready_saved;
     query_pct = 50;
     query_region = 0;
     for (int round = 0; round < 3; round++) begin
@@ -2051,11 +2223,20 @@ module vsq_tb;
       wait_idle();
 
       // a beat held for a store that is then flushed
+      held_beats_before = count_held_beat_withdrawn;
+      l1_ready_saved = l1_ready_pct;
+      l1_ready_pct = 0;
+      push(make_store({region_vpn + 36'd6, 12'h000}, 48'd64, 1, 3, 48, 0, 100));
       doomed.delete();
       doomed.push_back(make_unit_store({region_vpn + 36'd2, 12'h000}, 8, 3, 32));
       point = new_flush(1, 0);
       point.want_held_beat = 1;
       push_flush(point, doomed);
+      wait_dispatched();
+      l1_ready_pct = l1_ready_saved;
+      if (count_held_beat_withdrawn == held_beats_before) begin
+        fail("the flush of a store that overflows the full queue was not taken with its beat held");
+      end
       push(make_unit_store({region_vpn + 36'd2, 12'h000}, 1, 3, 8));
       wait_idle();
 
@@ -2106,8 +2287,13 @@ module vsq_tb;
     query_pct = 0;
 
     // sixteen unretired stores, then loads after them and before them; the second round wraps the tags
-    for (int round = 0; round < 2; round++) begin
+    // a configuration every other round moves the tags against the entries, so each entry meets every tag index
+    for (int round = 0; round < 32; round++) begin
       bit all_done;
+      if (round % 2 == 1) begin
+        push(make_config(8'd64, 1));
+        wait_idle();
+      end
       retire_hold = 1;
       stores.delete();
       for (int n = 0; n < MAX_IN_FLIGHT; n++) begin
@@ -2124,10 +2310,19 @@ module vsq_tb;
         end
       end
       $display("tag wrap: next tag %0d, oldest store tag %0d", next_tag, stores[0].tag);
-      directed(stores[3].element_pa(0, 0), 3, 0, 10);
-      directed(stores[3].element_pa(0, 0), 3, 1, 10);
-      directed(stores[3].element_pa(0, 0) & ~44'h3f, 6, 0, 10);
-      directed(stores[3].element_pa(0, 0) & ~44'h3f, 6, 1, 10);
+
+      // each entry seen from a load just before its store and one just after it
+      foreach (stores[n]) begin
+        directed_op = stores[n];
+        directed(stores[n].element_pa(0, 0), 3, 2, 2);
+        directed(stores[n].element_pa(0, 0), 3, 3, 2);
+      end
+      if (round < 2) begin
+        directed(stores[3].element_pa(0, 0), 3, 0, 10);
+        directed(stores[3].element_pa(0, 0), 3, 1, 10);
+        directed(stores[3].element_pa(0, 0) & ~44'h3f, 6, 0, 10);
+        directed(stores[3].element_pa(0, 0) & ~44'h3f, 6, 1, 10);
+      end
       retire_hold = 0;
       wait_idle();
       push(make_fence());
@@ -2236,6 +2431,8 @@ module vsq_tb;
   task automatic test_remask();
     bit [47:0] lines [$];
     bit [47:0] full;
+    int        idle_times [] = '{0, 30, 1, 2, 3, 4, 5, 6, 7, 9, 12, 17, 33};
+    longint    write_delay;
     set_stalls(0);
     query_pct = 0;
     push(make_config(8'd0, 1));
@@ -2282,23 +2479,97 @@ module vsq_tb;
                        mask));
       end
     end
-    // a line left alone is written out once its idle time has run
-    push(make_config(8'd30, 1));
-    for (int n = 0; n < 3; n++) begin
+    // one column of many lines per store, so every line leaves the mask buffer and comes back seven times
+    push(make_config(8'd0, 1));
+    for (int round = 0; round < 2; round++) begin
+      int        count;
+      int        order [8];
+      bit [47:0] start;
+      bench_op   first;
+      count = (round == 0) ? 9 : 12;
+      start = {region_vpn + 36'(3 + round), 12'h000};
+      foreach (order[c]) begin
+        order[c] = c;
+      end
+      for (int c = 7; c > 0; c--) begin
+        int pick;
+        int held;
+        pick = prng.range(0, c);
+        held = order[c];
+        order[c] = order[pick];
+        order[pick] = held;
+      end
+      for (int c = 0; c < 8; c++) begin
+        bench_op op;
+        op = make_store(start + 48'(order[c] * 8), 48'd64, 1, 3, count, 0, 100);
+        if (c == 0) begin
+          first = op;
+        end
+        push(op);
+      end
+      wait_idle();
+      begin
+        longint limit;
+        longint unsigned last_line;
+        last_line = longint'(first.element_pa(0, count - 1)) & ~64'h3f;
+        limit = edge_count + 400;
+        while (!line_writes.exists(last_line) && edge_count < limit) begin
+          @(negedge clk);
+        end
+      end
+      cycles(30);
+      for (int l = 0; l < count; l++) begin
+        longint unsigned line;
+        line = longint'(first.element_pa(0, l)) & ~64'h3f;
+        if (!line_writes.exists(line) || line_writes[line] != 1 || line_last_mask[line] != 64'hffff_ffff_ffff_ffff) begin
+          fail($sformatf("line %h filled one column at a time: %0d writes, last mask %h, expected one full write",
+                         line >> 6, line_writes.exists(line) ? line_writes[line] : 0,
+                         line_last_mask.exists(line) ? line_last_mask[line] : 64'h0));
+        end
+      end
+    end
+
+    // every line slot filled to a full line, then lines that take two elements in turn
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int c = 0; c < ((phase == 0) ? 8 : 2); c++) begin
+        push(make_store({region_vpn + 36'(5 + phase), 12'h000} + 48'(c * 8), 48'd64, 1, 3, 32, 0, 100));
+      end
+      wait_idle();
+    end
+    push(make_fence());
+    wait_idle();
+
+    // a line left alone is written out once its idle time has run, and not before
+    // the delay is taken against the same store written out at once with merging off
+    foreach (idle_times[n]) begin
       bench_op         op;
       longint unsigned line;
+      longint          drained;
       longint          due;
-      op = make_store({region_vpn + 36'd2, 12'(n * 256)}, 48'd8, 1, 3, 2, 0, 100);
+      longint          limit;
+      push(make_config(8'(idle_times[n]), idle_times[n] != 0));
+      op = make_store({region_vpn + 36'd2, 12'(n * 128)}, 48'd8, 1, 3, 2, 0, 100);
       push(op);
       wait_idle();
       line = longint'(op.element_pa(0, 0)) & ~64'h3f;
-      due = op.retire_edge + 30;
-      while (!line_writes.exists(line) && edge_count < due + 50) begin
+      drained = (op.retire_edge > op.cmp_seen_edge - 2) ? op.retire_edge : op.cmp_seen_edge - 2;
+      due = drained + write_delay + idle_times[n] - 2;
+      limit = drained + write_delay + 2 * idle_times[n] + 4;
+      if (idle_times[n] == 0) begin
+        limit = drained + 40;
+      end
+      while (!line_writes.exists(line) && edge_count < limit + 1) begin
         @(negedge clk);
       end
-      if (!line_writes.exists(line) || l1_last_edge < due || l1_last_edge > due + 50) begin
-        fail($sformatf("line %h with idle time 30 written at edge %0d, retired at edge %0d", line >> 6,
-                       line_writes.exists(line) ? l1_last_edge : -1, op.retire_edge));
+      if (idle_times[n] == 0 && line_writes.exists(line)) begin
+        write_delay = l1_last_edge - drained;
+        $display("merging off: line written %0d cycles after its store was retired and allocated", write_delay);
+      end else if (!line_writes.exists(line) || l1_last_edge < due || l1_last_edge > limit) begin
+        fail($sformatf("line %h with idle time %0d written at edge %0d, expected from edge %0d to %0d",
+                       line >> 6, idle_times[n], line_writes.exists(line) ? l1_last_edge : -1, due, limit));
+      end else begin
+        $display("idle time %0d: line written %0d cycles after its store was retired and allocated", idle_times[n],
+                 l1_last_edge - drained);
       end
     end
     push(make_config(8'd64, 1));
@@ -2350,8 +2621,9 @@ module vsq_tb;
   endtask
 
   function automatic void finish_run();
-    $display("flushes %0d, faults %0d, queries %0d, stale replays %0d, clear checks %0d",
-             count_flushes, count_faults, count_queries, count_stale_replayed, count_must_clear);
+    $display("flushes %0d, faults %0d, queries %0d, stale replays %0d, busy replays %0d, clear checks %0d, blocking checks %0d",
+             count_flushes, count_faults, count_queries, count_stale_replayed, count_busy_replays, count_must_clear,
+             count_blocking);
     $display("held beat withdrawn %0d, held completion withdrawn %0d, dispatch at flush edge %0d",
              count_held_beat_withdrawn, count_held_cmp_withdrawn, count_dispatch_at_flush);
     $display("FIGURE cycles %0d", edge_count);
@@ -2457,12 +2729,15 @@ module vsq_tb;
     retire_hold = 0;
     check_duplicates = 1;
     quiet_valid = 0;
+    sd_held_cycles = 0;
     count_held_beat_withdrawn = 0;
     count_held_cmp_withdrawn = 0;
     count_dispatch_at_flush = 0;
     count_flushes = 0;
     count_stale_replayed = 0;
     count_must_clear = 0;
+    count_busy_replays = 0;
+    count_blocking = 0;
     count_faults = 0;
     count_queries = 0;
     region_vpn = 36'h1_2340 + 36'(prng.range(0, 255) * 16);

@@ -14,6 +14,8 @@ package vsq_tb_pkg;
     longint  cmp_seen_edge;
     int      data_delay;
     longint  early_write_edge;
+    int      beats_left;
+    bit      lines [longint unsigned];
 
     function new(kind_e kind_value);
       super.new(kind_value);
@@ -28,6 +30,7 @@ package vsq_tb_pkg;
       cmp_seen_edge = -1;
       data_delay = 0;
       early_write_edge = -1;
+      beats_left = 0;
     endfunction
 
     // a copy to dispatch again after it was flushed
@@ -100,7 +103,9 @@ package vsq_tb_pkg;
   typedef struct {
     longint   accept_edge;
     bit       stale;
-    bit       must_clear;
+    bit       line_clear;
+    bit       busy_replay;
+    bit       ahead;
     bit       waived;
     int       seq_limit;
     bit [43:0] addr;
