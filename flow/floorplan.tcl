@@ -75,9 +75,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # routing blockage hold them free over the whole block.
 set layer [[ord::get_db_tech] findLayer $reserved_layer]
 set track_pitch [expr {double([$layer getPitch]) / $dbu}]
-set stripe_tracks [expr {round($reserved_share * $reserved_pitch / $track_pitch)}]
-set stripe_width [expr {$stripe_tracks * $track_pitch}]
 set die [$block getDieArea]
+
+# The die is no whole number of stripe periods, so each stripe is widened until the
+# stripes together hold at least the reserved share of all the tracks.
+set period_tracks [expr {round($reserved_pitch / $track_pitch)}]
+set die_tracks [expr {int($die_width / $track_pitch)}]
+set stripe_count [expr {int(($die_width - $reserved_pitch / 2) / $reserved_pitch) + 1}]
+set reserved_tracks [expr {int(ceil($reserved_share * $die_tracks))}]
+set stripe_tracks [expr {max(round($reserved_share * $period_tracks), int(ceil(double($reserved_tracks) / $stripe_count)))}]
+set stripe_width [expr {$stripe_tracks * $track_pitch}]
 set stripes 0
 for {set x [expr {$reserved_pitch / 2 - $stripe_width / 2}]} {$x + $stripe_width <= $die_width} {set x [expr {$x + $reserved_pitch}]} {
   odb::dbObstruction_create $block $layer [expr {round($x * $dbu)}] [$die yMin] \

@@ -18,9 +18,19 @@ HASH_DIR := $(BUILD_DIR)/hash
 hashes = $(addprefix $(HASH_DIR)/,$(addsuffix .sha256,$(1)))
 FLOW_COMMON := flow/platform.tcl flow/settings.tcl
 logged = $(1) > $(2) 2>&1 || (tail -20 $(2); false)
+# a stage's wall time goes to stage_seconds.txt beside its database
+timed = start=$$(date +%s) && $(call logged,$(1),$(BUILD_DIR)/$(2).log) && \
+  echo "$(2) $$(( $$(date +%s) - $$start ))" >> $(BUILD_DIR)/stage_seconds.txt
+STAGE_COMMON := $(FLOW_COMMON) flow/stage.tcl $(SDC_FUNC)
+FUNC_SDC := SDC_FILE=$(abspath $(SDC_FUNC))
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,vsq.gds vsq.lef vsq_slow.lib vsq_fast.lib vsq.v \
+  vsq_slow.spef vsq_fast.spef vsq_func.sdc vsq_shift.sdc)
+FINAL_STAGE := 13_eco
 
 .PHONY: synth floorplan pins grid scan place picture check_floorplan test_check_floorplan \
-        clean_synth clean_floorplan clean_place FORCE
+        dplace cts groute route final gds eco views clock_report \
+        clean_synth clean_floorplan clean_place clean_route FORCE
 
 synth: $(BUILD_DIR)/synth/vsq.v
 floorplan: $(BUILD_DIR)/5_scan.odb
@@ -28,6 +38,14 @@ pins: $(BUILD_DIR)/3_pins.odb
 grid: $(BUILD_DIR)/4_grid.odb
 scan: $(BUILD_DIR)/5_scan.odb
 place: $(BUILD_DIR)/6_place.odb $(BUILD_DIR)/place.png
+dplace: $(BUILD_DIR)/7_dplace.odb
+cts: $(BUILD_DIR)/8_cts.odb $(BUILD_DIR)/clock_8_cts_slow.rpt $(BUILD_DIR)/clock_8_cts_fast.rpt
+groute: $(BUILD_DIR)/9_groute.odb $(BUILD_DIR)/groute.png
+route: $(BUILD_DIR)/10_route.odb
+final: $(BUILD_DIR)/11_final.odb $(BUILD_DIR)/clock_11_final_slow.rpt $(BUILD_DIR)/clock_11_final_fast.rpt
+gds: $(BUILD_DIR)/11_final.gds
+eco: $(BUILD_DIR)/13_eco.gds $(BUILD_DIR)/clock_13_eco_slow.rpt $(BUILD_DIR)/clock_13_eco_fast.rpt
+views: $(HANDOFF_FILES)
 
 # A stamp holds a file's hash and is rewritten only when that changes, so a stage
 # reruns for a change of content and never for a new date alone.
@@ -70,6 +88,77 @@ $(BUILD_DIR)/place.png: $(call hashes,$(BUILD_DIR)/6_place.odb flow/picture.tcl)
 	$(call logged,SMALL_PICTURE=$(abspath $(SMALL_PICTURE)) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl,$(BUILD_DIR)/picture.log)
 
+$(BUILD_DIR)/7_dplace.odb: $(call hashes,$(BUILD_DIR)/6_place.odb flow/dplace.tcl $(STAGE_COMMON))
+	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/dplace.tcl,dplace)
+
+$(BUILD_DIR)/8_cts.odb: $(call hashes,$(BUILD_DIR)/7_dplace.odb flow/cts.tcl $(STAGE_COMMON))
+	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/cts.tcl,cts)
+
+$(BUILD_DIR)/9_groute.odb: $(call hashes,$(BUILD_DIR)/8_cts.odb flow/groute.tcl $(STAGE_COMMON))
+	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/groute.tcl,groute)
+
+# layout and congestion after global route, to be looked at before detailed routing
+$(BUILD_DIR)/groute.png: $(call hashes,$(BUILD_DIR)/9_groute.odb flow/route_picture.tcl)
+	$(call logged,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  flow/route_picture.tcl,$(BUILD_DIR)/route_picture.log)
+
+$(BUILD_DIR)/10_route.odb: $(call hashes,$(BUILD_DIR)/9_groute.odb flow/droute.tcl $(STAGE_COMMON))
+	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/droute.tcl,droute)
+
+$(BUILD_DIR)/11_final.odb: $(call hashes,$(BUILD_DIR)/10_route.odb flow/final.tcl $(STAGE_COMMON))
+	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/final.tcl,final)
+
+$(BUILD_DIR)/13_eco.odb: $(call hashes,$(BUILD_DIR)/11_final.odb flow/eco.tcl $(STAGE_COMMON))
+	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/eco.tcl,eco)
+
+# Each layout is streamed by KLayout from its DEF. The register files have no layout in
+# the kit, so their cells are allowed to stay empty.
+GDS_INPUTS := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  --allow-empty 'fake.*' --top $(DESIGN)
+
+$(BUILD_DIR)/11_final.gds: $(call hashes,$(BUILD_DIR)/11_final.odb flow/gds.py)
+	$(call timed,$(PYTHON) flow/gds.py $(GDS_INPUTS) --def $(BUILD_DIR)/11_final.def $@,gds)
+
+$(BUILD_DIR)/13_eco.gds: $(call hashes,$(BUILD_DIR)/13_eco.odb flow/gds.py)
+	$(call timed,$(PYTHON) flow/gds.py $(GDS_INPUTS) --def $(BUILD_DIR)/13_eco.def $@,eco_gds)
+
+# clock skew and insertion delay, one corner a session
+$(BUILD_DIR)/clock_%_slow.rpt $(BUILD_DIR)/clock_%_fast.rpt: $(call hashes,$(BUILD_DIR)/%.odb flow/clock_report.tcl $(FLOW_COMMON))
+	for corner in slow fast; do \
+	  $(call logged,$(FUNC_SDC) CLOCK_STAGE=$* CLOCK_CORNER=$$corner $(PNR) $(PNR_FLAGS) flow/clock_report.tcl,$(BUILD_DIR)/clock_$*_$$corner.log) || exit 1; \
+	done
+	@cat $(BUILD_DIR)/clock_$*_slow.rpt $(BUILD_DIR)/clock_$*_fast.rpt
+
+clock_report: $(BUILD_DIR)/clock_$(FINAL_STAGE)_slow.rpt
+
+# hand-off views of the final layout
+$(HANDOFF_DIR)/vsq.gds: $(BUILD_DIR)/$(FINAL_STAGE).gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/vsq.v: $(BUILD_DIR)/$(FINAL_STAGE).odb
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/$(FINAL_STAGE).v $@
+# the kit has one set of extraction rules, so both corners get the same parasitics
+$(HANDOFF_DIR)/vsq_%.spef: $(BUILD_DIR)/$(FINAL_STAGE).odb
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/$(FINAL_STAGE).spef $@
+$(HANDOFF_DIR)/vsq_%.sdc: constraints/vsq_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/vsq.lef: $(BUILD_DIR)/$(FINAL_STAGE).odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(call logged,VIEW_STAGE=$(FINAL_STAGE) VIEW_DIR=$(HANDOFF_DIR) $(PNR) $(PNR_FLAGS) flow/abstract.tcl,$(HANDOFF_DIR)/lef.log)
+
+# The timing views are made from a copy of the functional SDC without its driving cell.
+$(BUILD_DIR)/views.sdc: $(SDC_FUNC)
+	grep -v '^set_driving_cell' $< > $@
+$(HANDOFF_DIR)/vsq_%.lib: $(BUILD_DIR)/$(FINAL_STAGE).odb $(BUILD_DIR)/views.sdc flow/timing_model.tcl
+	@mkdir -p $(@D)
+	$(call logged,VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(BUILD_DIR)/views.sdc \
+	  $(PNR) $(PNR_FLAGS) flow/timing_model.tcl,$(HANDOFF_DIR)/lib_$*.log)
+
 check_floorplan: $(BUILD_DIR)/6_place.odb
 	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(BUILD_DIR)/2_floorplan.def --placed $(BUILD_DIR)/6_place.def
@@ -91,3 +180,5 @@ clean_floorplan:
 	rm -f $(BUILD_DIR)/[2-5]_*.odb $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/pins.tcl
 clean_place:
 	rm -f $(BUILD_DIR)/6_place.* $(BUILD_DIR)/place*
+clean_route:
+	rm -rf $(BUILD_DIR)/[7-9]_* $(BUILD_DIR)/1[0-3]_* $(BUILD_DIR)/clock_* $(HANDOFF_DIR)

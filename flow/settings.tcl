@@ -19,7 +19,7 @@ set bank_order {u_bank0 u_bank1}
 set signal_layers M1-M7
 set clock_layers M4-M7
 set reserved_layer M7
-set reserved_share 0.333
+set reserved_share 0.3334
 set reserved_pitch 6.144
 
 # power grid
@@ -35,3 +35,30 @@ set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 
 
 # placement
 set place_density 0.62
+
+# detailed placement and repair
+set port_buffer BUFx4_ASAP7_75t_L
+set place_setup_margin 20
+
+# clock tree
+set macro_clock_pins {rclk wclk}
+set macro_gate_cell ICGx5_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 50
+set clock_cluster_size 24
+set cts_setup_margin 10
+set hold_margin 0
+
+# global and detailed route
+set route_setup_margin 5
+set route_calls 3
+set macro_route_layers {M5 M6}
+set macro_route_adjustment 0.3
+set antenna_margin 10
+
+# fill and final
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# routed repair
+set eco_setup_margin 0
+set eco_hold_margin 2

@@ -1,0 +1,15 @@
+source [file dirname [info script]]/platform.tcl
+
+# One corner a session: with both loaded, the fast view would take the slow clock to
+# output. The SDC has no set_driving_cell, which would add the port driver to every arc.
+set corner $::env(VIEW_CORNER)
+set stage $::env(VIEW_STAGE)
+set corner_map [dict get {slow {} fast {_SS_ _FF_}} $corner]
+
+read_db $build/$stage.odb
+foreach file $liberty_files { read_liberty [string map $corner_map $file] }
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_timing_model
+read_spef $build/$stage.spef
+write_timing_model -library_name vsq_$corner $::env(VIEW_DIR)/vsq_$corner.lib
