@@ -25,6 +25,11 @@ own_tests: test_check_floorplan test_check_place test_targets
 
 ci: function own_checks early own_tests
 
-# every stage to GDS, then the whole sign-off and the project's own scripts
-signoff: $(BUILD_DIR)/$(FINAL_STAGE).gds checks
+# every stage to GDS and the hand-off views, the project's own scripts on the final
+# layout, then the whole sign-off
+FINAL_CHECKS := SCAN_NETLIST=$(BUILD_DIR)/$(FINAL_STAGE).v TARGETS_DEF=$(BUILD_DIR)/$(FINAL_STAGE).def \
+  TARGETS_NETLIST=$(BUILD_DIR)/$(FINAL_STAGE).v
+
+signoff: $(BUILD_DIR)/$(FINAL_STAGE).gds views
+	$(MAKE) --no-print-directory checks $(FINAL_CHECKS)
 	$(SIGNOFF) run $(CONFIG)
