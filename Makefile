@@ -30,6 +30,9 @@ ci: function own_checks early own_tests
 FINAL_CHECKS := SCAN_NETLIST=$(BUILD_DIR)/$(FINAL_STAGE).v TARGETS_DEF=$(BUILD_DIR)/$(FINAL_STAGE).def \
   TARGETS_NETLIST=$(BUILD_DIR)/$(FINAL_STAGE).v
 
+# A failing own check does not stop the sign-off run; both verdicts are given and
+# either one fails the target.
 signoff: $(BUILD_DIR)/$(FINAL_STAGE).gds views
-	$(MAKE) --no-print-directory checks $(FINAL_CHECKS)
-	$(SIGNOFF) run $(CONFIG)
+	status=0; $(MAKE) --no-print-directory -k checks $(FINAL_CHECKS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off failed"; fi; exit $$status

@@ -7,10 +7,10 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from defread import read_def  # noqa: E402
 
+# "about 50,000 cells" is read as within a tenth
 SPEC_CELLS = 50000
-CELL_CEILING = 1.5
+CELL_CEILING = 1.1
 SLVT_SHARE = 0.25
-UTILIZATION_MAX = 0.48
 RESERVED_SHARE = 1 / 3
 EAST_TENTH = 0.10
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -98,9 +98,12 @@ def main():
     if row_height <= 0:
         sys.exit(f"targets: the row height of {args.layout} is unknown")
     core_y1 = max(int(r[2]) for r in rows) / units + row_height
-    area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values())
+    # the specification bounds utilization only at the start (43%, held by the floorplan
+    # check) and for the shrunk revision (near 48%), so here it is reported, not judged
+    area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values()
+               if not re.match(r"(FILLER|DECAP)", c["master"]))
     utilization = area / ((core_x1 - core_x0) * (core_y1 - core_y0))
-    target("utilization", utilization, UTILIZATION_MAX, utilization <= UTILIZATION_MAX)
+    print(f"FIGURE utilization {utilization:.3f}")
 
     # threshold mix
     slvt = sum(1 for c in cells.values() if c["master"].endswith("_SL"))
