@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL named, judged at the stage it
+reached. Setup is at SS and hold at FF, both in the functional mode; a figure
+marked (s) is the sign-off's, the others are the flow's own reports. Cells
+leave out taps and fillers. Records of the runs that decided something are the
+files beside this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - route overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - p1
+     - working tree between 4f1fc9f and 7acba21, 48 entries
+     - placement
+     - -108.1
+     - -16.5
+     - not timed
+     - not routed
+     - not routed
+     - 72,519
+     - 10,780
+   * - p2
+     - 49476cd, 32 entries
+     - placement
+     - -271.5
+     - -21.0
+     - not timed
+     - not routed
+     - not routed
+     - 72,531
+     - 10,223
+   * - p3
+     - 7c85164 and 58e8add
+     - placement
+     - +32.4
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 71,086
+     - 10,148
+   * - r1
+     - working tree of 17:30, 48 entries
+     - fill (11_final)
+     - -37.4 (s)
+     - -4.77 (s)
+     - +2.4 (s)
+     - not recorded
+     - 0 (s)
+     - 78,865
+     - 11,389
+   * - r2
+     - 7c85164
+     - routed repair (13_eco)
+     - +66.7 (s)
+     - 0.0 (s)
+     - +4.6 (s)
+     - 234 M6 tracks, no edge short
+     - 0 (s)
+     - 73,366
+     - 10,628
