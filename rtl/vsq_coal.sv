@@ -119,6 +119,7 @@ module vsq_coal #(
   logic [LINES-1:0]            evict_line_q;
   logic                        readback_valid_q;
   logic [2:0]                  readback_slot_q;
+  logic [SLOTS-1:0]            readback_turn_q;
 
   // write stage
   logic [1:0]                  write_valid_q;
@@ -565,7 +566,7 @@ module vsq_coal #(
 
   // slot to evict next cycle
   logic [SLOTS-1:0]            evict_candidate;
-  logic [4:0][SLOTS-1:0]       evict_class;
+  logic [3:0][SLOTS-1:0]       evict_class;
   logic [2:0]                  evict_pick;
   logic                        evict_found;
   logic                        evict_cold;
@@ -576,17 +577,16 @@ module vsq_coal #(
     spare_count = '0;
     for (int s = 0; s < SLOTS; s++) begin
       spare_count = spare_count + 4'(!slot_valid_q[s]);
-      evict_candidate[s] = slot_valid_q[s] & !slot_full_q[s] & !(evict_valid_q & evict_slot_q == 3'(s)) & !(read_valid_q & slot_line_q[s] == read_line_q);
-      // a slot waiting for its readback goes last, or the line may never be seen full
-      evict_class[0][s] = evict_candidate[s] & !slot_readback_q[s] & (slot_age_q[s] == 3'd7);
-      evict_class[1][s] = evict_candidate[s] & !slot_readback_q[s] & slot_age_q[s][2];
-      evict_class[2][s] = evict_candidate[s] & !slot_readback_q[s] & slot_age_q[s][1];
-      evict_class[3][s] = evict_candidate[s] & !slot_readback_q[s];
-      evict_class[4][s] = evict_candidate[s];
+      // a slot waiting for its readback is kept, as a line completed in it would never be seen full
+      evict_candidate[s] = slot_valid_q[s] & !slot_full_q[s] & !slot_readback_q[s] & !(evict_valid_q & evict_slot_q == 3'(s)) & !(read_valid_q & slot_line_q[s] == read_line_q);
+      evict_class[0][s] = evict_candidate[s] & (slot_age_q[s] == 3'd7);
+      evict_class[1][s] = evict_candidate[s] & slot_age_q[s][2];
+      evict_class[2][s] = evict_candidate[s] & slot_age_q[s][1];
+      evict_class[3][s] = evict_candidate[s];
     end
     evict_pick = '0;
     evict_found = 1'b0;
-    for (int g = 0; g < 5; g++) begin
+    for (int g = 0; g < 4; g++) begin
       for (int s = SLOTS - 1; s >= 0; s--) begin
         if (evict_class[g][s] && !evict_found) begin
           evict_pick = 3'(s);
@@ -611,7 +611,9 @@ module vsq_coal #(
   logic                        read_ready;
   logic                        read_issue;
   logic [SLOTS-1:0]            readback_candidate;
+  logic [SLOTS-1:0]            readback_turn;
   logic [2:0]                  readback_pick;
+  logic [SLOTS-1:0]            readback_turn_next;
   logic                        readback_issue;
   logic [1:0]                  issue_by;
   logic [1:0]                  fire_by;
@@ -644,14 +646,14 @@ module vsq_coal #(
     end
     read_ready = read_valid_q & !read_pending;
 
-    // the mask read port is shared with readback, and its output holds the line being offered
-    readback_pick = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
+    // the mask read port is shared with readback, and its output holds the line being offered.
+    // Readbacks go round the slots, because a slot that waits for one is never evicted.
+    for (int s = 0; s < SLOTS; s++) begin
       readback_candidate[s] = slot_valid_q[s] & slot_readback_q[s] & !(evict_valid_q & evict_slot_q == 3'(s));
-      if (readback_candidate[s]) begin
-        readback_pick = 3'(s);
-      end
     end
+    readback_turn = readback_candidate & readback_turn_q;
+    readback_pick = (|readback_turn) ? 3'(lowest_index16(16'(readback_turn))) : 3'(lowest_index16(16'(readback_candidate)));
+    readback_turn_next = ~((SLOTS'(2) << readback_pick) - SLOTS'(1));
 
     // wo_take arrives late from l1_ready. Every state that it touches is computed for both
     // values (index 1 when the output register is taken) and picked by it in the last level.
@@ -709,12 +711,16 @@ module vsq_coal #(
   logic [1:0][SLOTS-1:0]       slot_valid_by;
   logic [1:0][SLOTS-1:0]       slot_full_by;
   logic [1:0][SLOTS-1:0]       slot_readback_by;
+  logic [1:0][SLOTS-1:0]       readback_turn_by;
   logic                        read_buffered;
   logic [2:0]                  read_slot;
 
   always_comb begin
     read_buffered = buffered_q[read_line_q];
     read_slot = slot_of_q[read_line_q];
+    for (int t = 0; t < 2; t++) begin
+      readback_turn_by[t] = readback_by[t] ? readback_turn_next : readback_turn_q;
+    end
     for (int s = 0; s < SLOTS; s++) begin
       slot_assign_second[s] = go[1] & need_slot[1] & go_new_slot[1][s];
       slot_assign[s] = (go[0] & need_slot[0] & go_new_slot[0][s]) | slot_assign_second[s];
@@ -737,11 +743,13 @@ module vsq_coal #(
       slot_full_q <= '0;
       evict_valid_q <= 1'b0;
       readback_valid_q <= 1'b0;
+      readback_turn_q <= '0;
     end else begin
       slot_valid_q <= wo_take ? slot_valid_by[1] : slot_valid_by[0];
       slot_full_q <= wo_take ? slot_full_by[1] : slot_full_by[0];
       evict_valid_q <= evict_go;
       readback_valid_q <= readback_issue;
+      readback_turn_q <= wo_take ? readback_turn_by[1] : readback_turn_by[0];
     end
     evict_slot_q <= evict_pick;
     evict_row_q <= slot_line_q[evict_pick];
