@@ -2481,13 +2481,14 @@ module vsq_tb;
     end
     // one column of many lines per store, so every line leaves the mask buffer and comes back seven times
     push(make_config(8'd0, 1));
-    for (int round = 0; round < 2; round++) begin
+    // the 20-line round once left full lines unwritten when a re-entered slot was evicted early
+    for (int round = 0; round < 3; round++) begin
       int        count;
       int        order [8];
       bit [47:0] start;
       bench_op   first;
-      count = (round == 0) ? 9 : 12;
-      start = {region_vpn + 36'(3 + round), 12'h000};
+      count = (round == 0) ? 9 : ((round == 1) ? 12 : 20);
+      start = (round == 2) ? {region_vpn + 36'(3), 12'h800} : {region_vpn + 36'(3 + round), 12'h000};
       foreach (order[c]) begin
         order[c] = c;
       end
@@ -2517,7 +2518,7 @@ module vsq_tb;
           @(negedge clk);
         end
       end
-      cycles(30);
+      cycles(64);
       for (int l = 0; l < count; l++) begin
         longint unsigned line;
         line = longint'(first.element_pa(0, l)) & ~64'h3f;
