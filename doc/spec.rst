@@ -411,9 +411,13 @@ buffer lets two elements of different lines merge in one cycle.
 
 A line leaves the buffer, one a cycle, only when an element waits for a buffer
 slot, or when fewer than three slots are free and a slot has had no write for
-four cycles. Slots that still wait for their mask row to be read back leave
-last. A line that becomes full leaves the buffer and keeps a full flag, so its
-write-out mask is all ones.
+four cycles. A slot whose mask row has not yet been read back never leaves, and
+an element that needs a slot waits meanwhile, because a slot evicted before its
+read-back never forms the combined mask and its line is never seen as full.
+Read-backs are issued to the slots in turn. A line that becomes full leaves the
+buffer and keeps a full flag, so its write-out mask is all ones. While
+``l1_ready`` is held high, a full line is accepted by the L1 within 64 cycles of
+its last element's drain.
 
 Each line has a row-valid flag, set when its mask row is first written to the
 macro. A line whose flag is set and that re-enters the buffer has its row read
