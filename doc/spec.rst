@@ -1235,7 +1235,10 @@ The models leave out the following.
 * Pipeline: more than one element a store (a two-element version did not finish
   in five minutes), flush, fence, configuration, the front and data values. The
   case with no free line cannot be reached with two line slots, and the mask
-  buffer holds two lines.
+  buffer holds two lines. A re-entered line's mask row is read back in the same
+  step as its re-entry, so the model cannot evict a slot before its read-back.
+  That fault was found by the testbench (the 20-line round of ``test=remask``)
+  and not by the model.
 
 Copies of the models with one rule broken on purpose each gave a
 counterexample, and each counterexample has a test in the testbench. The broken
