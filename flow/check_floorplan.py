@@ -159,7 +159,8 @@ def main():
     check(l1_layers == {"M5"}, f"l1_ pins on M5 ({' '.join(sorted(l1_layers))})")
 
     # routing layers and the reserved M7 stripes
-    check(settings["signal_layers"] == "M1-M7", f"signal layers {settings['signal_layers']}")
+    low, high = (int(layer[1:]) for layer in settings["signal_layers"].split("-"))
+    check(1 <= low <= high == 7, f"signal layers {settings['signal_layers']} within M1 to M7, up to M7")
     check(all(int(layer[1:]) <= 7 for layer in layers if layer), f"pins on {' '.join(sorted(layers))}")
     stripes = sorted(b for b in placed["blockages"] if b[0] == settings["reserved_layer"])
     share = sum(b[3] - b[1] for b in stripes) / width if stripes else 0

@@ -14,14 +14,14 @@ set core_x [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicr
 set pair_width [expr {2 * 0.12 + 0.072}]
 set strap_offset [expr {$reserved_pitch - $pair_width / 2 - $core_x}]
 
-# standard cells: rails, a mesh on M5 and M6, and the top mesh on M8 and M9 with the block's pins
+# standard cells
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $reserved_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $mesh_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing 1.0 -pitch $top_pitch -offset 3.5
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing 1.0 -pitch $top_pitch -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing 1.0 -pitch $pin_pitch -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,16 +29,24 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M7 carries no straps. M6 and M8 both run east-west, so the M8 straps sit between the
 # M6 pairs and join the M5 straps by stacks through M6 and M7. The cuts keep the wider
 # pitch that V6 and V8 need on this kit.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# A stack from M5 to the 1.6 um M8 straps lands an M6 pad as tall as its via array,
+# and M6 shapes may be at most 0.64 um across, so the array keeps four rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Each macro draws about 6.3 mW with its clocks running, so it gets M5 straps across
-# its M4 rails at a close pitch, joined to the M6 mesh above.
+# The sign-off analysis injects a macro's current at the middle of each of its M4 rails,
+# so the macro grid puts close M5 straps across the whole macro and lifts them by stacks
+# straight to M8 straps of its own, which meet the M9 pins above. The M9 pitch is below
+# the macro width, so every macro is crossed by pins of both nets. Stacks that would fall
+# in a reserved M7 stripe are left out by pdngen, and over the macros M6 keeps only the
+# stack landings, so its tracks stay free for routing.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master \
   -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.5
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -spacing 0.072 -pitch $macro_strap_pitch -offset 0.5
+add_pdn_stripe -grid macros -layer M8 -width $top_width -spacing 1.0 -pitch $macro_top_pitch -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 

@@ -16,7 +16,8 @@ set coalescer_order {u_col0 u_col1 u_col2 u_col3 u_mask u_col4 u_col5 u_col6 u_c
 set bank_order {u_bank0 u_bank1}
 
 # routing
-set signal_layers M1-M7
+# signals start at M2: router wires on M1 widened cells' M1 over their V0 contacts
+set signal_layers M2-M7
 set clock_layers M4-M7
 set reserved_layer M7
 set reserved_share 0.3334
@@ -25,9 +26,12 @@ set reserved_pitch 6.144
 # power grid
 set rail_width 0.018
 set mesh_pitch 10.8
-set top_pitch 21.6
 set top_width 1.6
-set macro_strap_pitch 2.0
+set top_pitch 21.6
+set pin_pitch 5.4
+set macro_strap_width 0.216
+set macro_strap_pitch 1.2
+set macro_top_pitch 10.8
 
 # scan
 set scan_chains 16
