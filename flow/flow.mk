@@ -182,3 +182,9 @@ clean_place:
 	rm -f $(BUILD_DIR)/6_place.* $(BUILD_DIR)/place*
 clean_route:
 	rm -rf $(BUILD_DIR)/[7-9]_* $(BUILD_DIR)/1[0-3]_* $(BUILD_DIR)/clock_* $(HANDOFF_DIR)
+
+# the routed layout for the README
+LAYOUT_PICTURE ?= doc/vsq_layout.png
+layout_picture: $(BUILD_DIR)/$(FINAL_STAGE).odb flow/layout_picture.tcl
+	$(call logged,PICTURE_STAGE=$(FINAL_STAGE) LAYOUT_PICTURE=$(abspath $(LAYOUT_PICTURE)) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/layout_picture.tcl,$(BUILD_DIR)/layout_picture.log)

@@ -5,11 +5,12 @@ design = "design.json"
 # -D stage=11_final.
 [vars]
 stage = "13_eco"
+build = "build/vsq"
 
 [files]
-synth = "build/vsq/synth/vsq.v"
-def = "build/vsq/$stage.def"
-gds = "build/vsq/$stage.gds"
+synth = "$build/synth/vsq.v"
+def = "$build/$stage.def"
+gds = "$build/$stage.gds"
 
 [[mode]]
 name = "func"
