@@ -5,7 +5,7 @@ include flow/checks.mk
 SIGNOFF ?= signoff
 CONFIG ?= signoff/vsq.toml
 CI_DIR ?= build/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci function early own_checks own_tests signoff release
 
