@@ -109,8 +109,9 @@ runs.
        their enables, and the limit kept as stated.
      - power on the synthesized netlist with the activity of
        ``test=workload``, IR analysis on the first routed database
-     - open: 7.6% on VDD and 7.4% on VSS against 2% in a routed trial on earlier
-       RTL
+     - pass: 1.23% on VDD and 1.29% on VSS on the routed repair of the frozen
+       RTL (s2), after each macro got its own stacks to M8 (r2 and s1 read
+       8.7% and 8.2% before); power 57.4 mW, of which the macros take 38 mW
    * - R9
      - The unit table sums to about 51,000 cells and placement adds 5,000 to
        8,000, so 48 entries give 56,000 to 59,000 placed cells and revision B
@@ -120,7 +121,8 @@ runs.
        even value that comes nearest 50,000 placed cells, counting hold and
        tree cells.
      - first placement and clock-tree runs
-     - open: 71,000 placed cells at 32 entries (p3)
+     - open: 73,538 placed cells at 32 entries (s2), against about 50,000;
+       revision B would end near 54% utilization
    * - S1
      - After a change of address space a store uses a page that the page table
        still holds from the old space, and writes the wrong physical line.

@@ -823,12 +823,13 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, and M8 and
-M9 straps, with the block's supply pins on M9. The M5 strap pairs lie midway
-between the blocked M7 stripes, and each M8 strap joins them by via stacks
-through M6 and M7. M7 carries nothing else. The macros connect through a macro
-grid of M5 straps over each macro, landing on its M4 supply rails and joined to
-M6. The grid over the macro row is denser than over the logic, because it is
-sized for the macro power derived below.
+M9 straps, with the block's supply pins along every M9 strap. Over the logic the
+M5 strap pairs lie midway between the blocked M7 stripes, and M8 straps join
+them by via stacks through M6 and M7. Each macro has a grid of its own: close
+M5 straps across its M4 supply rails, its own M8 straps, and stacks straight
+from M5 to M8, so its current never runs sideways through the M6 mesh. M7
+carries nothing but the stacks, and none stands in a reserved stripe. The M9
+pitch is below the macro width, so every macro is crossed by pins of both nets.
 
 .. list-table::
    :header-rows: 1
@@ -841,13 +842,17 @@ sized for the macro power derived below.
    * - M5
      - pairs every 6.144 um, midway between M7 stripes
    * - M5 over a macro
-     - every 2.0 um
+     - 0.216 um every 1.2 um, two-cut bars at every M4 rail
    * - M6
-     - every 10.8 um
+     - 0.288 um every 10.8 um over the logic, only stack landings over macros
    * - M7
-     - only the via stacks from the M5 pairs to M8, at a cut pitch of 0.114 um
-   * - M8, M9
-     - 1.6 um wide every 21.6 um, supply pins on M9
+     - only the stacks from M5 to M8, cut pitch 0.114 um, at most four rows
+       of cuts, so that the M6 landing stays within the 0.64 um width limit
+   * - M8
+     - 1.6 um every 21.6 um over the logic, every 10.8 um over each macro
+   * - M9
+     - 1.6 um every 5.4 um, supply pins along every strap
+
 
 Threshold voltages
 ------------------
@@ -1159,8 +1164,18 @@ about 6.5 mW, the eleven about 71 mW, and the nine in the south row about 58 mW.
 The grid over the macro row is sized for that sum. Gating the macro clocks with
 their enables brings the figure nearer 1.5 mW on the workload. The limit and the
 1.5 mW stay as stated, so the check is stricter than the target.
-The Liberty is typical-only, so these figures are estimates. The cell power and
-the worst drop are measured in run ``...``.
+The Liberty is typical-only, so these figures are estimates.
+
+The sign-off judges the drop at the typical corner, against 2% of its 0.7 V
+supply (14 mV), which is looser than 2% of 0.63 V. The measured drop is held to
+the tighter 12.6 mV as well. On the workload of the frozen RTL (run s2) the block
+draws 57.4 mW, of which the macros take 38.0 mW with the 1.5 mW each, and the
+worst drop is 8.58 mV (1.23%) on VDD and 9.05 mV (1.29%) on VSS, both at clock
+buffers in the pin channels between macros, where the macro halos cut the core
+M5 straps. The worst macro node is a bank at 2.7 mV. For a bank at about 8.8 mA,
+the 10.5 mV aim of 1.5% allows 1.2 ohm from the pins; the measured path is about
+0.3 ohm, against about 16 ohm for the mask macro before each macro got its own
+stacks (run r2).
 
 
 Revision B
