@@ -10,7 +10,11 @@ recomputed its budgets, and reported only faults that they could show with a
 failing case. The plan was fixed for R1 to R9. The fixed plan was then reviewed
 again in the same way, which found S1 to S6, and the plan was fixed once more.
 Every fix is part of the specification. Later work that changes the
-architecture is reviewed the same way.
+architecture is reviewed the same way: the changes made for timing and size
+after the first placements (the 32-entry queue, the virtual-address queue of
+the sequencer, the coalescer's ring, pairing rules, idle timer and read-back
+rule) were given with the requirements and the specification to a reviewer
+who had no part in them, which found A1 to A5.
 
 Each finding is covered by a bench run (``test=NAME``), a protocol model or a
 flow run. The results are those of the twelve bench runs and the two models on
@@ -181,3 +185,51 @@ runs.
      - ``test=throughput``
      - pass: 1.988 elements a cycle for eight fields (``test=throughput``)
        with a six-entry buffer
+   * - A1
+     - With 32 entries, a ROB that retires each four-field, eight-segment
+       store only after its own completion stalls the next store about six
+       cycles, so back-to-back stores enter at about 1.45 elements a cycle.
+     - serious
+     - The interface states that the throughput assumes the ROB retires a
+       store as soon as it is the oldest micro-op that may commit, as it must
+       for a store larger than the queue. The queue stays at 32 entries for
+       size; 48 would also tolerate the late retire.
+     - ``test=workload``, ``test=throughput`` (ROB retiring at the head)
+     - pass under the stated ROB rule (1.992); not met for a ROB that waits
+       for completion, which the interface now excludes
+   * - A2
+     - The second element of a cycle joins only within the first one's 16 KiB
+       region. Unit-stride eight-field 64-bit stores that cross 4 KiB pages
+       mapped to scattered frames lose a cycle in some fields, about 1.94
+       elements a cycle by count; the four-field workload about 1.97.
+     - serious for eight-field stores, minor for the workload
+     - None yet. A small region table with a region index in each line tag
+       would let a pair span two regions.
+     - none: the bench's throughput runs do not cross pages with scattered
+       frames
+     - open, by reasoning only
+   * - A3
+     - A line re-entering the mask buffer with its read-back still pending and
+       selected for write-out would take only the buffered mask.
+     - serious
+     - Write-out ORs the mask macro's row whenever the row-valid flag is set,
+       which the RTL already does; the specification now says so.
+     - ``test=remask``
+     - not a fault of the RTL; specification text corrected
+   * - A4
+     - A slot evicted in the cycle its read-back data arrives could overwrite
+       the row with its new bits only.
+     - serious
+     - The eviction writes the slot's mask merged with the read data of that
+       cycle, which the RTL already does; the specification now says so.
+     - ``test=remask`` (20-line round)
+     - not a fault of the RTL; specification text corrected
+   * - A5
+     - A translation invalidate that waited only for the translated address
+       queue could empty the page table while an older pair sits in the
+       virtual-address queue.
+     - minor
+     - The invalidate also waits for the generator and the virtual-address
+       queue, as the RTL does; the specification now says so.
+     - ``test=invalidate``
+     - not a fault of the RTL; specification text corrected

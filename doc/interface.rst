@@ -984,6 +984,13 @@ Assumptions on the partners
 * The L1 follows the timing stated under the L1 write and accepts any line.
 * All partners take the same reset and drop their held transfers in it.
 
+The throughput figures assume that the ROB retires a store as soon as it is the
+oldest micro-op that may commit, before its completion, as it must for a store
+larger than the queue. A ROB that waits for each store's own completion before
+retiring it stalls back-to-back 32-element stores in a 32-entry queue for about
+six cycles each, which gives about 1.45 elements a cycle. The workload and
+throughput runs of the testbench retire that way.
+
 Where the ROB's order of retires is left open above, the testbench's ROB may
 retire a fence or a configuration before its completion. It retires a store
 before its completion only when the store has more elements than the queue

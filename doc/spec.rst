@@ -348,8 +348,9 @@ younger stores that have already been retired wait in the queue until the fence
 completes. A flush that removes an unretired fence drops the request in the
 next cycle.
 
-The sequencer reaches a translation invalidate in order. It waits until its
-address queue is empty and the answers to all requests already sent, which
+The sequencer reaches a translation invalidate in order. It waits until the
+address generator is idle, both its virtual-address queue and its translated
+address queue are empty, and the answers to all requests already sent, which
 serve the older stores, have arrived. It then empties the page table and
 completes. It sends no request for a younger store until the invalidate is
 retired or flushed. Every page that a younger store touches is therefore
@@ -411,9 +412,12 @@ buffer lets two elements of different lines merge in one cycle.
 
 A line leaves the buffer, one a cycle, only when an element waits for a buffer
 slot, or when fewer than three slots are free and a slot has had no write for
-four cycles. A slot whose mask row has not yet been read back never leaves, and
-an element that needs a slot waits meanwhile, because a slot evicted before its
-read-back never forms the combined mask and its line is never seen as full.
+four cycles. A slot whose mask row read-back has not been issued never leaves,
+and an element that needs a slot waits meanwhile. A slot whose read-back was
+issued in the cycle of its eviction writes the row from its mask merged with
+the read data of that cycle, so no earlier byte is lost. The rule is needed
+because a slot evicted before its read-back never forms the combined mask, and
+its line is never seen as full.
 Read-backs are issued to the slots in turn. A line that becomes full leaves the
 buffer and keeps a full flag, so its write-out mask is all ones. While
 ``l1_ready`` is held high, a full line is accepted by the L1 within 64 cycles of
@@ -453,8 +457,10 @@ A line wants to be written out:
 
 Lines that want out are selected round-robin, one a cycle. Write-out reads the
 line's row from the eight column macros and the mask macro into the L1 writer,
-taking the mask from the buffer where the line is still there. A row is not read
-and written in the same cycle. The line stays open, and searched, until the L1
+taking the mask from the buffer where the line is still there, ORed with the
+mask macro's row whenever the line's row-valid flag is set, so a line whose
+read-back is still pending keeps its earlier bytes. A row is not read and
+written in the same cycle. The line stays open, and searched, until the L1
 writer takes it. ``l1_ready`` enables the output register directly, so one line
 can leave each cycle, and the take signal only selects between next states of
 the coalescer that were computed in advance. The search ports report the lines
