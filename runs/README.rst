@@ -70,3 +70,23 @@ files beside this one.
      - 0 (s)
      - 73,366
      - 10,628
+   * - s1
+     - c33be38, clean checkout
+     - whole sign-off (13_eco)
+     - +66.7 (s)
+     - 0.0 (s)
+     - +4.6 (s)
+     - not recorded
+     - 115 (s)
+     - 73,366
+     - 10,628
+   * - s2
+     - d15ad80 (flow of 12cb29b)
+     - whole sign-off, SIGNOFF PASS
+     - +65.7 (s)
+     - 0.0 (s)
+     - +7.8 (s)
+     - not recorded
+     - 0 (s)
+     - 73,527
+     - 10,629
