@@ -1066,8 +1066,9 @@ period, 33 ps go to uncertainty and about 50 ps to 5% OCV, which leaves about
 
 The allocation leaves about 250 ps against the 1,028 ps. At placement the path
 (``query_word_q`` to ``rsp_replay``) keeps +105.3 ps at 32 entries (p3), against
-+12.8 ps in a trial at 48 entries. The routed slack is measured in run
-``...``.
++12.8 ps in a trial at 48 entries. In the routed repair of the frozen RTL
+(s2) the worst setup path of the whole block is in the sequencer at +65.7 ps,
+so the search path keeps at least that.
 
 Port budgets
 ------------
@@ -1153,8 +1154,9 @@ No search or allocation logic may follow a ready input in the same cycle. In
 p1, ``l1_ready`` reached the coalescer's write-out order through the take signal
 in the same cycle and missed by 108 ps on 166 endpoints. The coalescer now
 computes its next states in advance, and the take signal only selects between
-them. All paths meet at placement, with +32.4 ps worst slack (p3). The routed
-slack of these paths is measured in run ``...``.
+them. All paths meet at placement, with +32.4 ps worst slack (p3), and after
+routing the block's worst setup slack is +65.7 ps (s2), so these paths keep at
+least that.
 
 IR drop
 -------
@@ -1193,7 +1195,8 @@ die of 235.44 um by 117.72 um at 32 entries (p3), the width becomes 216.60 um
 and the strip is 18.84 um wide, inside the 23.54 um of the eastern tenth that
 was kept clear. Utilization rises from 43.07% to 43.07 / 0.92 = 46.8% at the
 floorplan, and to about 48% with the cells that the tree and hold repair add.
-The result is measured in run ``...``.
+Revision A ends at 49.4% (s2), six points above its start, so by the same
+growth revision B would end near 54%. Revision B has not been run.
 
 The frozen netlist of revision A is implemented again in the new outline, with
 only buffering and sizing changed. The layout is a scripted ECO on revision A's
