@@ -1265,22 +1265,26 @@ The models leave out the following.
   and not by the model.
 
 Copies of the models with one rule broken on purpose each gave a
-counterexample, and each counterexample has a test in the testbench. The broken
-rules, with the failure where it is not plain from the rule, are:
+counterexample. The broken rules, with the failure where it is not plain from
+the rule and the bench run that exercises the case, are:
 
 * a completion is still presented after a flush (the ROB drops a completion that
-  transfers after the flush is presented and before it is accepted);
-* a held completion is not withdrawn at a flush;
-* the next tag is not reset to the oldest flushed tag;
+  transfers after the flush is presented and before it is accepted):
+  ``test=flush``;
+* a held completion is not withdrawn at a flush: ``test=flush``;
+* the next tag is not reset to the oldest flushed tag: ``test=flush``;
 * a store completes at its first fault (an element below the final cut is not
-  written);
-* the L1 output register is not searched;
-* the L1 history is one cycle deep;
-* allocation has no bypass (two open lines for one address);
-* a re-entered line is not ORed with its mask row (the L1 mask misses a byte);
+  written): ``test=pages``;
+* the L1 output register is not searched: ``test=loads``;
+* the L1 history is one cycle deep: ``test=loads``;
+* allocation has no bypass (two open lines for one address): reached by the
+  random runs and ``test=throughput``, with no directed sequence;
+* a re-entered line is not ORed with its mask row (the L1 mask misses a byte):
+  ``test=remask``;
 * a line is written out while the pipeline register holds an element of it (the
-  mask sets a byte that was never written);
-* tag age is taken without the wrap bit.
+  mask sets a byte that was never written): reached by the random runs and
+  ``test=loads``, with no directed sequence;
+* tag age is taken without the wrap bit: ``test=loads``.
 
 A drain that does not wait for an older fence gave no failure in 300 s, because
 in-order retire already implies the wait. The wait is kept as a safeguard.
