@@ -75,7 +75,7 @@ for the protocol models. `FLOW_HOME` must point at the OpenROAD flow scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutant checks of the sign-off, the flow through global placement with its placement and floorplan checks, the equivalence proof of the placed netlist, the early sign-off on the placed layout, and each own check against its planted bad case |
+| `make ci` | the test command: lock, design, bench and mutant checks of the sign-off, the flow through global placement with its placement and floorplan checks, the equivalence proof of the placed netlist, the early sign-off on the placed layout, and the floorplan, placement and target checks against their planted bad cases (`make test_checks` also plants bad cases for the equivalence, scan and reset X checks, outside CI) |
 | `make signoff` | every stage from synthesis to the GDS and the hand-off views, the own checks on the final layout, then the whole sign-off |
 | `make model` | the two protocol models (outside CI) |
 | `make -f flow/flow.mk <stage>` | one flow stage: synth, floorplan, pins, grid, scan, place, dplace, cts, groute, route, final, eco, views |
