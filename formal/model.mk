@@ -10,6 +10,7 @@ FORMAL_THREADS ?= 4
 model: $(foreach m,$(FORMAL_MODELS),$(FORMAL_BUILD)/$(m).log)
 
 $(FORMAL_BUILD)/%.c: $(FORMAL_DIR)/%.m
+	@command -v rumur >/dev/null || { echo "model: rumur is missing (apt-get install rumur)"; exit 1; }
 	mkdir -p $(FORMAL_BUILD)
 	rumur --threads $(FORMAL_THREADS) --output $@ $<
 
