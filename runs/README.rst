@@ -90,3 +90,13 @@ files beside this one.
      - 0 (s)
      - 73,527
      - 10,629
+   * - s3
+     - ed2c71a, clean checkout
+     - whole sign-off, SIGNOFF PASS
+     - +65.7 (s)
+     - 0.0 (s)
+     - +7.8 (s)
+     - not recorded
+     - 0 (s)
+     - 73,527
+     - 10,629

@@ -16,8 +16,9 @@ behaviour [doc/interface.rst](doc/interface.rst), and the review of the plan
 
 ## Status
 
-The whole sign-off of revision A gives **SIGNOFF PASS** (run s2), but revision
-A is **not signed off**: the project's own target report fails on the placed
+The whole sign-off of revision A gives **SIGNOFF PASS** (run s2, and again
+from a fresh clone with `make signoff` in run s3), but revision A is **not
+signed off**: the project's own target report fails on the placed
 cell count, which stands with its figure in [signoff/pending](signoff/pending).
 The shrunk revision B has not been started.
 
