@@ -16,9 +16,10 @@ the sequencer, the coalescer's ring, pairing rules, idle timer and read-back
 rule) were given with the requirements and the specification to a reviewer
 who had no part in them, which found A1 to A5.
 
-Each finding is covered by a bench run (``test=NAME``), a protocol model or a
-flow run. The results are those of the twelve bench runs and the two models on
-the RTL at 32 entries, and of the placement runs p1 to p3 recorded with the
+Each row names the bench run (``test=NAME``), protocol model or flow run that
+exercises the finding, or says that none does (A2). The results are those of
+the twelve bench runs and the two models on the RTL at 32 entries, of the
+placement runs p1 to p3 and of the sign-off runs s1 to s3 recorded with the
 runs.
 
 .. list-table::
