@@ -22,7 +22,8 @@ early: $(BUILD_DIR)/6_place.def
 own_checks: place check_place check_floorplan equiv
 
 # each own check must fail on its planted bad case
-own_tests: test_check_floorplan test_check_place test_targets test_targets_revb test_pin_order
+own_tests: test_check_floorplan test_check_place test_targets test_targets_revb test_pin_order \
+  test_gating_share test_power_parts
 
 ci: function own_checks early own_tests
 

@@ -7,7 +7,8 @@ TARGETS_SYNTH ?=
 TARGETS_LEF ?= $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
                  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
 
-.PHONY: targets test_targets targets_revb test_targets_revb checks test_checks checks_revb test_checks_revb
+.PHONY: targets test_targets targets_revb test_targets_revb checks test_checks checks_revb test_checks_revb \
+        gating_share test_gating_share power_parts test_power_parts
 
 targets: $(TARGETS_DEF) $(TARGETS_NETLIST) signoff/targets.py
 	@mkdir -p $(CHECK_ROOT)
@@ -25,6 +26,64 @@ test_targets: signoff/targets.py tests/cases/targets_bad.def tests/cases/targets
 	@for name in slvt_share m7_reserved_tracks pins_dp_off_north pins_north_south_in_east_tenth macros_in_east_tenth; do \
 	  grep -q "^TARGET $$name .* FAIL$$" $(CHECK_ROOT)/targets_bad.log || { echo "targets did not fail $$name"; exit 1; }; done
 	@echo "test_targets: PASS, every planted miss was reported"
+
+# clock gating of the final netlist
+
+GATING_NETLIST ?= $(BUILD_DIR)/$(FINAL_STAGE).v
+GATING_DIR ?= $(CHECK_ROOT)/gating
+# unit floors as UNIT=PCT, total for all flops; none when empty
+GATING_MIN_SHARE ?=
+
+gating_share: $(GATING_NETLIST) flow/gating_share.py flow/unit_cells.py
+	@mkdir -p $(GATING_DIR)
+	$(PYTHON) flow/gating_share.py $(GATING_NETLIST) --lef $(TARGETS_LEF) \
+	  $(if $(GATING_MIN_SHARE),--min-share $(GATING_MIN_SHARE)) > $(GATING_DIR)/gating_share.txt 2>&1; \
+	  status=$$?; cat $(GATING_DIR)/gating_share.txt; exit $$status
+
+test_gating_share: flow/gating_share.py flow/unit_cells.py tests/cases/gating_wrong_clock.v
+	@mkdir -p $(GATING_DIR)
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gating_share \
+	    GATING_NETLIST=tests/cases/gating_wrong_clock.v GATING_DIR=$(GATING_DIR)/wrong_clock \
+	    > $(GATING_DIR)/wrong_clock.log 2>&1; then \
+	  cat $(GATING_DIR)/wrong_clock.log; echo "gating_share passed tests/cases/gating_wrong_clock.v"; false; \
+	fi
+	@grep -q '^gating_share: FAIL, 1 fault in' $(GATING_DIR)/wrong_clock.log || \
+	  { cat $(GATING_DIR)/wrong_clock.log; echo "gating_share ended without its own verdict on the one planted fault"; exit 1; }
+	@grep '^fault: flop u_seq.wrong_q.* comes from data net data_clock' $(GATING_DIR)/wrong_clock.log || \
+	  { echo "gating_share did not name the flop on a data net"; exit 1; }
+	@echo "test_gating_share: PASS, the flop on a data net was reported"
+
+# parts of the sign-off power report, from a run with --only power
+
+POWER_DIR ?= build/signoff/vsq
+POWER_INSTANCES ?= $(POWER_DIR)/power/instances.tsv
+POWER_REPORT ?= $(POWER_DIR)/report.json
+POWER_NETLIST ?= $(BUILD_DIR)/$(FINAL_STAGE).v
+POWER_LIMITS ?= signoff/vsq.limits.toml
+
+power_parts: flow/power_parts.py flow/gating_share.py flow/unit_cells.py
+	@mkdir -p $(GATING_DIR)
+	$(PYTHON) flow/power_parts.py --instances $(POWER_INSTANCES) --report $(POWER_REPORT) --netlist $(POWER_NETLIST) \
+	  --limits $(POWER_LIMITS) --lef $(TARGETS_LEF) > $(GATING_DIR)/power_parts.txt 2>&1; \
+	  status=$$?; cat $(GATING_DIR)/power_parts.txt; exit $$status
+
+test_power_parts: flow/power_parts.py tests/cases/power_parts_bad.tsv
+	@mkdir -p $(GATING_DIR)
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power_parts \
+	    POWER_INSTANCES=tests/cases/power_parts_bad.tsv POWER_NETLIST=tests/cases/gating_wrong_clock.v \
+	    GATING_DIR=$(GATING_DIR)/power_bad > $(GATING_DIR)/power_bad.log 2>&1; then \
+	  cat $(GATING_DIR)/power_bad.log; echo "power_parts passed tests/cases/power_parts_bad.tsv"; false; \
+	fi
+	@grep '^power_parts: FAIL, tests/cases/power_parts_bad.tsv line 10 has 3 fields' $(GATING_DIR)/power_bad.log || \
+	  { cat $(GATING_DIR)/power_bad.log; echo "power_parts did not report the cut row by its own verdict"; exit 1; }
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power_parts \
+	    POWER_INSTANCES=$(GATING_DIR)/no_such.tsv POWER_NETLIST=tests/cases/gating_wrong_clock.v \
+	    GATING_DIR=$(GATING_DIR)/power_missing > $(GATING_DIR)/power_missing.log 2>&1; then \
+	  cat $(GATING_DIR)/power_missing.log; echo "power_parts passed without an instance report"; false; \
+	fi
+	@grep '^power_parts: FAIL, the instance report cannot be read' $(GATING_DIR)/power_missing.log || \
+	  { cat $(GATING_DIR)/power_missing.log; echo "power_parts did not report the missing file by its own verdict"; exit 1; }
+	@echo "test_power_parts: PASS, the cut report and the missing one were refused"
 
 # revision B against revision A's final layout
 
@@ -77,5 +136,6 @@ checks_revb:
 test_checks_revb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(REVB_CHECKS) test_equiv_revb test_targets_revb
 
-checks: check_place equiv scan_sim xcheck xcheck_netlist targets
-test_checks: test_check_place test_equiv test_scan_sim test_xcheck test_targets test_targets_revb
+checks: check_place equiv scan_sim xcheck xcheck_netlist targets gating_share
+test_checks: test_check_place test_equiv test_scan_sim test_xcheck test_targets test_targets_revb \
+  test_gating_share test_power_parts
