@@ -364,7 +364,20 @@ module vsq_coal #(
       in_tail_q <= in_tail_q + RING_BITS'(arrive_count);
       in_count_q <= in_count_q - RING_COUNT'(go_count) + RING_COUNT'(arrive_count);
     end
-    for (int p = 0; p < COAL_PIPE; p++) begin
+  end
+
+  // ring payload, gated per entry
+  for (genvar p = 0; p < COAL_PIPE; p++) begin : g_ring
+    logic entry_clk;
+
+    vsq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (fill_first[p] | fill_second[p]),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (fill_first[p]) begin
         in_word_q[p] <= arrive_word;
         in_mask_q[p] <= arrive_mask;
@@ -501,6 +514,28 @@ module vsq_coal #(
       pending_valid_q <= pending_stay | enter_first | enter_second;
     end
     for (int k = 0; k < PENDING; k++) begin
+      for (int a = 0; a < PENDING; a++) begin
+        if (enter_first[k] || enter_second[k]) begin
+          pending_older_q[a][k] <= pending_stay[a] | (enter_first[a] & enter_second[k]);
+        end else if (enter_first[a] || enter_second[a]) begin
+          pending_older_q[a][k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // parked write payload, gated per position
+  for (genvar k = 0; k < PENDING; k++) begin : g_pending
+    logic entry_clk;
+
+    vsq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (enter_first[k] | enter_second[k]),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (enter_first[k]) begin
         pending_column_q[k] <= write_column_q[0];
         pending_row_q[k] <= write_row_q[0];
@@ -513,13 +548,6 @@ module vsq_coal #(
         pending_mask_q[k] <= write_mask_q[1];
         pending_data_q[k] <= write_data_q[1];
       end
-      for (int a = 0; a < PENDING; a++) begin
-        if (enter_first[k] || enter_second[k]) begin
-          pending_older_q[a][k] <= pending_stay[a] | (enter_first[a] & enter_second[k]);
-        end else if (enter_first[a] || enter_second[a]) begin
-          pending_older_q[a][k] <= 1'b0;
-        end
-      end
     end
   end
 
@@ -527,6 +555,7 @@ module vsq_coal #(
   logic [1:0][63:0]            write_bytes;
   logic [SLOTS-1:0][63:0]      slot_merged;
   logic [SLOTS-1:0]            slot_written;
+  logic [SLOTS-1:0]            readback_into;
   logic [SLOTS-1:0]            slot_full;
   logic [LINES-1:0]            full_line;
 
@@ -544,7 +573,8 @@ module vsq_coal #(
           slot_written[s] = 1'b1;
         end
       end
-      if (readback_valid_q && readback_slot_q == 3'(s)) begin
+      readback_into[s] = readback_valid_q & (readback_slot_q == 3'(s));
+      if (readback_into[s]) begin
         slot_merged[s] = slot_merged[s] | mask_rdata;
       end
       slot_full[s] = slot_valid_q[s] & (&slot_merged[s]);
@@ -749,17 +779,36 @@ module vsq_coal #(
     slot_readback_q <= wo_take ? slot_readback_by[1] : slot_readback_by[0];
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_assign[s]) begin
-        slot_line_q[s] <= slot_assign_second[s] ? go_line[1] : go_line[0];
-        slot_fresh_q[s] <= slot_assign_second[s] ? need_line[1] : need_line[0];
-        slot_mask_q[s] <= '0;
         slot_age_q[s] <= '0;
       end else begin
-        slot_mask_q[s] <= slot_merged[s];
         if (slot_written[s]) begin
           slot_age_q[s] <= '0;
         end else if (slot_age_q[s] != 3'd7) begin
           slot_age_q[s] <= slot_age_q[s] + 3'd1;
         end
+      end
+    end
+  end
+
+  // Slot payload, gated per slot. An assignment takes the first spare slot, or the last
+  // when two are spare, so those terms stand in for slot_assign and its late tag search.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic slot_clk;
+
+    vsq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (spare_first_slot[s] | (spare_last_slot[s] & spare_two) | slot_written[s] | readback_into[s]),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (slot_assign[s]) begin
+        slot_line_q[s] <= slot_assign_second[s] ? go_line[1] : go_line[0];
+        slot_fresh_q[s] <= slot_assign_second[s] ? need_line[1] : need_line[0];
+        slot_mask_q[s] <= '0;
+      end else begin
+        slot_mask_q[s] <= slot_merged[s];
       end
     end
   end
@@ -924,8 +973,21 @@ module vsq_coal #(
       order_new_valid_q[0] <= go[0] & need_line[0];
       order_new_valid_q[1] <= go[1] & need_line[1];
     end
-    order_q <= order_d;
     order_new_line_q <= go_line;
+  end
+
+  // the order moves only on a removal or an addition
+  logic order_clk;
+
+  vsq_clock_gate u_order_gate (
+    .clk     (clk),
+    .en      (read_new_q | (|order_new_valid_q)),
+    .test_en (scan_en),
+    .gclk    (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    order_q <= order_d;
   end
 
   // write-out stages
@@ -954,6 +1016,19 @@ module vsq_coal #(
       out_valid_q <= wo_take ? issue_by[1] : (issue_by[0] | out_valid_q);
     end
     read_line_q <= wo_take ? read_line_by[1] : read_line_by[0];
+  end
+
+  // a read issues only when it is ready, whichever value wo_take has
+  logic out_clk;
+
+  vsq_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (read_ready),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (read_issue) begin
       out_line_q <= read_line_q;
       out_buffer_mask_q <= (read_buffered ? slot_mask_q[read_slot] : '0) | {64{full_q[read_line_q]}};

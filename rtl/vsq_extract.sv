@@ -165,12 +165,25 @@ module vsq_extract (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_push) begin
-      desc_tag[desc_wr_fixed[3:0]] <= dq_tag;
-      desc_nf[desc_wr_fixed[3:0]] <= dq_nf;
-      desc_eew[desc_wr_fixed[3:0]] <= dq_eew;
-      desc_vl[desc_wr_fixed[3:0]] <= dq_vl;
+  // Descriptor payload, gated per slot. A flush may move the write slot off desc_wr, so
+  // every slot's gate opens for a store in the dispatch register in a flush cycle.
+  for (genvar s = 0; s < 16; s++) begin : g_desc
+    logic slot_clk;
+
+    vsq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (dq_valid & (dq_kind == KIND_STORE) & (flush_now | (desc_wr[3:0] == 4'(s)))),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (desc_push & (desc_wr_fixed[3:0] == 4'(s))) begin
+        desc_tag[s] <= dq_tag;
+        desc_nf[s] <= dq_nf;
+        desc_eew[s] <= dq_eew;
+        desc_vl[s] <= dq_vl;
+      end
     end
   end
 
@@ -423,12 +436,23 @@ module vsq_extract (
         pair_enable[0] <= pair_enable[1];
       end
     end
-    if (load1) begin
-      pair_tag[1] <= select_tag;
-      pair_chunk[1] <= select_data;
-      pair_position[1] <= select_position;
-      pair_enable[1] <= select_enable;
-    end
+  end
+
+  // slot 1 fills only while the sequencer holds back
+  logic pair1_clk;
+
+  vsq_clock_gate u_pair1_gate (
+    .clk     (clk),
+    .en      (load1),
+    .test_en (scan_en),
+    .gclk    (pair1_clk)
+  );
+
+  always_ff @(posedge pair1_clk) begin
+    pair_tag[1] <= select_tag;
+    pair_chunk[1] <= select_data;
+    pair_position[1] <= select_position;
+    pair_enable[1] <= select_enable;
   end
 
   assign el_valid = pair_valid[0];

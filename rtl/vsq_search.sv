@@ -5,6 +5,7 @@ module vsq_search #(
   input  logic                           clk,
   input  logic                           rst,
   input  logic                           rst_ready,
+  input  logic                           scan_en,
 
   // query
   input  logic                           q_valid,
@@ -117,18 +118,24 @@ module vsq_search #(
   logic [1:0][2:0]   query_care_q;
   logic [1:0][7:0]   query_bytes_q;
   logic [1:0][37:0]  query_line_q;
+  logic              query_clk;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      for (int c = 0; c < 2; c++) begin
-        query_word_q[c] <= q_addr[43:3];
-        query_care_q[c] <= care;
-        query_bytes_q[c] <= bytes;
-        query_line_q[c] <= q_addr[43:6];
-      end
-      query_tag_q <= q_tag;
-      query_below_q <= below;
+  vsq_clock_gate u_query_gate (
+    .clk     (clk),
+    .en      (accept),
+    .test_en (scan_en),
+    .gclk    (query_clk)
+  );
+
+  always_ff @(posedge query_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      query_word_q[c] <= q_addr[43:3];
+      query_care_q[c] <= care;
+      query_bytes_q[c] <= bytes;
+      query_line_q[c] <= q_addr[43:6];
     end
+    query_tag_q <= q_tag;
+    query_below_q <= below;
   end
 
   // age by tag index, once for all entries and busy stores

@@ -95,20 +95,27 @@ module vsq_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dp_ready_q) begin
-      dq_kind_q <= dp_kind;
-      dq_rob_q <= dp_rob;
-      dq_tag_q <= dp_tag;
-      dq_base_q <= dp_base;
-      dq_stride_q <= dp_stride;
-      dq_nf_q <= dp_nf;
-      dq_eew_q <= dp_eew;
-      dq_vl_q <= dp_vl;
-      dq_vstart_q <= dp_vstart;
-      dq_cfg_idle_q <= dp_cfg_idle;
-      dq_cfg_merge_q <= dp_cfg_merge;
-    end
+  logic dispatch_clk;
+
+  vsq_clock_gate u_dispatch_gate (
+    .clk     (clk),
+    .en      (dp_ready_q),
+    .test_en (scan_en),
+    .gclk    (dispatch_clk)
+  );
+
+  always_ff @(posedge dispatch_clk) begin
+    dq_kind_q <= dp_kind;
+    dq_rob_q <= dp_rob;
+    dq_tag_q <= dp_tag;
+    dq_base_q <= dp_base;
+    dq_stride_q <= dp_stride;
+    dq_nf_q <= dp_nf;
+    dq_eew_q <= dp_eew;
+    dq_vl_q <= dp_vl;
+    dq_vstart_q <= dp_vstart;
+    dq_cfg_idle_q <= dp_cfg_idle;
+    dq_cfg_merge_q <= dp_cfg_merge;
   end
 
   assign dq_valid = dq_valid_q;
@@ -192,24 +199,51 @@ module vsq_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (buf_push) begin
-      buf_inval[buf_wr_fixed[1:0]] <= dq_kind_q == KIND_INVAL;
-      buf_tag[buf_wr_fixed[1:0]] <= dq_tag_q;
-      buf_base[buf_wr_fixed[1:0]] <= dq_base_q;
-      buf_stride[buf_wr_fixed[1:0]] <= dq_stride_q;
-      buf_nf[buf_wr_fixed[1:0]] <= dq_nf_q;
-      buf_eew[buf_wr_fixed[1:0]] <= dq_eew_q;
-      buf_vl[buf_wr_fixed[1:0]] <= dq_vl_q;
-      buf_vstart[buf_wr_fixed[1:0]] <= dq_vstart_q;
+  // buffer payload, gated per slot. A flush may move the write slot off buf_wr, so
+  // every slot's gate opens on a push in a flush cycle.
+  logic [47:0] base1_sum_q;
+  logic [1:0]  base1_slot_q;
+  logic        base1_write_q;
+
+  for (genvar s = 0; s < 4; s++) begin : g_buf
+    logic slot_clk;
+    logic base1_clk;
+
+    vsq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (buf_push & (flush_now | (buf_wr[1:0] == 2'(s)))),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (buf_push & (buf_wr_fixed[1:0] == 2'(s))) begin
+        buf_inval[s] <= dq_kind_q == KIND_INVAL;
+        buf_tag[s] <= dq_tag_q;
+        buf_base[s] <= dq_base_q;
+        buf_stride[s] <= dq_stride_q;
+        buf_nf[s] <= dq_nf_q;
+        buf_eew[s] <= dq_eew_q;
+        buf_vl[s] <= dq_vl_q;
+        buf_vstart[s] <= dq_vstart_q;
+      end
+    end
+
+    vsq_clock_gate u_base1_gate (
+      .clk     (clk),
+      .en      (base1_write_q & (base1_slot_q == 2'(s))),
+      .test_en (scan_en),
+      .gclk    (base1_clk)
+    );
+
+    always_ff @(posedge base1_clk) begin
+      buf_base1[s] <= base1_sum_q;
     end
   end
 
   // the second element's base is summed in its own cycle and written one edge after the entry,
   // so a head that was pushed at the last edge takes it from the sum register
-  logic [47:0] base1_sum_q;
-  logic [1:0]  base1_slot_q;
-  logic        base1_write_q;
+  logic base1_sum_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -219,14 +253,16 @@ module vsq_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (buf_push) begin
-      base1_sum_q <= dq_base_q + dq_stride_q;
-      base1_slot_q <= buf_wr_fixed[1:0];
-    end
-    if (base1_write_q) begin
-      buf_base1[base1_slot_q] <= base1_sum_q;
-    end
+  vsq_clock_gate u_base1_sum_gate (
+    .clk     (clk),
+    .en      (buf_push),
+    .test_en (scan_en),
+    .gclk    (base1_sum_clk)
+  );
+
+  always_ff @(posedge base1_sum_clk) begin
+    base1_sum_q <= dq_base_q + dq_stride_q;
+    base1_slot_q <= buf_wr_fixed[1:0];
   end
 
   // ready assumes a transfer at this edge
@@ -372,33 +408,62 @@ module vsq_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // store fields, loaded at the start of a store
+  logic gen_store_clk;
+
+  vsq_clock_gate u_gen_store_gate (
+    .clk     (clk),
+    .en      (gen_start),
+    .test_en (scan_en),
+    .gclk    (gen_store_clk)
+  );
+
+  always_ff @(posedge gen_store_clk) begin
+    gen_tag <= buf_tag[head_slot];
+    gen_eew <= head_eew;
+    gen_empty <= buf_vl[head_slot] == '0;
+    gen_vl <= buf_vl[head_slot];
+    gen_vstart <= buf_vstart[head_slot];
+    gen_nf <= buf_nf[head_slot];
+    gen_step <= {head_stride[46:0], 1'b0};
+  end
+
+  // field start addresses, loaded at the start of a store and of each field
+  logic gen_field_clk;
+
+  vsq_clock_gate u_gen_field_gate (
+    .clk     (clk),
+    .en      (gen_start | (gen_advance & gen_field_last)),
+    .test_en (scan_en),
+    .gclk    (gen_field_clk)
+  );
+
+  always_ff @(posedge gen_field_clk) begin
     if (gen_start) begin
-      gen_tag <= buf_tag[head_slot];
-      gen_eew <= head_eew;
-      gen_empty <= buf_vl[head_slot] == '0;
-      gen_vl <= buf_vl[head_slot];
-      gen_left <= buf_vl[head_slot];
-      gen_vstart <= buf_vstart[head_slot];
-      gen_nf <= buf_nf[head_slot];
       gen_field <= '0;
-      gen_index <= '0;
-      gen_first <= 1'b1;
-      gen_step <= {head_stride[46:0], 1'b0};
-      gen_addr0 <= head_base;
-      gen_addr1 <= head_base1;
       gen_next0 <= head_base + head_width;
       gen_next1 <= head_base1 + head_width;
+    end else begin
+      gen_field <= gen_field + 3'd1;
+      gen_next0 <= field_next0;
+      gen_next1 <= field_next1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gen_start) begin
+      gen_left <= buf_vl[head_slot];
+      gen_index <= '0;
+      gen_first <= 1'b1;
+      gen_addr0 <= head_base;
+      gen_addr1 <= head_base1;
     end else if (gen_advance) begin
       gen_first <= 1'b0;
       if (gen_field_last) begin
-        gen_field <= gen_field + 3'd1;
         gen_index <= '0;
         gen_left <= gen_vl;
         gen_addr0 <= gen_next0;
         gen_addr1 <= gen_next1;
-        gen_next0 <= field_next0;
-        gen_next1 <= field_next1;
       end else begin
         gen_index <= gen_index + 10'd2;
         gen_left <= gen_left - 10'd2;
@@ -444,18 +509,28 @@ module vsq_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (vq_push) begin
-      vq_tag[vq_wr[0]] <= gen_tag;
-      vq_count[vq_wr[0]] <= gen_count;
-      vq_first[vq_wr[0]] <= gen_first;
-      vq_last[vq_wr[0]] <= gen_store_last;
-      vq_segment[vq_wr[0]] <= gen_index;
-      vq_started[vq_wr[0]] <= {gen_index + 10'd1 >= gen_vstart, gen_index >= gen_vstart};
-      vq_misaligned[vq_wr[0]] <= gen_misaligned;
-      vq_eew[vq_wr[0]] <= gen_eew;
-      vq_addr0[vq_wr[0]] <= gen_addr0;
-      vq_addr1[vq_wr[0]] <= gen_addr1;
+  // pair payload, gated per slot
+  for (genvar s = 0; s < 2; s++) begin : g_vq
+    logic slot_clk;
+
+    vsq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (vq_push & (vq_wr[0] == 1'(s))),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      vq_tag[s] <= gen_tag;
+      vq_count[s] <= gen_count;
+      vq_first[s] <= gen_first;
+      vq_last[s] <= gen_store_last;
+      vq_segment[s] <= gen_index;
+      vq_started[s] <= {gen_index + 10'd1 >= gen_vstart, gen_index >= gen_vstart};
+      vq_misaligned[s] <= gen_misaligned;
+      vq_eew[s] <= gen_eew;
+      vq_addr0[s] <= gen_addr0;
+      vq_addr1[s] <= gen_addr1;
     end
   end
 
@@ -639,20 +714,33 @@ module vsq_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aq_push) begin
-      aq_tag[aq_wr[2:0]] <= vq_tag[vq_rd[0]];
-      aq_count[aq_wr[2:0]] <= look_count;
-      aq_first[aq_wr[2:0]] <= vq_first[vq_rd[0]];
-      aq_last[aq_wr[2:0]] <= vq_last[vq_rd[0]];
-      aq_segment[aq_wr[2:0]] <= vq_segment[vq_rd[0]];
-      aq_started[aq_wr[2:0]] <= vq_started[vq_rd[0]];
-      aq_misaligned[aq_wr[2:0]] <= vq_misaligned[vq_rd[0]];
-      aq_eew[aq_wr[2:0]] <= vq_eew[vq_rd[0]];
-      aq_page0[aq_wr[2:0]] <= push_page0;
-      aq_page1[aq_wr[2:0]] <= push_page1;
-      aq_offset0[aq_wr[2:0]] <= look_addr0[11:0];
-      aq_offset1[aq_wr[2:0]] <= look_addr1[11:0];
+  // Pair payload, gated per slot. The gate opens for the slot at aq_wr while a pair is
+  // looked up, which keeps the page-table compare in aq_push off the gate's enable.
+  for (genvar s = 0; s < QUEUE_DEPTH; s++) begin : g_aq
+    logic slot_clk;
+
+    vsq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (look_valid & (aq_wr[2:0] == 3'(s))),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (aq_push & (aq_wr[2:0] == 3'(s))) begin
+        aq_tag[s] <= vq_tag[vq_rd[0]];
+        aq_count[s] <= look_count;
+        aq_first[s] <= vq_first[vq_rd[0]];
+        aq_last[s] <= vq_last[vq_rd[0]];
+        aq_segment[s] <= vq_segment[vq_rd[0]];
+        aq_started[s] <= vq_started[vq_rd[0]];
+        aq_misaligned[s] <= vq_misaligned[vq_rd[0]];
+        aq_eew[s] <= vq_eew[vq_rd[0]];
+        aq_page0[s] <= push_page0;
+        aq_page1[s] <= push_page1;
+        aq_offset0[s] <= look_addr0[11:0];
+        aq_offset1[s] <= look_addr1[11:0];
+      end
     end
   end
 

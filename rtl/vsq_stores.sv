@@ -2,6 +2,7 @@ module vsq_stores (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_ready,
+  input  logic         scan_en,
 
   // retire and flush
   input  logic         rt_valid,
@@ -293,8 +294,18 @@ module vsq_stores (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 16; e++) begin
+  // entry payload, gated per entry
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic entry_clk;
+
+    vsq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (write_hit[e] | done_hit[e] | inval_hit[e] | fence_hit[e] | retire_hit[e]),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (write_hit[e]) begin
         kind_q[e] <= dq_kind;
         rob_q[e] <= dq_rob;
