@@ -66,3 +66,24 @@ foreach row [lsort -index 0 $macro_rows] {
   puts $report [format "%-48s %8.1f %8.1f" {*}$row]
 }
 close $report
+
+# Gate enables, setup slack at the slow corner. A gate's clock pin sits above the leaf
+# buffers, so its enable has a shorter cycle than a flop's data input.
+if {$corner eq "slow"} {
+  set enable_rows {}
+  foreach pin [get_pins -of_objects $gates -filter "name == ENA"] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+      puts "clock_report: no setup check at [get_full_name $pin]"
+      exit 1
+    }
+    lappend enable_rows [list [get_full_name $pin] $slack]
+  }
+  set report [open $build/clock_${stage}_$corner.rpt a]
+  puts $report ""
+  puts $report [format "%-48s %8s" "gate enable, worst first" slack]
+  foreach row [lsort -real -index 1 $enable_rows] {
+    puts $report [format "%-48s %8.1f" {*}$row]
+  }
+  close $report
+}
