@@ -23,8 +23,8 @@ MACRO_LIB := $(LIB_DIR)/fakeregfile_64x64.lib
 CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
                $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
-.PHONY: equiv equiv_revb check_place scan_sim xcheck xcheck_netlist \
-        test_equiv test_equiv_revb test_check_place test_scan_sim test_xcheck
+.PHONY: equiv equiv_revb equiv_rtl check_place scan_sim xcheck xcheck_netlist \
+        test_equiv test_equiv_revb test_equiv_rtl test_check_place test_scan_sim test_xcheck
 
 # equivalence: the placed netlist against the rtl
 
@@ -116,6 +116,79 @@ test_equiv_revb: tools/equiv_netlists.yaml.in tests/cases/equiv_scan_in_cut.sed
 	  && grep -q 'difference for PO: u_coal.buffered_q\[0\]' $(CHECK_ROOT)/equiv_revb_bad/equiv_revb/run.log \
 	  || { echo "equiv_revb failed on the bad case, but not by a difference at u_coal.buffered_q[0]"; false; }
 	@echo "test_equiv_revb: PASS, the bad netlist was refuted"
+
+# equivalence: the working tree's rtl against release 1.0's, register by register
+
+EQUIV_RTL_RELEASE ?= 5751e81
+EQUIV_RTL_MAP ?= tools/equiv_rtl.map
+EQUIV_RTL_BUDGET ?= 300
+YOSYS ?= yosys
+
+# The checker reads only gates in the revised design, so both references are lowered to
+# Yosys's one-bit cells. Only the revised one has its x read as 0; the release keeps its x
+# free, so the revised design has to agree whatever value it takes.
+define lower_ref
+	$(YOSYS) -q -l $(1).log -p 'read_verilog -icells $(1)_words.v; techmap; $(3) \
+	  setattr -set keep 1 t:$$_DFF_* t:[A-Za-z]*; opt_clean; write_verilog -noattr -noexpr $(2)' \
+	  || { tail -5 $(1).log; echo "equiv_rtl: $(1)_words.v was not lowered to gates"; false; }
+endef
+
+# The checker pairs flops by instance name, and the references leave their registers
+# unnamed, so each flop is named after the net it drives. A register that moved takes its
+# release name from an assign or from the name map (tools/README.rst).
+define run_equiv_rtl
+	rm -rf $(1) && mkdir -p $(1)/in $(1)/release
+	@git cat-file -e '$(EQUIV_RTL_RELEASE)^{commit}' 2>/dev/null \
+	  || { echo "equiv_rtl: FAIL, commit $(EQUIV_RTL_RELEASE) of release 1.0 is not in this clone (git fetch --unshallow)"; false; }
+	git archive $(EQUIV_RTL_RELEASE) rtl | tar -x -C $(1)/release
+	$(SYNTH) ref --top vsq $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIB)) -o $(1)/golden_words.v \
+	  --findings $(1)/golden.findings $(1)/release/rtl/*.sv > $(1)/ref_golden.log 2>&1 \
+	  || { tail -20 $(1)/ref_golden.log; echo "equiv_rtl: the release reference was not written"; false; }
+	$(SYNTH) ref --top vsq $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIB)) -o $(1)/revised_words.v \
+	  --findings $(1)/revised.findings $(2) > $(1)/ref_revised.log 2>&1 \
+	  || { tail -20 $(1)/ref_revised.log; echo "equiv_rtl: the working tree's reference was not written"; false; }
+	$(call lower_ref,$(1)/golden,$(1)/golden_gates.v,)
+	$(call lower_ref,$(1)/revised,$(1)/revised_gates.v,setundef -zero;)
+	$(PYTHON) tools/equiv_rtl_names.py --golden $(1)/golden_gates.v --revised $(1)/revised_gates.v \
+	  $(if $(wildcard $(EQUIV_RTL_MAP)),--map $(EQUIV_RTL_MAP)) --out-golden $(1)/in/golden.v --out-revised $(1)/in/revised.v
+	cp $(1)/golden_words.v.boxes $(1)/in/golden.v.boxes
+	cp $(1)/revised_words.v.boxes $(1)/in/revised.v.boxes
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(CHECK_THREADS)|' -e 's|@BUDGET@|$(EQUIV_RTL_BUDGET)|' \
+	  tools/equiv_rtl.yaml.in > $(1)/job.yaml
+	cd $$(readlink -f $(1)) && timeout $$(( $(EQUIV_RTL_BUDGET) + 120 )) $(EQUIV) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' run.log; \
+	  if [ $$status -ne 0 ]; then grep -h 'difference for PO\|diagnosis' run.log | head -8; \
+	    echo "equiv_rtl: FAIL, exit $$status (0 equivalent, 1 not, 2 no answer, 3-5 refused or no run, 124 time-out)"; false; fi
+endef
+
+equiv_rtl: $(RTL_FILES) tools/equiv_rtl.yaml.in tools/equiv_rtl_names.py $(wildcard $(EQUIV_RTL_MAP))
+	$(call run_equiv_rtl,$(CHECK_ROOT)/equiv_rtl,$(abspath $(RTL_FILES)))
+	@echo "equiv_rtl: PASS, the RTL is equivalent to release 1.0 ($(EQUIV_RTL_RELEASE)) register by register"
+
+# The case narrows the enable of the dispatch port registers' clock gate in a copy of the
+# RTL. The checker spends most of its budget looking for a pairing by behaviour before it
+# reports a difference under names, so the case runs with a shorter one.
+EQUIV_RTL_CASE ?= tests/cases/equiv_rtl_dq_gate.sed
+EQUIV_RTL_CASE_BUDGET ?= 150
+
+test_equiv_rtl: $(RTL_FILES) tools/equiv_rtl.yaml.in tools/equiv_rtl_names.py $(EQUIV_RTL_CASE)
+	@rm -rf $(CHECK_ROOT)/equiv_rtl_bad && mkdir -p $(CHECK_ROOT)/equiv_rtl_bad/rtl
+	cp $(RTL_FILES) $(CHECK_ROOT)/equiv_rtl_bad/rtl/
+	sed -f $(EQUIV_RTL_CASE) $(filter %/vsq_seq.sv,$(RTL_FILES)) > $(CHECK_ROOT)/equiv_rtl_bad/rtl/vsq_seq.sv
+	@if cmp -s $(filter %/vsq_seq.sv,$(RTL_FILES)) $(CHECK_ROOT)/equiv_rtl_bad/rtl/vsq_seq.sv; then \
+	  echo "test_equiv_rtl: $(EQUIV_RTL_CASE) changed nothing in vsq_seq.sv (no clock gate enabled by dp_ready_q)"; false; fi
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv_rtl \
+	    RTL_FILES="$(addprefix $(CHECK_ROOT)/equiv_rtl_bad/rtl/,$(notdir $(RTL_FILES)))" CHECK_DIR=$(CHECK_ROOT)/equiv_rtl_bad \
+	    EQUIV_RTL_BUDGET=$(EQUIV_RTL_CASE_BUDGET) > $(CHECK_ROOT)/equiv_rtl_bad.log 2>&1; then \
+	  echo "equiv_rtl passed the RTL with a narrowed dispatch port gate"; false; \
+	fi
+	@grep -h 'Verdict:\|^equiv_rtl: FAIL' $(CHECK_ROOT)/equiv_rtl_bad.log || tail -5 $(CHECK_ROOT)/equiv_rtl_bad.log
+	@grep -q '^equiv_rtl: FAIL, exit 1 ' $(CHECK_ROOT)/equiv_rtl_bad.log \
+	  && grep -q 'difference for PO: u_seq\.dq_[a-z_]*_q_reg' $(CHECK_ROOT)/equiv_rtl_bad/equiv_rtl/run.log \
+	  && ! grep 'difference for PO' $(CHECK_ROOT)/equiv_rtl_bad/equiv_rtl/run.log | grep -qv 'PO: u_seq\.dq_' \
+	  || { echo "equiv_rtl failed on the bad case, but not by differences at the dispatch port registers alone"; false; }
+	@grep -h 'suspect:' $(CHECK_ROOT)/equiv_rtl_bad/equiv_rtl/run.log | head -2
+	@echo "test_equiv_rtl: PASS, the narrowed gate was refuted"
 
 # placement checks: constraints, macros, supplies
 
