@@ -19,11 +19,11 @@ early: $(BUILD_DIR)/6_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/6_place.def --out $(CI_DIR)/early
 
 # the flow through global placement, then its checks and the equivalence proof
-own_checks: place check_place check_floorplan equiv
+own_checks: place check_place check_floorplan equiv equiv_rtl
 
 # each own check must fail on its planted bad case
 own_tests: test_check_floorplan test_check_place test_targets test_targets_revb test_pin_order \
-  test_gating_share test_power_parts
+  test_gating_share test_power_parts test_equiv_rtl
 
 ci: function own_checks early own_tests
 

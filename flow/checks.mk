@@ -136,6 +136,6 @@ checks_revb:
 test_checks_revb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(REVB_CHECKS) test_equiv_revb test_targets_revb
 
-checks: check_place equiv scan_sim xcheck xcheck_netlist targets gating_share
+checks: check_place equiv equiv_rtl scan_sim xcheck xcheck_netlist targets gating_share
 test_checks: test_check_place test_equiv test_scan_sim test_xcheck test_targets test_targets_revb \
-  test_gating_share test_power_parts
+  test_gating_share test_power_parts test_equiv_rtl
