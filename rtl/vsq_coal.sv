@@ -779,6 +779,7 @@ module vsq_coal #(
     slot_readback_q <= wo_take ? slot_readback_by[1] : slot_readback_by[0];
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_assign[s]) begin
+        slot_line_q[s] <= slot_assign_second[s] ? go_line[1] : go_line[0];
         slot_age_q[s] <= '0;
       end else begin
         if (slot_written[s]) begin
@@ -792,6 +793,8 @@ module vsq_coal #(
 
   // Slot payload, gated per slot. An assignment takes the first spare slot, or the last
   // when two are spare, so those terms stand in for slot_assign and its late tag search.
+  // slot_line_q stays on the free clock, since it starts the paths to buffered_q, which
+  // lose too much of the cycle when launched behind this gate.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic slot_clk;
 
@@ -804,7 +807,6 @@ module vsq_coal #(
 
     always_ff @(posedge slot_clk) begin
       if (slot_assign[s]) begin
-        slot_line_q[s] <= slot_assign_second[s] ? go_line[1] : go_line[0];
         slot_fresh_q[s] <= slot_assign_second[s] ? need_line[1] : need_line[0];
         slot_mask_q[s] <= '0;
       end else begin
