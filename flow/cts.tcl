@@ -42,6 +42,7 @@ foreach item $macro_clocks {
   $gate_clock disconnect
   $gate_clock connect $feed
 }
+source [file dirname [info script]]/scan_reorder.tcl
 detailed_placement
 
 # port delays follow the tree from here on
