@@ -32,3 +32,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 
 [power]
 workload = "test=workload"
+
+# release 1.1: workload power at the typical corner, macros at 1.5 mW each included
+[[goal]]
+figure = "power_mw"
+max = 53.0

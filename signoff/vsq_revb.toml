@@ -45,3 +45,8 @@ workload = "test=workload"
 [[goal]]
 figure = "die_area_um2"
 max = 25498
+
+# release 1.1: workload power at the typical corner, macros at 1.5 mW each included
+[[goal]]
+figure = "power_mw"
+max = 53.0
