@@ -17,7 +17,11 @@ rule) were given with the requirements and the specification to a reviewer
 who had no part in them, which found A1 to A5. The plan of revision B (outline,
 macro moves, pins, grid, stripes, the ECO stages and what each may change) was
 given with the requirements and revision A's layout to one more reviewer with
-no part in it, which found B1 to B7.
+no part in it, which found B1 to B7. The clock-gating plan of release 1.1 (the
+groups, their load conditions and gate enables, the registers left on the free
+clock and the expected saving) was given with the requirements and release
+1.0's RTL and power report to a reviewer with no part in it, before the RTL
+changed, which found C1 to C8.
 
 Each row names the bench run (``test=NAME``), protocol model or flow run that
 exercises the finding. The results are those of the twelve bench runs and the
@@ -312,3 +316,78 @@ sign-off runs recorded with the runs.
      - ``targets_revb`` (``pins_east_order``, ``pins_east_offset``), planted
        case in ``test_targets_revb``
      - pass
+   * - C1
+     - Two wider gate enables add mutation sites that the bench cannot reach.
+       Without its readback term, the mask slot's gate drops the readback bits
+       from ``slot_mask_q``, so a line completed by a readback leaves later but
+       correctly, and every bench run passes. The same holds for the second
+       term of a gate on ``pending_older_q``.
+     - serious
+     - The readback term is one signal (``readback_into``) that both the mask
+       merge and the gate read, so it adds no mutation site of its own.
+       ``pending_older_q`` stays on the free clock (0.04 mW in release 1.0).
+     - the sign-off's mutants check on the release 1.1 RTL
+     - pass: 28 of 30 and 20 of 20, the same two survivors as release 1.0
+   * - C2
+     - A gate for ``hold_tag_q`` and ``inval_tag_q`` drives nine flops, which
+       can leave its clock with no tree.
+     - serious
+     - Both registers stay on the free clock.
+     - the sign-off's clocks check
+     - pass (run g1, revision A)
+   * - C3
+     - The worst setup paths of release 1.0 launch from or end at registers
+       that the plan gates (``gen_step`` to ``gen_addr1`` +48.9 ps,
+       ``slot_line_q`` to ``buffered_q`` +49.4 ps, ``dq_stride_q`` to
+       ``base1_sum_q`` +59.9 ps), and a gate above their common clock buffer
+       takes away most of their clock reconvergence credit.
+     - serious
+     - The flow's reports and the sign-off's slack are compared on these paths
+       before and after. Run g1 kept +38.4 ps at sign-off, but the flow's 20
+       worst paths all started at ``slot_line_q`` behind its slot's gate, with
+       +16.1 ps left in revision B, so ``slot_line_q`` went back to the free
+       clock.
+     - runs g1 to g4, the sign-off's slack check
+     - +38.6 ps (A) and +23.8 ps (B) in the flow's reports (run g3)
+   * - C4
+     - The saving is estimated at 4.4 to 5.4 mW against the 4.72 mW needed, and
+       the named fallback (the scan paths' hold buffers, 0.43 mW for all hold
+       buffers) cannot cover a shortfall.
+     - serious
+     - The power is judged on the first routed layout of both revisions before
+       sign-off.
+     - run g1 (``signoff --only power`` on both layouts)
+     - 52.56 mW (A) and 52.79 mW (B)
+   * - C5
+     - The mask slot's gate opens whenever the slot is the last spare one,
+       0.77 of the cycles for slot 7, although an assignment takes it only when
+       two slots are spare.
+     - minor
+     - The term is ``spare_last_slot[s] & spare_two``, which still covers every
+       assignment for any register values.
+     - the equivalence proof of the RTL against release 1.0
+     - pass (``make equiv_rtl``)
+   * - C6
+     - The dispatch payload has 145 flops, not 146.
+     - minor
+     - The specification gives 145.
+     - ``make gating_share``
+     - pass
+   * - C7
+     - The equivalence proof of a gated register against its release 1.0 form
+       needs the checker to treat each gate as a load enable, and a wrong
+       enable could end as no answer instead of a counterexample.
+     - minor
+     - The proof's job takes the gates as enables and a wall-clock budget, any
+       exit but 0 fails, and a planted wrong enable must be refuted.
+     - ``make equiv_rtl`` and ``make test_equiv_rtl``
+     - pass: all 11,681 register bits paired by name, and the planted case
+       refuted at the dispatch port registers alone (exit 1)
+   * - C8
+     - Some enables come through logic (the ring's fills, the store table's
+       hits, the parked writes), which breaks the rule that an enable comes
+       from a register unless its timing is shown.
+     - minor
+     - The slow clock report lists the setup slack at every gate's enable pin.
+     - ``flow/clock_report.tcl`` (``clock_13_eco_slow.rpt``)
+     - pass: the new gates' worst is +104.0 ps (run g1)

@@ -739,6 +739,17 @@ placement the flops are sorted into 16 bands of rows with equal counts, and each
 chain runs east along the lower half of its band and back west along the upper
 half. ``scan_en`` is given its own buffer tree.
 
+Once the clock tree is built, the chains are stitched again. Each chain takes
+the band of rows at the flops' legal positions, and the flops of one clock leaf
+follow one another, the leaves of the lower half running east and those of the
+upper half west. A shift path between two flops of one leaf sees nearly the same
+clock at both ends and needs no hold buffer, while one between leaves under
+different gates shares only the root of the tree. In run g1, before this step,
+7,371 of the 11,635 shift paths between flops ran between leaves, and 4,042 hold
+buffers sat on scan inputs. In run g3, 1,698 do, and 1,041 hold buffers sit on
+scan inputs. Revision B keeps revision A's chains, since its netlist is revision
+A's.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
@@ -750,10 +761,226 @@ half. ``scan_en`` is given its own buffer tree.
    * - ``scan_en`` tree
      - 678 buffers in 13 levels
 
-Clock gates (``vsq_clock_gate``, one ICG cell each) gate the entry payloads, the
-line tags, the page table, the extractor buffer, the L1 output register and the
-read and write clocks of each macro. Their test enable is ``scan_en``. The gate
-enables come from registers.
+Clock gating
+------------
+
+Clock gates (``vsq_clock_gate``, one ICG cell each) stop the clock of every group
+of registers that holds its value on most cycles. Their test enable is
+``scan_en``, so every gated clock runs in shift and capture. Each gate covers one
+group of registers that share a load condition, and its enable is either that
+condition or a wider one formed from registers. In the second case the load
+condition stays in the register's ``always_ff``, so a cycle in which the gate
+opens and the condition is false still holds the value. No gated register has a
+reset, so every register with a synchronous reset stays clocked while the reset
+is asserted.
+
+Release 1.0 had 98 gates: the queue entry payloads, the line tags, the page
+table, the extractor's store-data port and beat buffer, the L1 output register
+and the read and write clocks of each macro. Release 1.1 adds 77.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 7 8 37
+
+   * - unit
+     - registers
+     - gates
+     - flops
+     - gate enable
+   * - ``u_seq``
+     - dispatch port payload (``dq_kind_q`` to ``dq_cfg_merge_q``)
+     - 1
+     - 145
+     - ``dp_ready_q``
+   * - ``u_seq``
+     - dispatch buffer slot (``buf_inval`` to ``buf_vstart``)
+     - 4
+     - 127 each
+     - ``buf_push & (flush_now | buf_wr == s)``, wider than the write
+       condition, which uses ``buf_wr_fixed``
+   * - ``u_seq``
+     - second base of a slot (``buf_base1``)
+     - 4
+     - 48 each
+     - ``base1_write_q & base1_slot_q == s``
+   * - ``u_seq``
+     - ``base1_sum_q``, ``base1_slot_q``
+     - 1
+     - 50
+     - ``buf_push``
+   * - ``u_seq``
+     - store fields of the generator (``gen_tag``, ``gen_eew``, ``gen_empty``,
+       ``gen_vl``, ``gen_vstart``, ``gen_nf``, ``gen_step``)
+     - 1
+     - 79
+     - ``gen_start``
+   * - ``u_seq``
+     - field start (``gen_field``, ``gen_next0``, ``gen_next1``)
+     - 1
+     - 99
+     - ``gen_start | gen_advance & gen_field_last``
+   * - ``u_seq``
+     - virtual pair slot (``vq_tag`` to ``vq_addr1``)
+     - 2
+     - 121 each
+     - ``vq_push & vq_wr[0] == s``
+   * - ``u_seq``
+     - address pair slot (``aq_tag`` to ``aq_offset1``)
+     - 8
+     - 53 each
+     - ``look_valid & aq_wr == s``, wider than ``aq_push``, which holds the
+       page-table compare
+   * - ``u_stores``
+     - table entry (``kind_q`` to ``merge_q``)
+     - 16
+     - 33 each
+     - the entry's dispatch, completion, invalidate, fence or retire hit
+   * - ``u_extract``
+     - descriptor slot (``desc_tag`` to ``desc_vl``)
+     - 16
+     - 20 each
+     - ``dq_valid & dq_kind == store & (flush_now | desc_wr == s)``, wider than
+       the write condition
+   * - ``u_extract``
+     - second element pair (``pair_*[1]``)
+     - 1
+     - 141
+     - ``load1``
+   * - ``u_coal``
+     - input ring entry (``in_word_q``, ``in_mask_q``, ``in_data_q``)
+     - 4
+     - 113 each
+     - ``fill_first[p] | fill_second[p]``
+   * - ``u_coal``
+     - parked write (``pending_column_q`` to ``pending_data_q``)
+     - 6
+     - 80 each
+     - ``enter_first[k] | enter_second[k]``
+   * - ``u_coal``
+     - mask slot (``slot_fresh_q``, ``slot_mask_q``)
+     - 8
+     - 65 each
+     - ``spare_first_slot[s] | spare_last_slot[s] & spare_two``, or a write or
+       readback into the slot, wider than the assignment, which waits for the
+       tag search
+   * - ``u_coal``
+     - allocation order (``order_q``)
+     - 1
+     - 160
+     - ``read_new_q | order_new_valid_q[0] | order_new_valid_q[1]``
+   * - ``u_coal``
+     - write-out line (``out_line_q``, ``out_buffer_mask_q``,
+       ``out_row_valid_q``)
+     - 1
+     - 70
+     - ``read_ready``, wider than ``read_issue``, which the late ``wo_take``
+       selects
+   * - ``u_search0``, ``u_search1``
+     - query register (both copies of word, care, bytes and line, tag, age)
+     - 1 each
+     - 201 each
+     - ``accept``
+
+The gate sits above the leaf buffers, so its enable has less of the cycle than
+a flop's data input. The enables of the ring entries, the second element pair
+and the query registers come through logic from another unit or from the load
+query port. Their slack, and that of every other gate, is reported at the slow
+corner beside the clock tree (``clock_13_eco_slow.rpt``, built by
+``flow/clock_report.tcl``).
+
+These registers stay on the free clock:
+
+* every register with a synchronous reset (valid bits, pointers, counters,
+  readies and state);
+* registers that load on nearly every busy cycle, so that a gate would save
+  nothing: the sequencer's allocation, cut and completion registers, its
+  address generators and translation request and answer registers, the retire
+  port and completion registers of the store table, the first element pair, the
+  queue's bank output registers and the coalescer's write stage;
+* registers that load every cycle and have no load condition, exact or wider,
+  that can be formed from registers: the coalescer's slot numbers, row-valid
+  bits, idle counts, eviction and readback registers, slot ages and read line,
+  the search units' match vectors and blocking item, ``flush_tag_q``,
+  ``fix_index_q`` and ``req_page``;
+* the L1 writer's two history lines, which follow the output register a cycle
+  later. They change only after a take, but without a reset their equality to
+  the output register holds only from reachable states, so a gate on them could
+  not be proved equal to release 1.0 register by register;
+* ``hold_tag_q`` and ``inval_tag_q``, nine flops in the netlist, which a gate
+  of their own would leave with too few sinks for a clock tree;
+* the coalescer's ``slot_line_q``, which starts the worst setup paths of the
+  block (to ``buffered_q``). Behind the slot's gate these paths shared only the
+  root buffer with their capture clock, lost half of their clock reconvergence
+  credit and kept +29.4 ps in revision A and +16.1 ps in revision B (run g1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 14 14 24
+
+   * - unit
+     - flops
+     - gated in 1.0
+     - gated in 1.1
+     - gates
+     - share in 1.1
+   * - ``u_seq``
+     - 2,550
+     - 276
+     - 2,011
+     - 30
+     - 78.9%
+   * - ``u_stores``
+     - 658
+     - 0
+     - 528
+     - 16
+     - 80.2%
+   * - ``u_extract``
+     - 1,524
+     - 888
+     - 1,332
+     - 20
+     - 87.4%
+   * - ``u_stq``
+     - 1,943
+     - 1,760
+     - 1,760
+     - 36
+     - 90.6%
+   * - ``u_search0``, ``u_search1``
+     - 300 each
+     - 0
+     - 201 each
+     - 1 each
+     - 67.0%
+   * - ``u_coal``
+     - 3,681
+     - 1,216
+     - 2,898
+     - 70
+     - 78.7%
+   * - ``u_l1out``
+     - 693
+     - 614
+     - 614
+     - 1
+     - 88.6%
+   * - top (``r1``, ``r2``)
+     - 2
+     - 0
+     - 0
+     - 0
+     - 0%
+   * - total
+     - 11,651
+     - 4,754
+     - 9,545
+     - 175
+     - 81.9%
+
+The counts are those of the final netlists of release 1.0 (run s6) and release
+1.1 (run g3), from ``flow/gating_share.py`` (``make gating_share``). The gate
+counts include the 22 gates of the macro clocks.
 
 
 Memories

@@ -163,3 +163,53 @@ this one.
      - 0 (s)
      - 75,134 and 75,473
      - 10,843 and 10,802
+   * - g0
+     - a0eeba5 (release 1.0), rebuilt to the routed repair, revision A
+     - routed repair, sign-off power only: 57.718 mW
+     - +48.5
+     - 0.0
+     - +8.1
+     - as s6
+     - 0
+     - 75,145
+     - not measured
+   * - g1
+     - 367b58d, the first gated RTL, both revisions
+     - whole sign-off of A (record only failed), power of B
+     - +38.4 (s) and +16.1
+     - 0.0 (s)
+     - +6.0 (s) and +7.1
+     - 342 and 128 tracks on 239 and 118 edges, none short
+     - 0 (s) and 0
+     - 75,673 and 76,697
+     - 10,921 (s) and not measured
+   * - g2
+     - 367b58d, chains stitched again by clock leaf, revision A
+     - routed repair
+     - +14.8
+     - 0.0
+     - +8.3
+     - not read
+     - 0
+     - 73,113
+     - not measured
+   * - g3
+     - 873b7c7 and 30447ae, both revisions
+     - routed repair, sign-off power of both, own checks of A
+     - +38.6 and +23.8
+     - 0.0
+     - +8.8 and +7.7
+     - 386 and 227 tracks on 246 and 170 edges, none short
+     - 0 and 0
+     - 73,372 and 73,274
+     - not measured
+   * - g4
+     - 873b7c7 without the restitching, both revisions
+     - routed repair
+     - +28.5 and +11.1
+     - 0.0
+     - +7.4 and +6.5
+     - not read
+     - 0 and 0
+     - 77,358 and 77,493
+     - not measured
