@@ -334,7 +334,7 @@ sign-off runs recorded with the runs.
      - serious
      - Both registers stay on the free clock.
      - the sign-off's clocks check
-     - pass (run g1, revision A)
+     - pass (runs g1 and s7)
    * - C3
      - The worst setup paths of release 1.0 launch from or end at registers
        that the plan gates (``gen_step`` to ``gen_addr1`` +48.9 ps,
@@ -348,7 +348,7 @@ sign-off runs recorded with the runs.
        +16.1 ps left in revision B, so ``slot_line_q`` went back to the free
        clock.
      - runs g1 to g4, the sign-off's slack check
-     - +38.6 ps (A) and +23.8 ps (B) in the flow's reports (run g3)
+     - +46.4 ps (A) and +33.3 ps (B) at sign-off (run s7)
    * - C4
      - The saving is estimated at 4.4 to 5.4 mW against the 4.72 mW needed, and
        the named fallback (the scan paths' hold buffers, 0.43 mW for all hold
@@ -356,8 +356,8 @@ sign-off runs recorded with the runs.
      - serious
      - The power is judged on the first routed layout of both revisions before
        sign-off.
-     - run g1 (``signoff --only power`` on both layouts)
-     - 52.56 mW (A) and 52.79 mW (B)
+     - runs g1 and g3 (``signoff --only power`` on both layouts), s7
+     - 52.50 mW (A) and 52.41 mW (B) (run s7)
    * - C5
      - The mask slot's gate opens whenever the slot is the last spare one,
        0.77 of the cycles for slot 7, although an assignment takes it only when
@@ -390,4 +390,4 @@ sign-off runs recorded with the runs.
      - minor
      - The slow clock report lists the setup slack at every gate's enable pin.
      - ``flow/clock_report.tcl`` (``clock_13_eco_slow.rpt``)
-     - pass: the new gates' worst is +104.0 ps (run g1)
+     - pass: the new gates' worst is +170.0 ps in revision A (run s7)

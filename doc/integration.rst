@@ -11,15 +11,16 @@ strip of 18.846 um along the east edge, the east pins move with the new edge,
 and every other pin keeps its position. The behaviour at the ports is given in
 the interface specification and the design behind it in the specification.
 
-Revision A is the layout of the RTL of commit 5751e81, judged by the whole
-sign-off in run s4a. Revision B is revision A's final netlist placed and routed
-again in the smaller outline by a scripted ECO that changes only buffers and
-sizes, judged by run s4b. Both runs gave SIGNOFF PASS. Run s4b also held
-revision B to revision A's final layout and found no change in the logic
-beyond buffers and sizes, in the ports, or in the pins and their order apart
-from the positions of the 73 east pins. Each figure below names the run whose
-final layout it was read from. Figures of the timing views and the abstract
-come from ``make handoff`` on the layouts of runs s4a and s4b.
+The layouts are those of release 1.1. Revision A is the layout of the RTL of
+commit 873b7c7, built by run s7 from a clean checkout of commit ff7a815 and
+judged by the whole sign-off in that run. Revision B is revision A's final
+netlist placed and routed again in the smaller outline by a scripted ECO that
+changes only buffers and sizes, judged in the same run. Both revisions gave
+SIGNOFF PASS. Run s7 also held revision B to revision A's final layout and
+found no change in the logic beyond buffers and sizes, in the ports, or in the
+pins and their order apart from the positions of the 73 east pins. Each figure
+below names the run whose final layout it was read from. Figures of the timing
+views and the abstract come from ``make handoff`` on the layouts of run s7.
 
 
 Views
@@ -47,8 +48,8 @@ is missing.
      - ``signoff/vsq.toml``
      - ``signoff/vsq_revb.toml``
    * - sign-off run and verdict
-     - s4a, PASS
-     - s4b, PASS
+     - s7, PASS
+     - s7, PASS
    * - pin order (committed)
      - ``doc/pin_order_a.txt``
      - ``doc/pin_order_b.txt``
@@ -98,7 +99,7 @@ under the clock below.
 The views order their clock-to-output delays as the corners do, so no view
 takes its delays from another corner. The table gives the late rising arc at a
 clock transition of 0 and the SDC's load of 4 fF, interpolated in the views
-that ``make handoff`` wrote on the layouts of runs s4a and s4b.
+that ``make handoff`` wrote on the layouts of run s7.
 
 .. list-table::
    :header-rows: 1
@@ -111,24 +112,24 @@ that ``make handoff`` wrote on the layouts of runs s4a and s4b.
      - SS (ps)
    * - ``cmp_valid``
      - A
-     - 227.6
-     - 289.9
-     - 399.8
+     - 284.1
+     - 361.2
+     - 494.5
    * - ``cmp_valid``
      - B
-     - 226.6
-     - 285.4
-     - 389.3
+     - 239.6
+     - 311.6
+     - 437.7
    * - ``tlb_req_valid``
      - A
-     - 216.4
-     - 272.6
-     - 373.0
+     - 230.8
+     - 291.3
+     - 399.2
    * - ``tlb_req_valid``
      - B
-     - 209.1
-     - 263.5
-     - 359.2
+     - 201.4
+     - 258.3
+     - 359.3
 
 
 Outline and pins
@@ -252,12 +253,12 @@ Clock
 =====
 
 ``clk`` is the only clock. It runs at 1,111 ps in mode ``func`` and at 10 ns in
-mode ``shift``. In both revisions the block has its own tree from the ``clk``
-pin to 11,651 registers, 98 clock gates and the 22 clock pins of the macros.
-The table gives the late arrival from the pin, derates included, at the slow
-and the fast corner, from the flow's clock reports of the final layouts of runs
-s4a (A) and s4b (B). The clock gates are reached early on purpose and are left
-out of the skew.
+mode ``shift``. In both revisions of run s7 the block has its own tree from the
+``clk`` pin to 11,651 registers, 175 clock gates and the 22 clock pins of the
+macros. The table gives the late arrival from the pin, derates included, at the
+slow and the fast corner, from the flow's clock reports of the final layouts of
+run s7. The clock gates are reached early on purpose and are left out of the
+skew.
 
 .. list-table::
    :header-rows: 1
@@ -271,45 +272,45 @@ out of the skew.
      - FF skew (ps)
    * - registers
      - A
-     - 254.2
-     - 35.8
-     - 154.6
-     - 21.8
+     - 297.6
+     - 57.5
+     - 177.3
+     - 31.3
    * - registers
      - B
-     - 247.2
-     - 34.4
-     - 153.4
-     - 23.0
+     - 270.6
+     - 58.8
+     - 152.9
+     - 37.3
    * - macro clock pins
      - A
-     - 265.1
-     - 6.6
-     - 157.1
-     - 13.1
+     - 324.6
+     - 30.4
+     - 189.4
+     - 15.5
    * - macro clock pins
      - B
-     - 261.8
-     - 17.2
-     - 160.9
-     - 14.8
+     - 293.6
+     - 50.8
+     - 166.4
+     - 28.0
    * - registers and macros
      - A
-     - 254.2
-     - 35.8
-     - 154.6
-     - 21.8
+     - 297.7
+     - 68.0
+     - 177.3
+     - 34.8
    * - registers and macros
      - B
-     - 247.2
-     - 38.6
-     - 153.4
-     - 25.6
+     - 270.6
+     - 78.8
+     - 153.0
+     - 48.2
 
 Every port budget counts from the mean clock arrival at the block's registers,
 taken midway between the early and the late arrival. The sign-off also holds
-the 1,869 registers on port paths near that mean. The figures are those of
-mode ``func`` in runs s4a and s4b.
+the 1,867 registers on port paths near that mean. The figures are those of
+mode ``func`` in run s7.
 
 .. list-table::
    :header-rows: 1
@@ -319,28 +320,28 @@ mode ``func`` in runs s4a and s4b.
      - SS
      - TT
      - FF
-   * - mean register arrival, s4a (ps)
-     - 235.9
-     - 177.7
-     - 145.0
-   * - mean register arrival, s4b (ps)
-     - 230.4
-     - 175.4
-     - 144.4
-   * - farthest port register from the mean, s4a (ps)
-     - 15.2
-     - 11.1
-     - 9.7
-   * - farthest port register from the mean, s4b (ps)
-     - 17.5
-     - 12.3
-     - 11.9
+   * - mean register arrival, s7 A (ps)
+     - 275.7
+     - 205.0
+     - 165.9
+   * - mean register arrival, s7 B (ps)
+     - 256.9
+     - 185.3
+     - 146.6
+   * - farthest port register from the mean, s7 A (ps)
+     - 22.6
+     - 16.5
+     - 17.6
+   * - farthest port register from the mean, s7 B (ps)
+     - 20.0
+     - 14.1
+     - 10.6
 
 The timing views give the insertion delay as the clock tree path of ``clk``.
 The table gives its rising minimum and maximum at an input transition of 0 in
-the views that ``make handoff`` wrote on the layouts of runs s4a and s4b. The
-top level must balance its tree to the block's ``clk`` pin against these
-figures, so that the block's registers are clocked with those of its partners.
+the views that ``make handoff`` wrote on the layouts of run s7. The top level
+must balance its tree to the block's ``clk`` pin against these figures, so
+that the block's registers are clocked with those of its partners.
 
 .. list-table::
    :header-rows: 1
@@ -352,20 +353,20 @@ figures, so that the block's registers are clocked with those of its partners.
      - B minimum (ps)
      - B maximum (ps)
    * - SS
-     - 203.2
-     - 254.7
-     - 195.7
-     - 245.8
+     - 238.4
+     - 313.4
+     - 185.2
+     - 273.8
    * - TT
-     - 154.4
-     - 187.9
-     - 148.3
-     - 187.2
+     - 179.4
+     - 228.4
+     - 139.6
+     - 203.7
    * - FF
-     - 127.0
-     - 154.1
-     - 121.1
-     - 154.8
+     - 143.4
+     - 181.8
+     - 112.4
+     - 164.7
 
 
 Port budgets
@@ -427,21 +428,21 @@ these margins on the port paths:
    :widths: 34 33 33
 
    * - path
-     - run s4a (ps)
-     - run s4b (ps)
+     - run s7, A (ps)
+     - run s7, B (ps)
    * - worst setup of the block, SS
-     - +56.1, ``rt_rob[1]`` to the completion valid register
-     - +28.8, ``l1_ready`` to the read clock gate of column macro 7
+     - +46.4, ``slot_line_q[6]`` to ``buffered_q[18]`` in the coalescer
+     - +33.3, ``slot_line_q[8]`` to ``buffered_q[24]`` in the coalescer
    * - ``rt_rob`` to the completion valid register, TT and FF (worst setup
        of the block)
-     - +182.4, +247.6
-     - +176.2, +245.3
+     - +189.1, +253.2
+     - +185.2, +248.5
    * - worst output setup, SS
-     - +197.6 (``rt_ready``)
-     - +157.6 (``l1_addr[35]``)
+     - +212.2 (``rt_ready``)
+     - +163.9 (``rt_ready``)
    * - worst output hold, FF
-     - +35.4 (``l1_data[251]``)
-     - +36.2 (``l1_data[254]``)
+     - +36.7 (``l1_data[252]``)
+     - +40.4 (``l1_data[166]``)
 
 
 Reset
@@ -508,20 +509,20 @@ and the top level must keep the sum within the core's own limit.
    :widths: 40 30 30
 
    * - sign-off
-     - run s4a
-     - run s4b
+     - run s7, A
+     - run s7, B
    * - power on the workload (mW)
-     - 57.7
-     - 57.8
+     - 52.5
+     - 52.4
    * - of which the macros, with 1.5 mW each (mW)
      - 38.2
      - 38.2
    * - worst drop on ``VDD``
-     - 8.91 mV (1.27%)
-     - 9.48 mV (1.35%)
+     - 13.5 mV (1.92%)
+     - 8.45 mV (1.21%)
    * - worst drop on ``VSS``
-     - 9.39 mV (1.34%)
-     - 9.30 mV (1.33%)
+     - 12.2 mV (1.75%)
+     - 7.59 mV (1.08%)
 
 
 Reserved M7 stripes

@@ -1506,6 +1506,15 @@ the 10.5 mV aim of 1.5% allows 1.2 ohm from the pins; the measured path is about
 0.3 ohm, against about 16 ohm for the mask macro before each macro got its own
 stacks (run r2).
 
+Release 1.1 (run s7) draws 52.5 mW in revision A and 52.4 mW in revision B. In
+revision A the worst drop is 13.5 mV (1.92%) on VDD, at a repair buffer in the
+channel between the two queue banks, and 12.2 mV (1.75%) on VSS beside it. In
+revision B it is 8.45 mV (1.21%) on VDD and 7.59 mV (1.08%) on VSS, in the same
+channel. Revision A passes the sign-off's 2% but no longer the tighter 12.6 mV
+on VDD. No cell near the worst node draws more than 8 uW, so the drop comes from
+the currents of the whole bank channel and not from one cell, and its cause in
+the new placement was not isolated.
+
 
 Revision B
 ==========
@@ -1767,8 +1776,9 @@ Mutants
 
 The sign-off plants 30 mutants in the RTL and 20 in its control logic. The bench
 catches 28 of the 30 and all 20 (mutant run on commit c7cfe46, with the
-reused-slot stimulus of ``test=remask``). The two survivors cannot be seen at
-the ports:
+reused-slot stimulus of ``test=remask``). Release 1.1's RTL draws the same
+mutants and leaves the same two survivors (runs g1 and s7). The two survivors
+cannot be seen at the ports:
 
 * A stuck-at-1 on bit 60 of an element chunk in the sequencer's data placement
   (``place_data``) reaches only byte lane 3 of the first element of a pair

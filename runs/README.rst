@@ -213,3 +213,13 @@ this one.
      - 0 and 0
      - 77,358 and 77,493
      - not measured
+   * - s7
+     - ff7a815 (release 1.1 before its record), clean checkout, both revisions
+     - make signoff with --record, SIGNOFF PASS for A and B
+     - +46.4 and +33.3 (s)
+     - 0.0 (s)
+     - +8.6 and +7.5 (s)
+     - 386 and 227 tracks on 246 and 170 edges, none short (as g3)
+     - 0 (s)
+     - 73,361 and 73,263 (s)
+     - 10,781 and 10,790 (s)
