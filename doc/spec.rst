@@ -152,6 +152,12 @@ added by the layout steps are counted by kind, and the few gates without a unit
 name go to the unit where their fan-out cone ends. These counts are the planned
 size of the block, as stated under the sizes and margins below.
 
+Release 1.1 counts 61,942 synthesized cells without macros and 73,372 placed
+cells in revision A (run s7), within a tenth of the plan. The clock gates take
+the place of the enable multiplexers of about 5,000 flops, and the chains
+stitched by clock leaf need about 2,200 fewer hold buffers than the first gated
+layout.
+
 The sizing parameter is ``SQ_ENTRIES``, an even number from 32 to 64. It was
 planned at 48 and is set to 32 by the rule given under the sizes and margins
 below. Any other value fails elaboration, an odd one because two consecutive

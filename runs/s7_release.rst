@@ -39,6 +39,28 @@ placed cells (sign-off)         75,134         73,361         75,473         73,
 synthesized cells               65,149         61,942         65,149         61,942
 =============================== ============== ============== ============== ==============
 
+The power by part, split by ``flow/power_parts.py`` from the sign-off's
+per-instance reports, against release 1.0's (run g0):
+
+================================ ========== ========== ==========
+part (mW)                        A, g0      A, s7      B, s7
+================================ ========== ========== ==========
+macros by Liberty                21.697     21.694     21.705
+macro adder of the limits        16.500     16.500     16.500
+flops behind a clock gate        1.184      2.735      2.696
+flops on the free clock          8.477      2.860      2.837
+clock gates                      0.188      0.278      0.298
+clock tree, root                 0.687      0.824      0.844
+clock tree, leaves of the root   2.581      0.917      0.874
+clock tree, behind gates         0.290      0.808      0.782
+hold buffers                     0.428      0.772      0.783
+repair buffers                   1.489      1.374      1.346
+port buffers                     0.242      0.210      0.232
+inverters                        0.796      0.806      0.773
+other logic                      3.159      2.717      2.736
+total                            57.718     52.495     52.407
+================================ ========== ========== ==========
+
 Revision A's worst ``VDD`` drop, 13.5 mV at a repair buffer in the channel
 between the queue banks, passes the sign-off's 2% of the typical supply but is
 over the 12.6 mV to which the specification also held release 1.0. Timing
