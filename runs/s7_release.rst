@@ -66,3 +66,16 @@ between the queue banks, passes the sign-off's 2% of the typical supply but is
 over the 12.6 mV to which the specification also held release 1.0. Timing
 through the macros rests on their typical-only Liberty derated by 10%, so its
 margins are estimates, as are the macros' power and the drop near them.
+
+``make release`` then ran ``signoff run --release`` on both configurations in
+the same clone, updated to commit 481c322 (which adds the recorded figures and
+two documentation commits in ``tools/``) and with the locked folder beside it,
+one after the other, in about 50 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vsq-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both reports carry the release flag, and their lock and record checks passed.
+``make handoff`` then wrote the views of both revisions from these layouts.

@@ -16,7 +16,7 @@ growing data TLB.
 Revision A's final layout: the coalescer's macro row along the south edge, the
 bank pair in the middle, the reserved M7 stripes hatched, the pins of each
 interface marked along the edges, and the cell density in three shades (drawn by
-`make floorplan_picture` from the DEF of run s4a, which s6 rebuilt byte for
+`make floorplan_picture` from the DEF of run g3, which s7 rebuilt byte for
 byte). Revision B is drawn the same
 way in [doc/vsq_revb_layout.png](doc/vsq_revb_layout.png).
 
@@ -25,78 +25,136 @@ behaviour [doc/interface.rst](doc/interface.rst), the review of the plan
 [doc/design_review.rst](doc/design_review.rst), and the notes for the core's top
 level [doc/integration.rst](doc/integration.rst).
 
+## Release 1.1
+
+Release 1.1 cuts the block's power on the workload from 57.7 to 52.5 mW in
+revision A and from 57.8 to 52.4 mW in revision B, below the 53.0 mW asked for,
+as a drop-in for release 1.0. The RTL gates the clock of every group of
+registers that holds its value on most cycles: 77 new clock gates, one for each
+group of registers that share a load condition, with `scan_en` as their test
+enable, so that 81.9% of the flops sit behind a gate against 40.8% before. The
+RTL is proved equal to release 1.0's (commit 5751e81) register by register.
+After the clock tree is built, the scan chains are stitched again so that the
+flops of one clock leaf follow one another, which cuts the hold buffers on scan
+inputs from 4,042 in the first gated layout (run g1) to 1,041. Outline, pins,
+ports, port budgets, M7 stripes, supply pins and the 16 scan chains are those of
+release 1.0, and the pin orders written from the final DEFs equal the committed
+ones.
+
 ## Targets and results
 
-Every figure below comes from run s6, `make signoff` from a clean checkout of
-commit 8851809 (release 1.0), which rebuilt revision A from the RTL frozen at
-commit 5751e81 and revision B by its ECO on revision A's final database. The
-sign-off figures equal those recorded by runs s4a and s4b. Bench figures are
-the same for both revisions, since the netlist is. A figure marked (own) comes
-from the project's own scripts on the same layout. The run records are in
+Release 1.1's figures come from run s7, `make signoff` from a clean checkout of
+commit ff7a815 with `--record` on both configurations, which built revision A
+from the RTL of commit 873b7c7 and revision B by its ECO on revision A's final
+database. Its layouts equal those of run g3 byte for byte. Bench figures are the
+same for both revisions, since the netlist is. A figure marked (own) comes from
+the project's own scripts on the same layout. The run records are in
 [runs/](runs/).
 
-| target | specification | revision A (s6) | revision B (s6) |
+| target | specification | revision A (s7) | revision B (s7) |
 |---|---|---|---|
-| core clock, setup at SS | 1,111 ps, 33 ps uncertainty, 5% OCV | +56.1 ps | +28.8 ps |
-| hold at FF | 8 ps uncertainty | +7.7 ps | +5.1 ps |
-| scan shift clock, setup at SS | 10 ns | +4.46 ns | +4.42 ns |
+| power on the workload, typical corner | at most 53.0 mW (goal of release 1.1) | 52.50 mW (macros 38.19) | 52.41 mW (macros 38.20) |
+| core clock, setup at SS | 1,111 ps, 33 ps uncertainty, 5% OCV | +46.4 ps | +33.3 ps |
+| hold at FF | 8 ps uncertainty | +8.6 ps | +7.5 ps |
+| scan shift clock, setup at SS | 10 ns | +4.50 ns | +4.43 ns |
 | throughput, workload | at least 1.95 elements a cycle | 2.000 | 2.000 |
 | four-field, eight-segment store | at most 16 cycles | 16 | 16 |
 | three-field, eight-field, eight-field across scattered pages | at least 1.95 elements a cycle | 2.000, 2.000, 2.000 | 2.000, 2.000, 2.000 |
 | L1 lines a cycle | 1 | 1 | 1 |
-| placed cells, macros included (own) | planned 75,145, within a tenth | 75,145 | 75,484 |
-| synthesized cells | | 65,149 without macros | the same netlist |
+| flops behind a clock gate (own) | | 9,545 of 11,651 (81.9%), 175 gates | the same netlist |
+| placed cells, macros included (own) | planned 75,145, within a tenth | 73,372 | 73,274 |
+| synthesized cells | | 61,942 without macros | the same netlist |
 | die | A frozen at RTL freeze; B 92% of A | 235.44 x 117.72 um, 27,716 um2 | 216.594 x 117.72 um, 25,497 um2 |
-| utilization at floorplan, basis of the 43% start (own) | 43%; B near 48% | 43.6% | 47.4% |
-| final utilization, every placed cell but fill (own) | | 50.2% | 54.4% |
-| clock insertion delay over every sink, SS (own) | | 239.0 to 274.8 ps, mean 254.2 | 231.6 to 270.2 ps, mean 247.2 |
-| clock skew over every sink, macros included, SS and FF (own) | | 35.8 ps, 21.8 ps | 38.6 ps, 25.6 ps |
-| static IR drop per rail, macros at 1.5 mW | at most 2% | 1.27% VDD, 1.34% VSS | 1.35% VDD, 1.33% VSS |
+| utilization at floorplan, basis of the 43% start (own) | 43%; B near 48% | 42.7% | 46.4% |
+| final utilization, every placed cell but fill (own) | | 50.0% | 54.4% |
+| clock insertion delay over every sink, SS (own) | | 270.3 to 338.3 ps, mean 297.7 | 247.8 to 326.6 ps, mean 270.6 |
+| clock skew over every sink, macros included, SS and FF (own) | | 68.0 ps, 34.8 ps | 78.8 ps, 48.2 ps |
+| static IR drop per rail, macros at 1.5 mW | at most 2% | 1.92% VDD, 1.75% VSS | 1.21% VDD, 1.08% VSS |
 | SLVT share | at most 25% | 0% | 0% |
 | M7 reserved for the core | a third of the tracks | 34.1%, 38 stripes | 34.1%, 35 stripes at A's positions |
 | signal layers | M1 to M7, power on M8 and M9 | signals M2 to M7; power on M1, M2, M5, M6, M8, M9, with M7 only for its stacks | the same |
-| pins | N, S, W kept in B; E moved with the edge | | N, S, W identical; 73 E pins moved 18.846 um in order (own) |
-| equivalence | B equal to the frozen netlist | final netlist equal to the RTL and to the synthesized netlist | the same, and equal to A's final netlist with the scan paths (own) |
+| pins | N, S, W kept in B; E moved with the edge | pin order equal to release 1.0's | N, S, W identical; 73 E pins moved 18.846 um in order (own); pin order equal to release 1.0's |
+| equivalence | B equal to the frozen netlist; 1.1 RTL equal to 1.0 RTL | final netlist equal to the RTL and to the synthesized netlist; RTL equal to release 1.0's register by register | the same, and equal to A's final netlist with the scan paths (own) |
 | DRC, LVS | clean | clean | clean |
-| power on the workload | | 57.7 mW (macros 38.2) | 57.8 mW (macros 38.2) |
 
-Timing through the macros rests on their typical-only Liberty, derated 10% at
-SS and FF, so it is an estimate. The throughput rests on a ROB that retires a
-store as soon as it is the oldest micro-op that may commit (review finding A1).
-The requirements expect utilization to end near 48%. Revision B starts at 47.4%
-on the basis of the 43% start; the frozen netlist as revision A placed it is
-3.8 points larger than as synthesized (revision A's sizing and repair gates),
-and revision B's own clock tree, hold, repair and port buffers add 3.2 points,
-so it ends at 54.4%.
+Release 1.0 beside release 1.1, from run s6 (commit 8851809) and run s7 (commit
+ff7a815):
+
+| figure | A, 1.0 (s6) | A, 1.1 (s7) | B, 1.0 (s6) | B, 1.1 (s7) |
+|---|---|---|---|---|
+| power on the workload | 57.7 mW | 52.5 mW | 57.8 mW | 52.4 mW |
+| setup at SS | +56.1 ps | +46.4 ps | +28.8 ps | +33.3 ps |
+| hold at FF | +7.7 ps | +8.6 ps | +5.1 ps | +7.5 ps |
+
+Of the 5.2 mW saved in revision A, the flops give 4.1 mW (9.66 to 5.59 mW),
+the clock gates and tree 0.9 mW, and the other logic 0.4 mW (fewer enable
+multiplexers), while the hold buffers draw 0.3 mW more, as split by
+`flow/power_parts.py` from the sign-off's per-instance report (runs g0 and
+g3). Timing through the macros rests on their
+typical-only Liberty, derated 10% at SS and FF, so it is an estimate, and so are
+the power and the IR drop near them. The throughput rests on a ROB that retires
+a store as soon as it is the oldest micro-op that may commit (review finding
+A1).
 
 ## Status
 
-Release 1.0 is commit 8851809, tagged `v1.0`. Both revisions are signed off:
-`make signoff` from a clean checkout of that commit (run s6) gives SIGNOFF PASS
-for revision A (29 checks) and revision B (30 checks, the frozen table
-included), and every own check passes on both: the placement checks, the
-equivalence proofs (the placed netlist against the RTL, revision B against
-revision A with the scan paths), the scan shift simulation through all 16
-chains, the four-state reset simulations and the target reports. No item is
-pending. The release bars of the sign-off (`make release`, `signoff run
---release` on both configurations in the same clone) also give SIGNOFF PASS for
-both revisions.
+Release 1.1 is commit 481c322, tagged `v1.1`: commit ff7a815 with the sign-off
+figures of run s7 recorded in `runs/signoff.csv`, and two documentation commits
+in `tools/` between them. `make signoff` from a clean
+checkout of ff7a815 with `--record` (run s7) gives SIGNOFF PASS for revision A
+(27 checks) and revision B (28 checks, the frozen table included), and
+every own check passes on both: the placement checks, the equivalence proofs
+(the placed netlist against the RTL, the RTL against release 1.0's, revision B
+against revision A with the scan paths), the gating share (run on revision B
+by hand, as its own checks do not hold it), the scan shift
+simulation through all 16 chains, the four-state reset simulations and the
+target reports. No locked folder lay beside that clone, so its lock check had
+nothing to compare. `make release` (`signoff run --release` on both
+configurations) then ran in the same clone, updated to 481c322 and with the
+locked folder beside it: SIGNOFF PASS for revision A (29 checks, the lock and
+record checks included) and revision B (30 checks). No item is pending.
+`make handoff` then wrote the views of both revisions, and the pin orders that
+it wrote from the final DEFs equal the committed ones.
 
-RTL freeze is at commit 5751e81. The RTL was first frozen at d15ad80; a bench
-run added for review finding A2 then showed eight-field stores across pages in
-scattered frames draining at 1.930 elements a cycle, and the fix is the only RTL
-change since. The outline frozen at the first freeze was kept.
+Release 1.0 is commit 8851809, tagged `v1.0`, and stays buildable from it
+(run g0 rebuilt its layout from a0eeba5, whose flow and RTL are 8851809's). Its
+RTL freeze is at commit 5751e81. Release 1.1 changes the RTL after that freeze
+twice, with the power report of run g0 as the reason: the clock gates (commit
+367b58d) and the mask slots' line numbers back on the free clock for timing
+(commit 873b7c7).
 
 Open items and known limits:
 
-- None of the specification's targets is open.
+- None of the specification's targets is open, and the power goal is met in
+  both revisions.
+- The static IR drop of revision A's `VDD` rose to 13.5 mV (1.92% of the
+  typical corner's 0.7 V, which the sign-off judges), at a repair buffer in the
+  channel between the two queue banks. It passes the sign-off's 2%, but it is
+  over the 12.6 mV (2% of the slow corner's 0.63 V) to which the specification
+  also held release 1.0, whose worst drop was 9.4 mV. The cause was not
+  isolated: the drop is spread over the bank channel, where no cell draws more
+  than 8 uW.
+- The clock skew over all sinks at SS doubled to 68.0 ps in revision A (own
+  clock report), since the tree builder balances the 77 new gated branches
+  coarsely. The sign-off's clock checks pass, and hold is met with 5,139 hold
+  buffers against 4,928 in release 1.0.
+- The bench's `+test=flush` fails under the simulator's four-state mode on
+  both release 1.0's and release 1.1's RTL (a blocking report of a queue entry
+  that the bench finds no store for), while it passes in Verilator, which the
+  sign-off uses. The cause was not found.
+- The clock insertion delay grew with the gated branches (mean register
+  arrival at SS 275.7 ps in revision A against 235.9 ps), and with it the
+  clock-to-output of the timing views: `cmp_valid` in revision A's slow view
+  rose from 399.8 to 494.5 ps. The port budgets count from the mean register
+  arrival, as the specification states them, and are met; the integration
+  notes give the new views' figures for the top level.
 - The throughput figures rest on a ROB that retires a store as soon as it is
   the oldest micro-op that may commit (review finding A1), and timing through
   the macros on their typical-only model.
-- Two of the sign-off's 30 mutants survive the bench. Neither changes a byte
-  or an order at the ports (the specification's verification section gives
-  the reasoning), so no test written from the specification can catch them.
-
+- Two of the sign-off's 30 mutants survive the bench, the same two as in
+  release 1.0. Neither changes a byte or an order at the ports (the
+  specification's verification section gives the reasoning), so no test
+  written from the specification can catch them.
 ## Building and testing
 
 Tools that the project needs: the `signoff` command (the sign-off; only
@@ -107,7 +165,7 @@ for the protocol models. `FLOW_HOME` must point at the OpenROAD flow scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutant checks of the sign-off, the flow through global placement with its placement and floorplan checks, the equivalence proof of the placed netlist, the early sign-off on the placed layout, and the own checks against their planted bad cases (`make test_checks` also plants bad cases for the equivalence, scan and reset X checks, outside CI) |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the flow through global placement with its placement and floorplan checks, the equivalence proofs of the placed netlist against the RTL and of the RTL against release 1.0's, the early sign-off on the placed layout, and the own checks against their planted bad cases (`make test_checks` also plants bad cases for the equivalence, scan and reset X checks, outside CI) |
 | `make signoff` | revision A from synthesis to the GDS and its views, its own checks and whole sign-off; then revision B by its ECO on revision A's final database, its own checks and whole sign-off |
 | `make release` | the sign-off's release bars on both revisions, after `make signoff` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and sign-off report of each revision |
@@ -115,6 +173,10 @@ for the protocol models. `FLOW_HOME` must point at the OpenROAD flow scripts.
 | `make -f flow/flow.mk <stage>` | one stage of revision A: synth, floorplan, pins, grid, scan, place, dplace, cts, groute, route, final, eco, views |
 | `make revb` | revision B's stages (`eco/eco.mk`) |
 | `make unit_cells` | cells of each unit in the synthesized and final netlists |
+| `make equiv_rtl` | the RTL against release 1.0's (commit 5751e81, from git), register by register |
+| `make gating_share` | flops behind a clock gate, by unit, in the final netlist |
+| `make power_parts POWER_DIR=DIR` | the sign-off's per-instance power report of `DIR` split into macros, flops, gates, tree, buffers and logic |
+| `make clock_report` | insertion delay and skew of the final layout at SS and FF, and the setup slack at every clock gate's enable |
 
 `build/` is a local link to a cache folder and is never committed. Each stage
 saves its database there and reruns only when the content of an input changes.
