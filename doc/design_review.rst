@@ -328,6 +328,7 @@ sign-off runs recorded with the runs.
        ``pending_older_q`` stays on the free clock (0.04 mW in release 1.0).
      - the sign-off's mutants check on the release 1.1 RTL
      - pass: 28 of 30 and 20 of 20, the same two survivors as release 1.0
+       (runs g1 and s7)
    * - C2
      - A gate for ``hold_tag_q`` and ``inval_tag_q`` drives nine flops, which
        can leave its clock with no tree.
@@ -371,8 +372,8 @@ sign-off runs recorded with the runs.
      - The dispatch payload has 145 flops, not 146.
      - minor
      - The specification gives 145.
-     - ``make gating_share``
-     - pass
+     - none: a count in the specification, taken from the RTL declarations
+     - corrected
    * - C7
      - The equivalence proof of a gated register against its release 1.0 form
        needs the checker to treat each gate as a load enable, and a wrong

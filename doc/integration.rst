@@ -421,7 +421,10 @@ reach the completion valid register through about 150 ps of logic, so these
 inputs are not sampled by a register at the pin. Through the coalescer's take
 signal, ``l1_ready`` also selects the next read of the line macros and reaches
 their read enables and read clock gates in the same cycle. The sign-off found
-these margins on the port paths:
+these margins on the port paths. Its worst setup path at SS lies inside the
+coalescer (``slot_line_q`` to ``buffered_q``, +46.4 ps in A and +33.3 ps in B,
+run s7), so the worst port path at SS was read from the sign-off's own timing
+session of run s7 with one more report of the paths from the inputs.
 
 .. list-table::
    :header-rows: 1
@@ -430,9 +433,9 @@ these margins on the port paths:
    * - path
      - run s7, A (ps)
      - run s7, B (ps)
-   * - worst setup of the block, SS
-     - +46.4, ``slot_line_q[6]`` to ``buffered_q[18]`` in the coalescer
-     - +33.3, ``slot_line_q[8]`` to ``buffered_q[24]`` in the coalescer
+   * - worst setup on a port path, SS
+     - +66.4, ``rt_rob[2]`` to the completion valid register
+     - +41.0, ``l1_ready`` to the read clock gate of column macro 1
    * - ``rt_rob`` to the completion valid register, TT and FF (worst setup
        of the block)
      - +189.1, +253.2

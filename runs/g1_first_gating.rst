@@ -32,11 +32,11 @@ synthesized cells                65,149     62,298     62,298
 placed cells (own)               75,145     75,673     76,697
 ================================ ========== ========== ==========
 
-The flops saved 4.3 mW and the clock tree 0.8 mW, while the hold buffers grew
-by 2,450. Most of the new hold buffers sit on scan inputs (4,042 against 2,798):
-a chain cut by location now mostly joins flops under different gates, whose
-clocks share only the root buffer, so the hold check loses its clock
-reconvergence credit. The flow's 20 worst setup paths all start at
+The flops saved 4.2 mW and the clock gates and tree 0.8 mW, while the hold
+buffers grew by 2,450. Most of the new hold buffers sit on scan inputs (4,042
+against 2,798), since a chain cut by location now mostly joins flops under
+different gates, whose clocks share only the root buffer, so the hold check
+loses its clock reconvergence credit. The flow's 20 worst setup paths all start at
 ``u_coal.slot_line_q`` behind its slot's gate and end at ``u_coal.buffered_q``
 on the free clock, with 10.1 ps of reconvergence credit against 19.1 ps in
 release 1.0 (review finding C3). Revision B keeps 13 ps less than revision A.
