@@ -24,7 +24,7 @@ CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v
                $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
 .PHONY: equiv equiv_revb equiv_rtl check_place scan_sim xcheck xcheck_netlist \
-        test_equiv test_equiv_revb test_equiv_rtl test_check_place test_scan_sim test_xcheck
+        test_equiv test_equiv_revb test_equiv_rtl test_check_place test_scan_sim test_xcheck bench_sim
 
 # equivalence: the placed netlist against the rtl
 
@@ -298,3 +298,27 @@ test_xcheck: $(CELL_DIR)/cells.f tb/xcheck_tb.sv tests/cases/xcheck_unreset.sv
 	@grep -h 'unknown\|xcheck: FAIL' $(CHECK_ROOT)/xcheck_bad.log | head -5
 	@grep -q 'rt_ready' $(CHECK_ROOT)/xcheck_bad.log || { echo "xcheck failed, but not on rt_ready"; false; }
 	@echo "test_xcheck: PASS, the unreset ready was found"
+
+# every bench run of design.json in four states, by hand; test=flush is a listed miss
+
+BENCH_SIM_RUN ?= $(CHECK_ROOT)/bench_sim
+BENCH_PERIOD_NS ?= 1.111
+BENCH_FILES := model/vsq_ref_pkg.sv tb/vsq_tb_pkg.sv tb/vsq_tb.sv
+
+bench_sim: $(RTL_FILES) $(BENCH_FILES) $(CELL_DIR)/cells.f design.json
+	@rm -rf $(BENCH_SIM_RUN) && mkdir -p $(BENCH_SIM_RUN)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_SIM_RUN)/runs.txt
+	@status=0; count=0; while read -r args; do \
+	  count=$$((count + 1)); dir=$(BENCH_SIM_RUN)/run$$count; mkdir -p $$dir; \
+	  (cd $$dir && timeout 900 $(SIM) sim -nospecify --threads $(CHECK_THREADS) -f $(CELL_DIR)/cells.f \
+	    $(abspath tb/models/fakeregfile_64x64.sv $(RTL_FILES) $(BENCH_FILES)) \
+	    --top vsq_tb --seed 1 $$args +period_ns=$(BENCH_PERIOD_NS) > sim.log 2>&1); code=$$?; \
+	  verdict=$$(grep -h '^BENCH ' $$dir/sim.log | tail -1); \
+	  figure=$$(grep -h '^FIGURE cycles' $$dir/sim.log | tail -1); \
+	  if [ $$code -ne 0 ] || ! echo "$$verdict" | grep -q '^BENCH PASS'; then status=1; fi; \
+	  echo "bench_sim: $$args: $${verdict:-no verdict, exit $$code} ($${figure:-no cycle count})"; \
+	done < $(BENCH_SIM_RUN)/runs.txt; \
+	if [ $$count -eq 0 ]; then echo "bench_sim: FAIL, design.json lists no run"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "bench_sim: FAIL"; exit 1; fi; \
+	echo "bench_sim: PASS, $$count runs"
