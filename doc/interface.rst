@@ -730,6 +730,8 @@ Blocking report
 When several items match, the report names the first of them in this order:
 queue entries by lowest index, busy stores by lowest ``tag[3:0]``, coalescer
 items by lowest ``blk_id``, and L1 items by lowest ``blk_id``.
+A query searched in cycle ``f`` or ``f+1`` of a flush can be blocked by a queue
+entry or busy store of a removed micro-op, which the report then names.
 
 A query that matches an open line makes that line be written out. While
 ``l1_ready`` is held high, the line is accepted by the L1 within 64 cycles of

@@ -1731,9 +1731,9 @@ Verification
 
 The self-checking testbench is written from this specification and the
 interface specification, and compares the L1 writes, completions and load
-answers with a reference model. All twelve runs below pass at 32 entries. The
-testbench cannot override the parameters, so the elaboration failure at
-``SQ_ENTRIES`` = 47 is checked in a unit run.
+answers with a reference model. All twelve runs below pass at 32 entries in
+the sign-off's simulator. The testbench cannot override the parameters, so the
+elaboration failure at ``SQ_ENTRIES`` = 47 is checked in a unit run.
 
 .. list-table::
    :header-rows: 1
@@ -1796,3 +1796,17 @@ cannot be seen at the ports:
   exact, and only the cycle in which an allowed slot is written back changes,
   which the specification leaves free. Over 192 stream shapes the drain rate
   moved by at most 0.015 elements a cycle and never below 1.95.
+
+Four-state runs
+---------------
+
+``make bench_sim`` runs the twelve runs in the team simulator, four-state, by
+hand. Eleven pass, and ``test=flush`` fails on release 1.0's and release 1.1's
+RTL alike (run t1). The bench builds a beat's data from four random draws in one
+concatenation, whose order of evaluation the language leaves open, so five of the
+runs draw other stimulus than in the sign-off's simulator. In the flush run two
+of the bench's own assumptions then fail. Its check of the blocking report does
+not accept a queue entry of a store removed by a flush one cycle before the
+search, which the interface allows to cause a replay, and its case of a beat held
+at a flush takes eight held cycles for a full queue, while here the beat waited
+for a translation. The bench is locked, so the run stays a listed miss.

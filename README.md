@@ -138,10 +138,16 @@ Open items and known limits:
   clock report), since the tree builder balances the 77 new gated branches
   coarsely. The sign-off's clock checks pass, and hold is met with 5,139 hold
   buffers against 4,928 in release 1.0.
-- The bench's `+test=flush` fails under the simulator's four-state mode on
-  both release 1.0's and release 1.1's RTL (a blocking report of a queue entry
-  that the bench finds no store for), while it passes in Verilator, which the
-  sign-off uses. The cause was not found.
+- The bench's `+test=flush` fails in the team simulator's four-state mode
+  (`make bench_sim`, run t1) on both release 1.0's and release 1.1's RTL, while
+  all twelve runs pass in Verilator, which the sign-off uses. The bench builds
+  beat data from four random draws in one concatenation, whose order the two
+  simulators evaluate differently, so the flush run draws other stimulus. Two
+  of the locked bench's assumptions then fail: its check of the blocking report
+  rejects a queue entry of a store removed by a flush one cycle before the
+  search, which the interface allows, and its held-beat case takes eight held
+  cycles for a full queue where the beat waited for a translation. The run
+  stays a listed miss.
 - The clock insertion delay grew with the gated branches (mean register
   arrival at SS 275.7 ps in revision A against 235.9 ps), and with it the
   clock-to-output of the timing views: `cmp_valid` in revision A's slow view
