@@ -1516,10 +1516,15 @@ Release 1.1 (run s7) draws 52.5 mW in revision A and 52.4 mW in revision B. In
 revision A the worst drop is 13.5 mV (1.92%) on VDD, at a repair buffer in the
 channel between the two queue banks, and 12.2 mV (1.75%) on VSS beside it. In
 revision B it is 8.45 mV (1.21%) on VDD and 7.59 mV (1.08%) on VSS, in the same
-channel. Revision A passes the sign-off's 2% but no longer the tighter 12.6 mV
-on VDD. No cell near the worst node draws more than 8 uW, so the drop comes from
-the currents of the whole bank channel and not from one cell, and its cause in
-the new placement was not isolated.
+channel. Revision A passes the sign-off's 2% but misses the 12.6 mV of this
+section on VDD, which stays open. The channel between the banks has no M8 strap
+across the band that the banks take, so each rail reaches its cells over two
+0.12 um M5 straps fed 21.6 um apart, and the drop peaks midway between them. It
+follows the power of the channel's cells: 0.66 mW in release 1.0 (run t2),
+1.09 mW in revision A of release 1.1, where the gated placement put more repair
+and hold buffers there, and 0.82 mW in revision B. A trial with the M8 straps at
+10.8 um (run t3) brought the drop to 7.85 mV, but moved the whole placement and
+cost 33 ps of setup slack, so a fix adds straps to the channel alone.
 
 
 Revision B

@@ -223,3 +223,23 @@ this one.
      - 0 (s)
      - 73,361 and 73,263 (s)
      - 10,781 and 10,790 (s)
+   * - t2
+     - 8851809 (release 1.0), rebuilt to the routed repair, revision A
+     - routed repair, sign-off ir only: 9.39 mV
+     - +48.5
+     - 0.0
+     - +8.1
+     - as s6
+     - 0
+     - 75,145
+     - not measured
+   * - t3
+     - a1041f3 with M8 straps at 10.8 um, revision A, a trial
+     - routed repair, sign-off ir only: 8.32 mV
+     - +5.2
+     - 0.0
+     - +8.8
+     - 372 tracks on 236 edges, none short
+     - 0
+     - 72,727
+     - not measured

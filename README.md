@@ -69,7 +69,7 @@ the project's own scripts on the same layout. The run records are in
 | final utilization, every placed cell but fill (own) | | 50.0% | 54.4% |
 | clock insertion delay over every sink, SS (own) | | 270.3 to 338.3 ps, mean 297.7 | 247.8 to 326.6 ps, mean 270.6 |
 | clock skew over every sink, macros included, SS and FF (own) | | 68.0 ps, 34.8 ps | 78.8 ps, 48.2 ps |
-| static IR drop per rail, macros at 1.5 mW | at most 2% | 1.92% VDD, 1.75% VSS | 1.21% VDD, 1.08% VSS |
+| static IR drop per rail, macros at 1.5 mW | at most 2% at 0.7 V (sign-off); 12.6 mV, 2% of 0.63 V (specification) | 1.92% VDD (13.5 mV, over 12.6, open), 1.75% VSS (12.2 mV) | 1.21% VDD (8.45 mV), 1.08% VSS (7.59 mV) |
 | SLVT share | at most 25% | 0% | 0% |
 | M7 reserved for the core | a third of the tracks | 34.1%, 38 stripes | 34.1%, 35 stripes at A's positions |
 | signal layers | M1 to M7, power on M8 and M9 | signals M2 to M7; power on M1, M2, M5, M6, M8, M9, with M7 only for its stacks | the same |
@@ -112,7 +112,10 @@ target reports. No locked folder lay beside that clone, so its lock check had
 nothing to compare. `make release` (`signoff run --release` on both
 configurations) then ran in the same clone, updated to 481c322 and with the
 locked folder beside it: SIGNOFF PASS for revision A (29 checks, the lock and
-record checks included) and revision B (30 checks). No item is pending.
+record checks included) and revision B (30 checks). No item was pending in
+those runs. The row `ir-slow-supply` of `signoff/pending` was added after them,
+for the specification's drop target that revision A misses (see below); it
+names no check of the sign-off.
 `make handoff` then wrote the views of both revisions, and the pin orders that
 it wrote from the final DEFs equal the committed ones.
 
@@ -125,15 +128,20 @@ twice, with the power report of run g0 as the reason: the clock gates (commit
 
 Open items and known limits:
 
-- None of the specification's targets is open, and the power goal is met in
-  both revisions.
-- The static IR drop of revision A's `VDD` rose to 13.5 mV (1.92% of the
-  typical corner's 0.7 V, which the sign-off judges), at a repair buffer in the
-  channel between the two queue banks. It passes the sign-off's 2%, but it is
-  over the 12.6 mV (2% of the slow corner's 0.63 V) to which the specification
-  also held release 1.0, whose worst drop was 9.4 mV. The cause was not
-  isolated: the drop is spread over the bank channel, where no cell draws more
-  than 8 uW.
+- The power goal is met in both revisions, and every check of the sign-off
+  passes. One target is open, in revision A only (`signoff/pending`, row
+  `ir-slow-supply`): the static IR drop of `VDD` rose to 13.5 mV. That is 1.92%
+  of the typical corner's 0.7 V, which the sign-off judges against 2%, but it is
+  over 2% of the slow corner's 0.63 V (12.6 mV), the corner at which the
+  specification states the target and which release 1.0 met with 8.9 mV on
+  `VDD` and 9.4 mV on `VSS`. Revision B drops 8.45 mV.
+  The worst nodes lie in the channel between the two queue banks, which has no
+  M8 strap across the banks' band and is fed over two thin M5 straps. The
+  gated placement put more repair and hold buffers there, and the channel's
+  power rose from 0.66 to 1.09 mW (runs t2 and s7). A trial with M8 straps at
+  half the pitch brought the drop to 7.85 mV but cost 33 ps of setup slack in
+  the flow's report (run t3), so the fix, straps in the channel alone, is left
+  to a later release.
 - The clock skew over all sinks at SS doubled to 68.0 ps in revision A (own
   clock report), since the tree builder balances the 77 new gated branches
   coarsely. The sign-off's clock checks pass, and hold is met with 5,139 hold
