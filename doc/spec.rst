@@ -1524,7 +1524,8 @@ follows the power of the channel's cells: 0.66 mW in release 1.0 (run t2),
 1.09 mW in revision A of release 1.1, where the gated placement put more repair
 and hold buffers there, and 0.82 mW in revision B. A trial with the M8 straps at
 10.8 um (run t3) brought the drop to 7.85 mV, but moved the whole placement and
-cost 33 ps of setup slack, so a fix adds straps to the channel alone.
+cost 33 ps of setup slack. Straps in the channel alone are the proposed fix,
+which has not been tried.
 
 
 Revision B

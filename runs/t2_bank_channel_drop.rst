@@ -57,7 +57,7 @@ after the routed repair fell from +38.6 ps to +5.2 ps on the known path from
        Overflow: 372 tracks on 236 gcell edges, 0 edges short of tracks.
        Worstcase IR drop: 7.85e-03 V (VDD)   8.32e-03 V (VSS)
 
-Release 1.1 stays as signed off, with the drop listed as open. A fix for a
-later release adds straps to the channel alone, so that the rest of the
-placement and the timing of revision B are not moved; t3 was not taken into
-revision B or through the whole sign-off.
+Release 1.1 stays as signed off, with the drop listed as open. The proposed
+fix for a later release adds straps to the channel alone, so that the rest of
+the grid stays as it is; it has not been tried. t3 was not taken into revision
+B or through the whole sign-off.

@@ -140,8 +140,8 @@ Open items and known limits:
   gated placement put more repair and hold buffers there, and the channel's
   power rose from 0.66 to 1.09 mW (runs t2 and s7). A trial with M8 straps at
   half the pitch brought the drop to 7.85 mV but cost 33 ps of setup slack in
-  the flow's report (run t3), so the fix, straps in the channel alone, is left
-  to a later release.
+  the flow's report (run t3). Straps in the channel alone are the proposed fix,
+  not yet tried, for a later release.
 - The clock skew over all sinks at SS doubled to 68.0 ps in revision A (own
   clock report), since the tree builder balances the 77 new gated branches
   coarsely. The sign-off's clock checks pass, and hold is met with 5,139 hold
