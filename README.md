@@ -117,7 +117,10 @@ those runs. The row `ir-slow-supply` of `signoff/pending` was added after them,
 for the specification's drop target that revision A misses (see below); it
 names no check of the sign-off.
 `make handoff` then wrote the views of both revisions, and the pin orders that
-it wrote from the final DEFs equal the committed ones.
+it wrote from the final DEFs equal the committed ones. The commits after
+481c322 change documents, run records, `signoff/pending` and the rule
+`bench_sim` that is run by hand, and no source of the layouts, so the figures
+above stand for them.
 
 Release 1.0 is commit 8851809, tagged `v1.0`, and stays buildable from it
 (run g0 rebuilt its layout from a0eeba5, whose flow and RTL are 8851809's). Its
