@@ -243,3 +243,13 @@ this one.
      - 0
      - 72,727
      - not measured
+   * - t4
+     - 9e99e2f with one more M8 strap pair, revision A, a trial
+     - routed repair, sign-off ir only: 8.37 mV
+     - +10.6
+     - 0.0
+     - +7.6
+     - 380 tracks on 235 edges, none short
+     - 0
+     - 73,045
+     - not measured

@@ -141,10 +141,11 @@ Open items and known limits:
   The worst nodes lie in the channel between the two queue banks, which has no
   M8 strap across the banks' band and is fed over two thin M5 straps. The
   gated placement put more repair and hold buffers there, and the channel's
-  power rose from 0.66 to 1.09 mW (runs t2 and s7). A trial with M8 straps at
-  half the pitch brought the drop to 7.85 mV but cost 33 ps of setup slack in
-  the flow's report (run t3). Straps in the channel alone are the proposed fix,
-  not yet tried, for a later release.
+  power rose from 0.66 to 1.09 mW (runs t2 and s7). One more M8 strap pair
+  across the band of the banks brought the drop to 7.50 mV (run t4), but moved
+  the placement and cost 28 ps of setup slack in the flow's report on the path
+  from `slot_line_q` to `buffered_q`, so the fix waits for a later release that
+  wins that margin back.
 - The clock skew over all sinks at SS doubled to 68.0 ps in revision A (own
   clock report), since the tree builder balances the 77 new gated branches
   coarsely. The sign-off's clock checks pass, and hold is met with 5,139 hold
