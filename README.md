@@ -135,9 +135,10 @@ Open items and known limits:
   passes. One target is open, in revision A only (`signoff/pending`, row
   `ir-slow-supply`): the static IR drop of `VDD` rose to 13.5 mV. That is 1.92%
   of the typical corner's 0.7 V, which the sign-off judges against 2%, but it is
-  over 2% of the slow corner's 0.63 V (12.6 mV), the corner at which the
-  specification states the target and which release 1.0 met with 8.9 mV on
-  `VDD` and 9.4 mV on `VSS`. Revision B drops 8.45 mV.
+  over 2% of the slow corner's 0.63 V (12.6 mV). The requirements list their
+  targets at that corner, the specification states this one there, and release
+  1.0 met it with 8.9 mV on `VDD` and 9.4 mV on `VSS`. Revision B drops
+  8.45 mV.
   The worst nodes lie in the channel between the two queue banks, which has no
   M8 strap across the banks' band and is fed over two thin M5 straps. The
   gated placement put more repair and hold buffers there, and the channel's
@@ -173,6 +174,7 @@ Open items and known limits:
   release 1.0. Neither changes a byte or an order at the ports (the
   specification's verification section gives the reasoning), so no test
   written from the specification can catch them.
+
 ## Building and testing
 
 Tools that the project needs: the `signoff` command (the sign-off; only
