@@ -1522,10 +1522,11 @@ across the band that the banks take, so each rail reaches its cells over two
 0.12 um M5 straps fed 21.6 um apart, and the drop peaks midway between them. It
 follows the power of the channel's cells: 0.66 mW in release 1.0 (run t2),
 1.09 mW in revision A of release 1.1, where the gated placement put more repair
-and hold buffers there, and 0.82 mW in revision B. One more M8 strap pair across the
-band of the banks (run t4) brought the drop to 7.50 mV, but moved the whole
-placement and cost 28 ps of setup slack on the path from ``slot_line_q`` to
-``buffered_q``, whose margin a later release has to win back first.
+and hold buffers there, and 0.82 mW in revision B. One more M8 strap pair
+across the band of the banks (run t4) brought the drop to 7.50 mV, but moved
+the whole placement and cost 28 ps of setup slack on the path from
+``slot_line_q`` to ``buffered_q``, whose margin a later release has to win back
+first.
 
 
 Revision B
