@@ -253,3 +253,13 @@ this one.
      - 0
      - 73,045
      - not measured
+   * - s8
+     - 42cf587 (A) and cea8708 (B), s7's layouts
+     - signoff run --release on both, SIGNOFF PASS for A and B
+     - +46.4 and +33.3 (s)
+     - 0.0 (s)
+     - +8.6 and +7.5 (s)
+     - as s7
+     - 0 (s)
+     - as s7
+     - as s7

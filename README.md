@@ -120,7 +120,10 @@ names no check of the sign-off.
 it wrote from the final DEFs equal the committed ones. The commits after
 481c322 change documents, run records, `signoff/pending` and the rule
 `bench_sim` that is run by hand, and no source of the layouts, so the figures
-above stand for them.
+above stand for them. Run s8 ran `signoff run --release` on both configurations
+again after those changes, on s7's layouts with the row in `signoff/pending`:
+SIGNOFF PASS for revision A (29 checks, at commit 42cf587) and revision B (30
+checks, at commit cea8708).
 
 Release 1.0 is commit 8851809, tagged `v1.0`, and stays buildable from it
 (run g0 rebuilt its layout from a0eeba5, whose flow and RTL are 8851809's). Its
