@@ -18,3 +18,7 @@ does not hold back a release, and every figure equals s7's.
 The sign-off's ir check passed in both, as in s7, since it judges 2% of the
 typical 0.7 V. The specification's 12.6 mV is the project's own bar, and
 revision A's 13.5 mV stays open under it.
+
+The row ``bench-four-state-flush`` was added to ``signoff/pending`` after this
+run, as a second row of the project's own kind, and the release bars were not
+run again with it.

@@ -16,14 +16,14 @@ bench in Verilator, where all twelve pass.
 Stimulus
 --------
 
-Starting registers at 0 (``--x-initial 0``) or running on one thread changed
+Starting every register at 0, or running on one thread, changed
 nothing, so no unknown value in the design caused the failure. A monitor bound
 into the bench in a scratch folder, not committed, wrote the block's ports at
 every edge in both simulators. The first difference is a beat's data at edge
 224, whose first two 64-bit words are swapped. The bench fills a beat with
 ``{prng.next(), prng.next(), prng.next(), prng.next()}``, and the language
-leaves the order of those calls open. A four-line test showed the team
-simulator calling them left to right, and Verilator 5.046 calling the second
+leaves the order of those calls open. A small test in a scratch folder, not
+committed, showed the team simulator calling them left to right, and Verilator 5.046 calling the second
 one first. Every later draw then differs, so ``random``, ``pages``, ``flush``,
 ``loads`` and ``reset`` run other stimulus in the two simulators, while the six
 directed runs give equal cycle counts.
@@ -67,4 +67,4 @@ of the bench, which is locked, and neither could be mended in this project.
 The first could be covered by letting the report name a removed store in cycles
 ``f`` and ``f+1``, and the second by waiting until the queue is full rather
 than for eight held cycles. The run stays failing in ``make bench_sim`` as a
-listed miss.
+listed miss, in ``signoff/pending`` as ``bench-four-state-flush``.

@@ -53,9 +53,11 @@ brought the worst drop under 8.4 mV on both rails, within 12.6 mV, with the
 worst node still in the channel. Each also changed the
 whole placement, and the flow's setup slack after the routed repair fell from
 +38.6 ps to +5.2 ps (t3) and +10.6 ps (t4), on the known path from
-``slot_line_q`` to ``buffered_q``. That path has ranged from +5 to +39 ps in the
-runs since the clock gates (g1 to g4, t3, t4), so a layout that moves it has to
-win its margin back before revision B, which had +23.8 ps in g3, can follow.
+``slot_line_q`` to ``buffered_q``. The flow's worst setup slack has ranged from
++5.2 to +38.6 ps over the runs since the clock gates (g1 to g4, t3, t4), with
+this path the worst in g2, g3, t3 and t4, whose reports were read. A layout that
+moves it has to win its margin back before revision B, which had +23.8 ps in
+g3, can follow.
 
 .. code-block:: text
 

@@ -113,15 +113,17 @@ nothing to compare. `make release` (`signoff run --release` on both
 configurations) then ran in the same clone, updated to 481c322 and with the
 locked folder beside it: SIGNOFF PASS for revision A (29 checks, the lock and
 record checks included) and revision B (30 checks). No item was pending in
-those runs. The row `ir-slow-supply` of `signoff/pending` was added after them,
-for the specification's drop target that revision A misses (see below); it
-names no check of the sign-off.
+those runs. The rows `ir-slow-supply` and `bench-four-state-flush` of
+`signoff/pending` were added after them, for the specification's drop target
+that revision A misses and the flush run that fails in four states (see
+below); they name no check of the sign-off.
 `make handoff` then wrote the views of both revisions, and the pin orders that
 it wrote from the final DEFs equal the committed ones. The commits after
 481c322 change documents, run records, `signoff/pending` and the rule
 `bench_sim` that is run by hand, and no source of the layouts, so the figures
 above stand for them. Run s8 ran `signoff run --release` on both configurations
-again after those changes, on s7's layouts with the row in `signoff/pending`:
+again after those changes, on s7's layouts with the row `ir-slow-supply` in
+`signoff/pending` (the flush row was added after s8 and was not run there):
 SIGNOFF PASS for revision A (29 checks, at commit 42cf587) and revision B (30
 checks, at commit cea8708).
 
@@ -163,7 +165,8 @@ Open items and known limits:
   rejects a queue entry of a store removed by a flush one cycle before the
   search, which the interface allows, and its held-beat case takes eight held
   cycles for a full queue where the beat waited for a translation. The run
-  stays a listed miss.
+  stays a listed miss (`signoff/pending`, row `bench-four-state-flush`: 2
+  errors in 6,540 cycles).
 - The clock insertion delay grew with the gated branches (mean register
   arrival at SS 275.7 ps in revision A against 235.9 ps), and with it the
   clock-to-output of the timing views: `cmp_valid` in revision A's slow view
