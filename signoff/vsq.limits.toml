@@ -4,7 +4,9 @@ kit = "asap7"
 cells = 100000                  # ceiling: twice the planned 50,000
 
 [limits]
-ir_drop_pct = 2.0               # per rail, static, each macro at 1.5 mW
+# per rail, static, each macro at 1.5 mW: 2% of the slow corner's 0.63 V is 12.6 mV,
+# which is 1.8% of the typical 0.7 V that the drop is computed and judged at
+ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"                # signals M1 to M7

@@ -137,10 +137,13 @@ twice, with the power report of run g0 as the reason: the clock gates (commit
 Open items and known limits:
 
 - The power goal is met in both revisions, and every check of the sign-off
-  passes. One target is open, in revision A only (`signoff/pending`, row
-  `ir-slow-supply`): the static IR drop of `VDD` rose to 13.5 mV. That is 1.92%
-  of the typical corner's 0.7 V, which the sign-off judges against 2%, but it is
-  over 2% of the slow corner's 0.63 V (12.6 mV). The requirements list their
+  passes. One target is open, in revision A only: the static IR drop of `VDD`
+  rose to 13.5 mV. That is 1.92% of the typical corner's 0.7 V, which the
+  release 1.1 sign-off judged against 2%, but it is over 2% of the slow
+  corner's 0.63 V (12.6 mV). The sign-off's limit is now 1.8% of 0.7 V, which is
+  the same 12.6 mV, so its `ir` check fails on release 1.1's layout of revision
+  A, and the row `vsq:ir:drop/VDD` of `signoff/pending` replaces the project's
+  own row `ir-slow-supply` until release 1.2. The requirements list their
   targets at that corner, the specification states this one there, and release
   1.0 met it with 8.9 mV on `VDD` and 9.4 mV on `VSS`. Revision B drops
   8.45 mV.
