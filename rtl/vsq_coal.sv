@@ -558,6 +558,17 @@ module vsq_coal #(
   logic [SLOTS-1:0]            readback_into;
   logic [SLOTS-1:0]            slot_full;
   logic [LINES-1:0]            full_line;
+  logic [SLOTS-1:0][LINES-1:0] slot_on_line;
+
+  // The line masks are ORs of decoded terms. An indexed update in the slot loop is
+  // synthesized as a chain of eight line selects, which is too deep for the cycle.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int i = 0; i < LINES; i++) begin
+        slot_on_line[s][i] = slot_line_q[s] == 5'(i);
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -578,9 +589,7 @@ module vsq_coal #(
         slot_merged[s] = slot_merged[s] | mask_rdata;
       end
       slot_full[s] = slot_valid_q[s] & (&slot_merged[s]);
-      if (slot_full[s]) begin
-        full_line[slot_line_q[s]] = 1'b1;
-      end
+      full_line = full_line | (slot_on_line[s] & {LINES{slot_full[s]}});
     end
   end
 
@@ -848,7 +857,7 @@ module vsq_coal #(
     buffer_enter = enter_line[0] | enter_line[1];
     buffer_leave = evict_line_q;
     for (int s = 0; s < SLOTS; s++) begin
-      buffer_leave[slot_line_q[s]] = buffer_leave[slot_line_q[s]] | slot_full_q[s];
+      buffer_leave = buffer_leave | (slot_on_line[s] & {LINES{slot_full_q[s]}});
     end
     read_one = '0;
     read_one[read_line_q] = 1'b1;
