@@ -117,9 +117,9 @@ test_equiv_revb: tools/equiv_netlists.yaml.in tests/cases/equiv_scan_in_cut.sed
 	  || { echo "equiv_revb failed on the bad case, but not by a difference at u_coal.buffered_q[0]"; false; }
 	@echo "test_equiv_revb: PASS, the bad netlist was refuted"
 
-# equivalence: the working tree's rtl against release 1.0's, register by register
+# equivalence: the working tree's rtl against release 1.1's, register by register
 
-EQUIV_RTL_RELEASE ?= 5751e81
+EQUIV_RTL_RELEASE ?= 481c322
 EQUIV_RTL_MAP ?= tools/equiv_rtl.map
 EQUIV_RTL_BUDGET ?= 300
 YOSYS ?= yosys
@@ -139,7 +139,7 @@ endef
 define run_equiv_rtl
 	rm -rf $(1) && mkdir -p $(1)/in $(1)/release
 	@git cat-file -e '$(EQUIV_RTL_RELEASE)^{commit}' 2>/dev/null \
-	  || { echo "equiv_rtl: FAIL, commit $(EQUIV_RTL_RELEASE) of release 1.0 is not in this clone (git fetch --unshallow)"; false; }
+	  || { echo "equiv_rtl: FAIL, commit $(EQUIV_RTL_RELEASE) is not in this clone (git fetch --unshallow)"; false; }
 	git archive $(EQUIV_RTL_RELEASE) rtl | tar -x -C $(1)/release
 	$(SYNTH) ref --top vsq $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIB)) -o $(1)/golden_words.v \
 	  --findings $(1)/golden.findings $(1)/release/rtl/*.sv > $(1)/ref_golden.log 2>&1 \
@@ -163,7 +163,7 @@ endef
 
 equiv_rtl: $(RTL_FILES) tools/equiv_rtl.yaml.in tools/equiv_rtl_names.py $(wildcard $(EQUIV_RTL_MAP))
 	$(call run_equiv_rtl,$(CHECK_ROOT)/equiv_rtl,$(abspath $(RTL_FILES)))
-	@echo "equiv_rtl: PASS, the RTL is equivalent to release 1.0 ($(EQUIV_RTL_RELEASE)) register by register"
+	@echo "equiv_rtl: PASS, the RTL is equivalent to commit $(EQUIV_RTL_RELEASE) register by register"
 
 # The case narrows the enable of the dispatch port registers' clock gate in a copy of the
 # RTL. The checker spends most of its budget looking for a pairing by behaviour before it
@@ -189,6 +189,27 @@ test_equiv_rtl: $(RTL_FILES) tools/equiv_rtl.yaml.in tools/equiv_rtl_names.py $(
 	  || { echo "equiv_rtl failed on the bad case, but not by differences at the dispatch port registers alone"; false; }
 	@grep -h 'suspect:' $(CHECK_ROOT)/equiv_rtl_bad/equiv_rtl/run.log | head -2
 	@echo "test_equiv_rtl: PASS, the narrowed gate was refuted"
+
+# The second case lets every valid slot, not only a full one, take its line out of the
+# mask buffer, in the line masks of the coalescer.
+EQUIV_RTL_LEAVE_CASE ?= tests/cases/equiv_rtl_leave.sed
+
+test_equiv_rtl_leave: $(RTL_FILES) tools/equiv_rtl.yaml.in tools/equiv_rtl_names.py $(EQUIV_RTL_LEAVE_CASE)
+	@rm -rf $(CHECK_ROOT)/equiv_rtl_leave && mkdir -p $(CHECK_ROOT)/equiv_rtl_leave/rtl
+	cp $(RTL_FILES) $(CHECK_ROOT)/equiv_rtl_leave/rtl/
+	sed -f $(EQUIV_RTL_LEAVE_CASE) $(filter %/vsq_coal.sv,$(RTL_FILES)) > $(CHECK_ROOT)/equiv_rtl_leave/rtl/vsq_coal.sv
+	@if cmp -s $(filter %/vsq_coal.sv,$(RTL_FILES)) $(CHECK_ROOT)/equiv_rtl_leave/rtl/vsq_coal.sv; then \
+	  echo "test_equiv_rtl_leave: $(EQUIV_RTL_LEAVE_CASE) changed nothing in vsq_coal.sv"; false; fi
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv_rtl \
+	    RTL_FILES="$(addprefix $(CHECK_ROOT)/equiv_rtl_leave/rtl/,$(notdir $(RTL_FILES)))" CHECK_DIR=$(CHECK_ROOT)/equiv_rtl_leave \
+	    EQUIV_RTL_BUDGET=$(EQUIV_RTL_CASE_BUDGET) > $(CHECK_ROOT)/equiv_rtl_leave.log 2>&1; then \
+	  echo "equiv_rtl passed the RTL whose valid slots leave the buffer"; false; \
+	fi
+	@grep -h 'Verdict:\|^equiv_rtl: FAIL' $(CHECK_ROOT)/equiv_rtl_leave.log || tail -5 $(CHECK_ROOT)/equiv_rtl_leave.log
+	@grep -q '^equiv_rtl: FAIL, exit 1 ' $(CHECK_ROOT)/equiv_rtl_leave.log \
+	  && grep -q 'difference for PO: u_coal\.buffered_q' $(CHECK_ROOT)/equiv_rtl_leave/equiv_rtl/run.log \
+	  || { echo "equiv_rtl failed on the second case, but not by a difference at u_coal.buffered_q"; false; }
+	@echo "test_equiv_rtl_leave: PASS, the wrong buffer leave was refuted"
 
 # placement checks: constraints, macros, supplies
 
