@@ -23,7 +23,7 @@ own_checks: place check_place check_floorplan equiv equiv_rtl
 
 # each own check must fail on its planted bad case
 own_tests: test_check_floorplan test_check_place test_targets test_targets_revb test_pin_order \
-  test_gating_share test_power_parts test_equiv_rtl
+  test_gating_share test_power_parts test_equiv_rtl test_equiv_rtl_leave
 
 ci: function own_checks early own_tests
 
