@@ -21,12 +21,25 @@ no part in it, which found B1 to B7. The clock-gating plan of release 1.1 (the
 groups, their load conditions and gate enables, the registers left on the free
 clock and the expected saving) was given with the requirements and release
 1.0's RTL and power report to a reviewer with no part in it, before the RTL
-changed, which found C1 to C8.
+changed, which found C1 to C8. The line masks of release 1.2, rewritten for
+timing as ORs of decoded slot lines, were given with the requirements, the
+specification and release 1.1's RTL to a reviewer with no part in the change,
+which found D1 to D8.
 
 Each row names the bench run (``test=NAME``), protocol model or flow run that
 exercises the finding. The results are those of the twelve bench runs and the
 two models on the RTL at 32 entries, of the placement runs p1 to p3 and of the
-sign-off runs recorded with the runs.
+sign-off runs recorded with the runs. The D rows rest on the twelve bench runs
+on the RTL of release 1.2, the equivalence proof of that RTL against release
+1.1's (``make equiv_rtl``), the four-state simulations (``make xcheck`` and
+``make bench_sim``) and a lockstep run. The lockstep run drives release 1.1's
+coalescer and the new one in Verilator with the same random drain, write-out,
+flush and reset inputs, and compares both line masks, every register and every
+output each cycle. It ran 6 million cycles from equal state, 4 million with
+``scan_en`` raised for 1 to 20 cycles in mid-traffic, and 2 million from
+different random register values, in which only the masks, the reset registers
+and the valid outputs are compared. The same run took 3 million cycles in the
+simulator's four-state mode.
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +405,135 @@ sign-off runs recorded with the runs.
      - The slow clock report lists the setup slack at every gate's enable pin.
      - ``flow/clock_report.tcl`` (``clock_13_eco_slow.rpt``)
      - pass: the new gates' worst is +170.0 ps in revision A (run s7)
+   * - D1
+     - A slot assigned at edge ``n`` holds its line in ``slot_line_q`` only from
+       cycle ``n+1``. A mask decoded from ``slot_line_q`` in cycle ``n`` would
+       name the slot's previous line, for a line freshly allocated and entering
+       the buffer and for two allocations in one cycle.
+     - none
+     - None needed. Both masks take a slot only through ``slot_full``, which
+       needs ``slot_valid_q``, or through ``slot_full_q``, and neither can be
+       set before cycle ``n+1``, when ``slot_line_q`` already holds the new
+       line. A new line enters the buffer by the lookup's target
+       (``buffer_enter``), and the two slots of a double allocation are decoded
+       separately.
+     - the equivalence proof (``make equiv_rtl``), the lockstep run,
+       ``test=workload``, ``test=throughput``
+     - no fault. The lockstep run was equal in every two-state cycle. Its 6
+       million cycles from equal state had 220,218 cycles with two allocations
+       and 134,476 with a slot becoming full.
+   * - D2
+     - Line ``L`` is being evicted from slot ``a`` while an element for ``L``
+       takes a new slot ``b`` in the same cycle, because ``buffered_now``
+       leaves out the line being evicted. ``buffer_enter`` and
+       ``buffer_leave`` then both hold ``L``, and from the next cycle the freed
+       slot ``a`` still names ``L`` in ``slot_line_q`` beside ``b``.
+     - none
+     - None needed. The entry takes priority over the leave in
+       ``buffered_by`` in both versions. The release clears ``slot_full_q``
+       of slot ``a``, and its cleared ``slot_valid_q`` holds ``slot_full`` low,
+       so the stale line number adds nothing to either mask.
+     - the equivalence proof (``make equiv_rtl``), the lockstep run,
+       ``test=remask``
+     - no fault. The lockstep run's 6 million cycles from equal state had
+       99,074 cycles in which a line took a new slot while its old one was
+       evicted, and 15,805 in which a free slot named the line of a slot
+       leaving full.
+   * - D3
+     - A slot is evicted while its line is read back or read out for
+       write-out. The slot chosen for eviction becomes full in the same cycle,
+       so in the next cycle ``evict_line_q`` and the slot's ``slot_full_q``
+       name the same line.
+     - none
+     - None needed. Eviction and read-back exclude each other, since the
+       read-back pick skips the slot being evicted and the eviction pick skips
+       a slot that waits for its read-back. A line chosen for write-out while
+       its slot is evicted waits one cycle (``read_pending``) and then reads
+       the written row. Where the eviction and a full slot name one line, both
+       terms set the same bit of ``buffer_leave``, the row is written with all
+       ones, and ``full_q`` is set.
+     - the equivalence proof (``make equiv_rtl``), the lockstep run,
+       ``test=remask``
+     - no fault. The lockstep run found no read-back arriving at an evicted
+       slot. Its 6 million cycles from equal state had 1,377 cycles in which
+       an eviction and a full slot named one line, 3,047 in which the evicted
+       slot was full, and 17,186 in which a write-out read waited for an
+       eviction.
+   * - D4
+     - Two slots name the same line, and release 1.1's indexed update and the
+       new OR might treat the second one differently.
+     - none
+     - None needed. In functional operation a line takes a second slot only
+       while its first is being evicted, and that slot is free from the next
+       edge, so two valid slots never name one line. With ``scan_en`` raised
+       in mid-traffic every gated register loads each cycle, and such states
+       arise. Both versions then OR the two slots' terms into the same bit.
+     - the lockstep run
+     - no fault. No cycle of the 8 million without ``scan_en`` pulses had two
+       valid slots on one line. The 4 million with pulses had 6,777 such
+       cycles, with equal masks and registers.
+   * - D5
+     - ``flush_all`` is raised while slots are full, being evicted or waiting
+       for their read-back.
+     - none
+     - None needed. The fence stops the drain and makes every open line a
+       write-out candidate, but it does not change the slots, so the masks
+       follow the slot rules of D1 to D3.
+     - the equivalence proof (``make equiv_rtl``), the lockstep run,
+       ``test=flush``, ``make bench_sim`` on both releases
+     - no fault. The lockstep run's 6 million cycles from equal state had
+       30,017 cycles of a flush with a full or evicted slot. ``test=flush``
+       passes in Verilator. In four states it fails on both releases with the
+       same 2 errors in 6,540 cycles (the listed miss), and the other eleven
+       runs pass on both with equal cycle counts.
+   * - D6
+     - ``slot_line_q`` has no reset, so after a reset each slot's decode names
+       an arbitrary line. After a one-cycle reset, ``evict_line_q`` also holds
+       the line of an eviction chosen at the reset edge.
+     - none
+     - None needed. ``slot_valid_q`` and ``slot_full_q`` are reset, so every
+       slot's term is masked in both versions. The stale ``evict_line_q`` bit
+       reaches ``buffer_leave`` in both versions alike, finds ``buffered_q``
+       already clear, and sets only the row-valid flag of a free line, which
+       its allocation clears. In four states, before the first edge, release
+       1.1 skips the update on an unknown full flag and keeps ``full_line`` at
+       0, while the new ``full_line`` is unknown. Both feed only ``want_q``
+       and ``full_q``, which the reset clears.
+     - the lockstep run, ``test=reset``, the four-state reset simulation
+       (``make xcheck``)
+     - no fault. The lockstep run's 6 million cycles from equal state had
+       3,847 reset cycles with valid slots and 489 first cycles after a reset
+       in which a line left the buffer. Its 2 million cycles from different
+       register values were equal from the second cycle after the first reset,
+       and its 2 million four-state cycles from the first reset edge.
+       ``make xcheck`` passes.
+   * - D7
+     - The equivalence proof holds ``scan_en`` at 0. With ``scan_en`` at 1
+       every gated register loads each cycle, which could expose a difference
+       that a gate's enable hid.
+     - none
+     - None needed. In the RTL ``scan_en`` reaches only the clock gates' test
+       enables. The two masks feed only ``want_q``, ``full_q`` and
+       ``buffered_q``, which are on the free clock, and no gated register reads
+       them.
+     - the lockstep run
+     - no fault in two states. The 4 million cycles with ``scan_en`` pulses,
+       50,009 of them with ``scan_en`` high and a slot full or being evicted,
+       were equal. Shift through the chains of a netlist built from this RTL
+       was not run.
+   * - D8
+     - In four states, with ``scan_en`` raised in mid-traffic, a slot takes the
+       read-back of a mask row that was never written, so ``slot_full`` is
+       unknown. Release 1.1's ``if`` on ``slot_full`` skips the update and
+       leaves ``full_line`` at 0, while the OR gives an unknown ``full_line``,
+       which spreads to ``want_q``, ``full_q`` and further registers.
+     - none (four-state simulation only)
+     - None. In two states both give the same value, and the new form is the
+       more exact one, since an unknown full flag may be 1. In functional
+       operation a line is read back only after an eviction has written its
+       whole row, so the read-back data is known.
+     - the lockstep run in four states, ``make xcheck``, ``make bench_sim``
+     - The 1 million four-state cycles with pulses differed from cycle 4,563
+       on, mostly where one version held an unknown value. The 2 million
+       four-state cycles without pulses, ``make xcheck`` and the four-state
+       bench runs showed no difference.
