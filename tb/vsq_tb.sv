@@ -148,6 +148,9 @@ module vsq_tb;
   int      seed;
   real     period_ns;
   longint  max_cycles;
+
+  // Every draw is a statement of its own. The language leaves open the order of calls within one
+  // expression (concatenations, argument lists, operands), and simulators differ in it.
   rng      prng;
   int      error_count;
   bit      trace;
@@ -415,7 +418,9 @@ module vsq_tb;
     int         bytes;
     bytes = b.op.element_bytes();
     per_beat = 32 >> b.op.eew;
-    data = {prng.next(), prng.next(), prng.next(), prng.next()};
+    for (int w = 3; w >= 0; w--) begin
+      data[w * 64 +: 64] = prng.next();
+    end
     enables = 32'(prng.next());
     for (int k = 0; k < per_beat; k++) begin
       int i;
@@ -1337,9 +1342,11 @@ module vsq_tb;
         int pick;
         size = prng.chance(15) ? prng.range(4, 6) : prng.range(0, 3);
         if (query_region == 0 && hot_pa.size() > 0 && prng.chance(75)) begin
-          addr = hot_pa[prng.range(0, hot_pa.size() - 1)] + 44'(prng.range(-16, 16));
+          addr = hot_pa[prng.range(0, hot_pa.size() - 1)];
+          addr = addr + 44'(prng.range(-16, 16));
         end else if (query_region == 0 && hot_pa.size() > 0) begin
-          addr = {hot_pa[prng.range(0, hot_pa.size() - 1)][43:12], 12'(prng.next())};
+          addr = hot_pa[prng.range(0, hot_pa.size() - 1)];
+          addr[11:0] = 12'(prng.next());
         end else begin
           addr = 44'h0f0_0000_0000 | 44'(prng.next() & 64'hffff);
         end
@@ -1719,7 +1726,11 @@ module vsq_tb;
       bench_op    doomed [$];
       page_map    mended;
       bit [47:0]  va;
-      point = new_flush(prng.range(0, doomed_count), prng.range(0, 6));
+      int         limit;
+      int         delay;
+      limit = prng.range(0, doomed_count);
+      delay = prng.range(0, 6);
+      point = new_flush(limit, delay);
       point.after_retire = op;
       for (int n = 0; n < doomed_count; n++) begin
         doomed.push_back(random_op());
@@ -1754,12 +1765,14 @@ module vsq_tb;
     bit [47:0] base;
     bit [47:0] stride;
     int        choice;
+    int        page;
     nf = prng.chance(50) ? prng.range(1, 4) : prng.range(1, 8);
     eew = prng.range(0, 3);
     size = 1 << eew;
     vl = prng.chance(5) ? 0 : prng.range(1, (nf > 4) ? 16 : 40);
     vstart = prng.chance(10) ? prng.range(0, vl) : 0;
-    base = {region_vpn + 36'(prng.range(0, 7)), 12'(prng.next())};
+    page = prng.range(0, 7);
+    base = {region_vpn + 36'(page), 12'(prng.next())};
     if (!prng.chance(8)) begin
       base = base & ~48'(size - 1);
     end
@@ -1779,13 +1792,17 @@ module vsq_tb;
   endfunction
 
   function automatic bench_op random_op();
-    int choice;
+    int       choice;
+    bit [7:0] idle;
+    bit       merge;
     choice = prng.range(0, 99);
     if (choice < 75) begin
       return random_store();
     end
     if (choice < 85) begin
-      return make_config(prng.chance(10) ? 8'd0 : 8'(prng.range(1, 80)), !prng.chance(15));
+      idle = prng.chance(10) ? 8'd0 : 8'(prng.range(1, 80));
+      merge = !prng.chance(15);
+      return make_config(idle, merge);
     end
     if (choice < 95) begin
       return make_fence();
@@ -1801,11 +1818,15 @@ module vsq_tb;
         flush_point point;
         bench_op    doomed [$];
         int         doomed_count;
+        int         limit;
+        int         delay;
         doomed_count = prng.range(0, 3);
         for (int d = 0; d < doomed_count; d++) begin
           doomed.push_back(random_op());
         end
-        point = new_flush(prng.range(0, doomed_count), prng.range(0, 20));
+        limit = prng.range(0, doomed_count);
+        delay = prng.range(0, 20);
+        point = new_flush(limit, delay);
         point.dispatch_at_edge = prng.chance(50);
         push_flush(point, doomed);
       end else begin
@@ -1824,7 +1845,11 @@ module vsq_tb;
     page_map map;
     map = new();
     for (int n = 0; n < 8; n++) begin
-      map.set(region_vpn + 36'(n), 32'(prng.next()) & 32'hffff_fff0 | 32'(n), prng.chance(12));
+      bit [31:0] frame;
+      bit        fault;
+      frame = 32'(prng.next()) & 32'hffff_fff0 | 32'(n);
+      fault = prng.chance(12);
+      map.set(region_vpn + 36'(n), frame, fault);
     end
     return map;
   endfunction
@@ -2170,10 +2195,15 @@ module vsq_tb;
     tlb_latency_min = 4;
     tlb_latency_max = 10;
     for (int n = 0; n < 24; n++) begin
-      int eew;
+      int        eew;
+      int        nf;
+      int        vl;
+      bit [47:0] base;
       eew = n % 3;
-      op = make_store({region_vpn + 36'(n % 8), 12'(prng.next())} & ~48'((1 << eew) - 1),
-                      48'(4096 + ((n / 3) << eew)), prng.range(1, 3), eew, prng.range(9, 20), 0, 100);
+      base = {region_vpn + 36'(n % 8), 12'(prng.next())} & ~48'((1 << eew) - 1);
+      nf = prng.range(1, 3);
+      vl = prng.range(9, 20);
+      op = make_store(base, 48'(4096 + ((n / 3) << eew)), nf, eew, vl, 0, 100);
       push_store_with_restart(op, 0);
     end
     wait_idle();
@@ -2184,6 +2214,11 @@ module vsq_tb;
       int        nf;
       int        eew;
       bit [47:0] stride;
+      int        page;
+      bit [47:0] base;
+      int        vl;
+      int        vstart;
+      int        enable_pct;
       nf = prng.range(1, 8);
       eew = prng.range(0, 3);
       case (n % 4)
@@ -2192,8 +2227,12 @@ module vsq_tb;
         2: stride = 48'(nf << eew) + 48'(prng.range(1, 3));
         default: stride = 48'(prng.range(1, 9) * 520);
       endcase
-      op = make_store({region_vpn + 36'(prng.range(0, 7)), 12'(prng.next())}, stride, nf, eew,
-                      prng.range(1, 12), prng.chance(20) ? prng.range(0, 3) : 0, prng.chance(70) ? 100 : 60);
+      page = prng.range(0, 7);
+      base = {region_vpn + 36'(page), 12'(prng.next())};
+      vl = prng.range(1, 12);
+      vstart = prng.chance(20) ? prng.range(0, 3) : 0;
+      enable_pct = prng.chance(70) ? 100 : 60;
+      op = make_store(base, stride, nf, eew, vl, vstart, enable_pct);
       push_store_with_restart(op, prng.range(0, 2));
     end
     finish_epoch();
@@ -2326,9 +2365,13 @@ module vsq_tb;
 
       // the next micro-op dispatched at the flush edge
       for (int n = 0; n < 6; n++) begin
+        int limit;
+        int delay;
         doomed.delete();
         doomed.push_back(random_store());
-        point = new_flush(prng.range(0, 1), prng.range(0, 3));
+        limit = prng.range(0, 1);
+        delay = prng.range(0, 3);
+        point = new_flush(limit, delay);
         point.dispatch_at_edge = 1;
         push_flush(point, doomed);
         push(make_unit_store({region_vpn + 36'd3, 12'(n * 64)}, 1, 3, 8));
@@ -2407,9 +2450,13 @@ module vsq_tb;
     // one store at a time, watched by both pipes from dispatch to the L1
     for (int n = 0; n < 24; n++) begin
       bit [43:0] target;
+      int        eew;
+      int        vl;
       set_stalls(1);
       push(make_config(8'(prng.range(1, 12)), 1));
-      op = make_store({region_vpn + 36'd1, 12'(n * 72)}, 48'd8, 1, prng.range(0, 3), prng.range(1, 4), 0, 100);
+      eew = prng.range(0, 3);
+      vl = prng.range(1, 4);
+      op = make_store({region_vpn + 36'd1, 12'(n * 72)}, 48'd8, 1, eew, vl, 0, 100);
       target = op.element_pa(0, 0);
       push(op);
       directed(target & ~44'((1 << (n % 7)) - 1), n % 7, n % 2, 60);
@@ -2714,9 +2761,12 @@ module vsq_tb;
       retire_pct = round * 25 + 10;
       for (int n = 0; n < 60; n++) begin
         int vl;
+        int stride;
+        int enable_pct;
         vl = 2 * prng.range(0, 5) + 1;
-        push(make_store({region_vpn + 36'(round), 12'(n * 56)}, 48'(prng.chance(50) ? 8 : 24), 1, 3, vl, 0,
-                        prng.chance(80) ? 100 : 60));
+        stride = prng.chance(50) ? 8 : 24;
+        enable_pct = prng.chance(80) ? 100 : 60;
+        push(make_store({region_vpn + 36'(round), 12'(n * 56)}, 48'(stride), 1, 3, vl, 0, enable_pct));
       end
       wait_idle();
     end
