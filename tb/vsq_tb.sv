@@ -256,6 +256,7 @@ module vsq_tb;
   longint       flush_wait_edge;
   longint       last_flush_edge;
   bit [7:0]     last_flushed_robs [$];
+  bench_op      removed_ops [$];
   bit           early_after_flush;
 
   bench_op      open_fences [$];
@@ -449,6 +450,7 @@ module vsq_tb;
     line_last_mask.delete();
     hot_pa.delete();
     open_fences.delete();
+    removed_ops.delete();
     store_pages.delete();
     next_tag = 0;
     next_rob = 8'(prng.range(0, 255));
@@ -664,9 +666,23 @@ module vsq_tb;
     last_flush_edge = k;
     last_flushed_robs.delete();
     oldest_flushed_seq = next_seq;
+
+    // removed micro-ops of recent flushes, for blocking reports judged up to edge f+4
+    begin
+      bench_op recent [$];
+      foreach (removed_ops[n]) begin
+        if (removed_ops[n].flush_edge >= k - 4) begin
+          recent.push_back(removed_ops[n]);
+        end
+      end
+      removed_ops = recent;
+    end
+
     foreach (live[n]) begin
       if (!live[n].retired && rob_at_or_after(live[n].rob, drive_rt_rob)) begin
         live[n].flushed = 1;
+        live[n].flush_edge = k;
+        removed_ops.push_back(live[n]);
         flushed_robs.push_back(live[n].rob);
         last_flushed_robs.push_back(live[n].rob);
         if (live[n].seq < oldest_flushed_seq) begin
@@ -1257,6 +1273,36 @@ module vsq_tb;
     return 1;
   endfunction
 
+  // Removed micro-ops are searched through cycle f+1 of their flush, and the report may name their
+  // queue entries and busy stores (interface, "Retire and flush" and "Blocking report").
+  function automatic bit removed_in_search(bench_op op, longint search);
+    return op.kind == KIND_STORE && op.flush_edge >= 0 && (search == op.flush_edge || search == op.flush_edge + 1);
+  endfunction
+
+  function automatic bit store_overlaps(bench_op op, bit [43:0] addr, int size);
+    longint unsigned first;
+    longint unsigned last;
+    first = longint'(addr);
+    last = first + (64'd1 << size) - 1;
+    for (int f = 0; f < op.nf; f++) begin
+      for (int i = 0; i < op.vl; i++) begin
+        if (op.element_write(f, i) != 0) begin
+          longint unsigned pa;
+          pa = longint'(op.element_pa(f, i));
+          if (pa <= last && pa + longint'(op.element_bytes()) > first) begin
+            return 1;
+          end
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit store_busy_match(bench_op op, bit [5:0] id, int seq_limit, longint search);
+    return op.tag[3:0] == id[3:0] && op.seq < seq_limit && op.dispatch_edge <= search
+           && (op.cmp_seen_edge < 0 || op.cmp_seen_edge > search + 1);
+  endfunction
+
   // the reported item must be one that can block the load
   function automatic void check_blocking(int p, bit [1:0] source, bit [5:0] id, query_t query);
     longint search;
@@ -1271,12 +1317,22 @@ module vsq_tb;
         for (int b = 0; b < (1 << query.size); b++) begin
           found |= model.older_write(longint'(query.addr) + b, query.seq_limit);
         end
+        foreach (removed_ops[n]) begin
+          if (removed_ops[n].seq < query.seq_limit && removed_in_search(removed_ops[n], search)) begin
+            found |= store_overlaps(removed_ops[n], query.addr, query.size);
+          end
+        end
       end
       2'd1: begin
         foreach (model.stores[n]) begin
           bench_op op;
-          if ($cast(op, model.stores[n]) && op.tag[3:0] == id[3:0] && op.seq < query.seq_limit
-              && op.dispatch_edge <= search && (op.cmp_seen_edge < 0 || op.cmp_seen_edge > search + 1)) begin
+          if ($cast(op, model.stores[n]) && store_busy_match(op, id, query.seq_limit, search)) begin
+            found = 1;
+          end
+        end
+        foreach (removed_ops[n]) begin
+          if (removed_in_search(removed_ops[n], search)
+              && store_busy_match(removed_ops[n], id, query.seq_limit, search)) begin
             found = 1;
           end
         end

@@ -15,6 +15,7 @@ package vsq_tb_pkg;
     int      data_delay;
     longint  early_write_edge;
     int      beats_left;
+    longint  flush_edge;
     bit      lines [longint unsigned];
 
     function new(kind_e kind_value);
@@ -31,6 +32,7 @@ package vsq_tb_pkg;
       data_delay = 0;
       early_write_edge = -1;
       beats_left = 0;
+      flush_edge = -1;
     endfunction
 
     // a copy to dispatch again after it was flushed
