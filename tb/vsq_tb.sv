@@ -322,7 +322,7 @@ module vsq_tb;
   longint progress_edge;
 
   // scenario counters
-  int  sd_held_cycles;
+  longint beat_taken_edge;
   int  count_held_beat_withdrawn;
   int  count_held_cmp_withdrawn;
   int  count_dispatch_at_flush;
@@ -434,6 +434,15 @@ module vsq_tb;
       end
     end
     return data;
+  endfunction
+
+  function automatic int beat_elements(beat b);
+    int per_beat;
+    per_beat = 32 >> b.op.eew;
+    if (b.op.vl - b.index * per_beat < per_beat) begin
+      return b.op.vl - b.index * per_beat;
+    end
+    return per_beat;
   endfunction
 
   // epoch
@@ -962,9 +971,13 @@ module vsq_tb;
     if (k < flush_wait_edge + active_flush.delay) begin
       return 0;
     end
-    // a short stall of the extractor can end at the flush edge, so wait for the queue to be full
+    // A beat is also held while its page waits for translation, and that wait can end at the flush
+    // edge. The flush therefore waits until the doomed store's elements already taken, which cannot
+    // leave the unit before the flush, fill the queue and its next beat is held past its turn
+    // (interface, "Store data").
     if (active_flush.want_held_beat && k < flush_wait_edge + 1000) begin
-      if (!(sd_current != null && sd_current.op.doomed && sd_held_cycles >= 8)) begin
+      if (!(sd_current != null && sd_current.op.doomed && drive_sd_valid && !sd_ready
+            && sd_current.op.elements_taken >= QUEUE_ENTRIES && k >= beat_taken_edge + 2)) begin
         return 0;
       end
     end
@@ -1614,17 +1627,14 @@ module vsq_tb;
           sd_current.op.first_beat_edge = k;
         end
         sd_current.op.beats_left--;
+        sd_current.op.elements_taken += beat_elements(sd_current);
+        beat_taken_edge = k;
         void'(beats.pop_front());
         progress_edge = k;
       end
       mark_busy_queries(k);
       free_finished();
       tlb_edge(k);
-      if (drive_sd_valid && !sd_taken) begin
-        sd_held_cycles++;
-      end else begin
-        sd_held_cycles = 0;
-      end
 
       decide_rob(k, rt_taken);
       decide_dispatch(k, dp_taken);
@@ -2938,7 +2948,7 @@ module vsq_tb;
     retire_hold = 0;
     check_duplicates = 1;
     quiet_valid = 0;
-    sd_held_cycles = 0;
+    beat_taken_edge = -1;
     count_held_beat_withdrawn = 0;
     count_held_cmp_withdrawn = 0;
     count_dispatch_at_flush = 0;

@@ -15,6 +15,7 @@ package vsq_tb_pkg;
     int      data_delay;
     longint  early_write_edge;
     int      beats_left;
+    int      elements_taken;
     longint  flush_edge;
     bit      lines [longint unsigned];
 
@@ -32,6 +33,7 @@ package vsq_tb_pkg;
       data_delay = 0;
       early_write_edge = -1;
       beats_left = 0;
+      elements_taken = 0;
       flush_edge = -1;
     endfunction
 
