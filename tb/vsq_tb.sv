@@ -2311,6 +2311,8 @@ module vsq_tb;
     int              writes;
     int              held_beats_before;
     int              l1_ready_saved;
+    int              tlb_latency_saved [2];
+    int              kept_lengths [3] = '{8, 2, 18};
     query_pct = 50;
     query_region = 0;
     for (int round = 0; round < 3; round++) begin
@@ -2443,6 +2445,46 @@ module vsq_tb;
         push(make_unit_store({region_vpn + 36'd3, 12'(n * 64)}, 1, 3, 8));
       end
       wait_idle();
+
+      // A store dispatched at the flush edge opens the gate of every descriptor slot, so the case
+      // runs with a kept store, still owed its beats, in each of the 16 slots. The extra store
+      // halfway moves the kept stores to the odd slots.
+      for (int n = 0; n < 16; n++) begin
+        bench_op kept;
+        if (n == 8) begin
+          push(make_unit_store({region_vpn + 36'd7, 12'hf00}, 1, 3, 4));
+        end
+        kept = make_unit_store({region_vpn + 36'd7, 12'(n * 128)}, 2, 3, 8);
+        kept.data_delay = 24;
+        push(kept);
+        doomed.delete();
+        doomed.push_back(make_unit_store({region_vpn + 36'd7, 12'hc00}, 1, 3, 8));
+        point = new_flush(1, 0);
+        point.dispatch_at_edge = 1;
+        push_flush(point, doomed);
+        push(make_unit_store({region_vpn + 36'd4, 12'(n * 128)}, 4, 3, 4));
+      end
+      wait_idle();
+
+      // A kept store and a flushed one side by side while both wait for a slow translation. The
+      // kept store's last beat stays in the extractor's buffer when it has two beats, its only pair
+      // in the element pair queue when it has one pair, and its last pair in the virtual address
+      // queue behind the full address queue when it has nine.
+      tlb_latency_saved[0] = tlb_latency_min;
+      tlb_latency_saved[1] = tlb_latency_max;
+      tlb_latency_min = 30;
+      tlb_latency_max = 30;
+      foreach (kept_lengths[shape]) begin
+        bit [35:0] page;
+        page = region_vpn + 36'(16 + round * 3 + shape);
+        push(make_unit_store({page, 12'h000}, 1, 3, kept_lengths[shape]));
+        doomed.delete();
+        doomed.push_back(make_unit_store({page, 12'h100}, 1, 3, 8));
+        push_flush(new_flush(1, 16), doomed);
+        wait_idle();
+      end
+      tlb_latency_min = tlb_latency_saved[0];
+      tlb_latency_max = tlb_latency_saved[1];
       build_random_program(25);
       wait_idle();
     end
