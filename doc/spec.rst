@@ -1760,7 +1760,9 @@ elaboration failure at ``SQ_ENTRIES`` = 47 is checked in a unit run.
        segment for ``nf`` 2 to 8, with the restart after each fault
    * - ``test=flush``
      - flushes against configurations, fences, held beats, held completions,
-       dispatch at the flush edge and faulting stores
+       dispatch at the flush edge and faulting stores, and kept stores in
+       every descriptor slot and beside flushed ones in the beat buffer and
+       the address queues
    * - ``test=loads``
      - queries in every cycle across every hand-over of the visibility table,
        with an L1 model of the stated timing
@@ -1790,8 +1792,9 @@ Mutants
 The sign-off plants 30 mutants in the RTL and 20 in its control logic. The bench
 catches 28 of the 30 and all 20 (mutant run on commit c7cfe46, with the
 reused-slot stimulus of ``test=remask``). Release 1.1's RTL draws the same
-mutants and leaves the same two survivors (runs g1 and s7). The two survivors
-cannot be seen at the ports:
+mutants and leaves the same two survivors (runs g1 and s7), and so does the
+bench with its draws in a fixed order (run t5). The two survivors cannot be
+seen at the ports:
 
 * A stuck-at-1 on bit 60 of an element chunk in the sequencer's data placement
   (``place_data``) reaches only byte lane 3 of the first element of a pair
@@ -1808,12 +1811,10 @@ Four-state runs
 ---------------
 
 ``make bench_sim`` runs the twelve runs in the team simulator, four-state, by
-hand. Eleven pass, and ``test=flush`` fails on release 1.0's and release 1.1's
-RTL alike (run t1). The bench builds a beat's data from four random draws in one
-concatenation, whose order of evaluation the language leaves open, so five of the
-runs draw other stimulus than in the sign-off's simulator. In the flush run two
-of the bench's own assumptions then fail. Its check of the blocking report does
-not accept a queue entry of a store removed by a flush one cycle before the
-search, which the interface allows to cause a replay, and its case of a beat held
-at a flush takes eight held cycles for a full queue, while here the beat waited
-for a translation. The bench is locked, so the run stays a listed miss.
+hand. The language leaves open the order of calls within one expression, so the
+bench makes every random draw in a statement of its own, and both simulators
+run the same stimulus. All twelve runs pass in both with equal cycle counts
+(run t5). Before that change the bench built a beat's data from four draws in
+one concatenation, five runs drew other stimulus in the team simulator, and
+``test=flush`` failed there on two checks of the bench that were narrower than
+the interface (run t1).

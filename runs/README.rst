@@ -263,3 +263,14 @@ this one.
      - 0 (s)
      - as s7
      - as s7
+   * - t5
+     - ff7a815 (release 1.1's RTL), bench of 88c00b4
+     - bench only, in Verilator and the team simulator, four-state: 12 of 12
+       runs pass with equal cycle counts
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - not synthesized
