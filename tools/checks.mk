@@ -320,7 +320,7 @@ test_xcheck: $(CELL_DIR)/cells.f tb/xcheck_tb.sv tests/cases/xcheck_unreset.sv
 	@grep -q 'rt_ready' $(CHECK_ROOT)/xcheck_bad.log || { echo "xcheck failed, but not on rt_ready"; false; }
 	@echo "test_xcheck: PASS, the unreset ready was found"
 
-# every bench run of design.json in four states, by hand; test=flush is a listed miss
+# every bench run of design.json in four states
 
 BENCH_SIM_RUN ?= $(CHECK_ROOT)/bench_sim
 BENCH_PERIOD_NS ?= 1.111
