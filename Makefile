@@ -25,7 +25,7 @@ own_checks: place check_place check_floorplan equiv equiv_rtl
 own_tests: test_check_floorplan test_check_place test_targets test_targets_revb test_pin_order \
   test_gating_share test_power_parts test_equiv_rtl test_equiv_rtl_leave
 
-ci: function own_checks early own_tests
+ci: function bench_sim own_checks early own_tests
 
 # Revision A: every stage to GDS and the hand-off views, the project's own scripts on
 # the final layout, then the whole sign-off. Revision B: the ECO on revision A's final

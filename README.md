@@ -159,17 +159,14 @@ Open items and known limits:
   clock report), since the tree builder balances the 77 new gated branches
   coarsely. The sign-off's clock checks pass, and hold is met with 5,139 hold
   buffers against 4,928 in release 1.0.
-- The bench's `+test=flush` fails in the team simulator's four-state mode
-  (`make bench_sim`, run t1) on both release 1.0's and release 1.1's RTL, while
-  all twelve runs pass in Verilator, which the sign-off uses. The bench builds
-  beat data from four random draws in one concatenation, whose order the two
-  simulators evaluate differently, so the flush run draws other stimulus. Two
-  of the locked bench's assumptions then fail: its check of the blocking report
-  rejects a queue entry of a store removed by a flush one cycle before the
-  search, which the interface allows, and its held-beat case takes eight held
-  cycles for a full queue where the beat waited for a translation. The run
-  stays a listed miss (`signoff/pending`, row `bench-four-state-flush`: 2
-  errors in 6,540 cycles).
+- Release 1.1's bench failed `+test=flush` in the team simulator's four-state
+  mode (run t1), because it made several random draws within one expression,
+  whose order the two simulators take differently, and two of its checks then
+  rejected what the interface allows. The bench now makes each draw in a
+  statement of its own and follows the interface in both checks, and all twelve
+  runs pass in both simulators with equal cycle counts (run t5). `make ci` runs
+  them in four states (`make bench_sim`), and the row `bench-four-state-flush`
+  is gone from `signoff/pending`.
 - The clock insertion delay grew with the gated branches (mean register
   arrival at SS 275.7 ps in revision A against 235.9 ps), and with it the
   clock-to-output of the timing views: `cmp_valid` in revision A's slow view
