@@ -21,6 +21,28 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -fo
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $reserved_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $mesh_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing 1.0 -pitch $top_pitch -offset 3.5
+
+# The queue banks cut the M6 mesh across their pin channel, so the channel's cells draw
+# through its two M5 straps from M8 pairs 21.6 um apart. Over the banks' height an extra
+# M8 pair midway between those halves the run.
+set core_y [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron])}]
+set bank_low inf
+set bank_high -inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} { continue }
+  if {![regexp {u_bank[0-9]} [$inst getName]]} { continue }
+  set box [$inst getBBox]
+  set bank_low [expr {min($bank_low, [$box yMin] / double([$block getDbUnitsPerMicron]))}]
+  set bank_high [expr {max($bank_high, [$box yMax] / double([$block getDbUnitsPerMicron]))}]
+}
+if {$bank_low == inf} { error "no queue bank among the $macro_master instances" }
+set channel_offset [expr {3.5 + $top_pitch / 2}]
+set first_pair [expr {int(ceil(($bank_low - $core_y - $channel_offset) / $top_pitch))}]
+set last_pair [expr {int(floor(($bank_high - $core_y - $channel_offset - $top_width - 1.0) / $top_pitch))}]
+if {$last_pair < $first_pair} { error "no M8 pair fits over the queue banks ($bank_low to $bank_high um)" }
+puts "grid: [expr {$last_pair - $first_pair + 1}] extra M8 pairs over the queue banks from y [expr {$core_y + $channel_offset + $first_pair * $top_pitch}] um"
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing 1.0 -pitch $top_pitch \
+  -offset [expr {$channel_offset + $first_pair * $top_pitch}] -number_of_straps [expr {$last_pair - $first_pair + 1}]
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing 1.0 -pitch $pin_pitch -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
