@@ -13,9 +13,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 repair_design
 
-# Spare setup slack goes to smaller cells. Some slack is kept in hand, since sign-off's
-# extraction reads a few picoseconds apart from the flow's.
-set recovery_margin 15
+# Spare setup slack goes to smaller cells, down to the release's setup target of
+# +30 ps at SS in the flow's own reading; sign-off's extraction has read 8 to 10 ps
+# better than the flow's on this block (runs s6 and s7).
+set recovery_margin 30
 repair_timing -recover_power 100 -setup_margin $recovery_margin {*}$repair_limits
 repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_limits
 repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_limits
