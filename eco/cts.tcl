@@ -9,6 +9,7 @@ free_scan_enable
 # that each gate is placed and clustered like a flop on the register tree.
 set block [ord::get_db_block]
 set macro_clocks {}
+set feed_drivers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   foreach pin $macro_clock_pins {
@@ -42,6 +43,19 @@ foreach item $macro_clocks {
   set feed [[[$leaf getInst] findITerm A] getNet]
   $gate_clock disconnect
   $gate_clock connect $feed
+  lappend feed_drivers [[$feed getFirstOutput] getInst]
+}
+
+# In the narrower outline one feed buffer can take the gates of several macros, up to
+# 48 um away, on top of its leaf buffers: a BUFx2 so loaded took 90 ps against 45 ps
+# for the others, and clocked seven macro pins 70 ps after the rest (run t9). Each feed
+# buffer that takes a gate is therefore as strong as the tree's trunk buffers.
+set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach driver [lsort -unique $feed_drivers] {
+  if {[$driver getMaster] ne $feed_master} {
+    puts "cts: [$driver getName] [[$driver getMaster] getName] becomes [$feed_master getName]"
+    $driver swapMaster $feed_master
+  }
 }
 detailed_placement
 
