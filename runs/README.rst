@@ -274,3 +274,55 @@ this one.
      - not routed
      - not synthesized
      - not synthesized
+   * - t6
+     - 481c322 (release 1.1), bench of ca505a4, both revisions
+     - routed repair, sign-off power only: 52.495 and 52.407 mW, as s7
+     - +38.6 and +23.8
+     - 0.0
+     - +8.8 and +7.7
+     - as s7
+     - 0
+     - 73,372 and 73,274
+     - not measured
+   * - t7
+     - ca505a4, line masks from decoded slot lines, release 1.1's grid,
+       revision A
+     - routed repair, sign-off ir only: 13.24 mV
+     - +59.6
+     - 0.0
+     - +8.6
+     - 345 tracks on 228 edges, none short
+     - 0
+     - 72,156
+     - not measured
+   * - t8
+     - c8e8611, t7 and an M8 strap pair over the queue banks, both
+       revisions
+     - routed repair, sign-off ir only on A: 7.99 mV
+     - +68.0 and +15.6
+     - 0.0
+     - +10.2 and +7.9
+     - 331 tracks on 227 edges, none short (A)
+     - 0
+     - 71,220 and 73,956
+     - not measured
+   * - t9
+     - c2964c4, revision B's recovery keeps 30 ps
+     - routed repair
+     - +32.4
+     - 0.0
+     - +7.9
+     - 323 tracks on 222 edges, none short
+     - 0
+     - 73,969
+     - not measured
+   * - t10
+     - 1115dd6, revision B's feed buffers of the macro clock gates BUFx12f
+     - routed repair
+     - +30.8
+     - 0.0
+     - +7.9
+     - 339 tracks on 222 edges, none short
+     - 0
+     - 72,479
+     - not measured
