@@ -303,7 +303,7 @@ this one.
      - 0.0
      - +10.2 and +7.9
      - 331 tracks on 227 edges, none short (A)
-     - 0
+     - 0 (A); B's report was overwritten by t9 before it was read
      - 71,220 and 73,956
      - not measured
    * - t9
