@@ -20,6 +20,7 @@ set recovery_margin 30
 repair_timing -recover_power 100 -setup_margin $recovery_margin {*}$repair_limits
 repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_limits
 repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_limits
+keep_port_buffers
 detailed_placement
 global_route -end_incremental
 route_until_clean $build/eco_drc.rpt

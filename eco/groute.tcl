@@ -34,6 +34,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin {*}$repair_limits
 repair_timing -hold -hold_margin $hold_margin {*}$repair_limits
+keep_port_buffers
 detailed_placement
 global_route -end_incremental
 

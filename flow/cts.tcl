@@ -55,6 +55,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+keep_port_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -31,6 +31,7 @@ buffer_ports -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
+keep_port_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -13,6 +13,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+keep_port_buffers
 detailed_placement
 global_route -end_incremental
 route_until_clean $build/eco_drc.rpt

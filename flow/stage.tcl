@@ -43,6 +43,15 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Every input port meets a buffer of its own, as sign-off asks. The first call skips a
+# port that already drives one buffer, and later repairs may rebuild a gate onto that
+# port's net beside the buffer, or take a port buffer out of a critical path. Called
+# after each repair, it buffers only the inputs left without one. Outputs keep the
+# buffers of the first call: a further call would add a buffer at every output again.
+proc keep_port_buffers {} {
+  buffer_ports -inputs -buffer_cell $::port_buffer
+}
+
 proc hold_scan_enable {} {
   set_case_analysis 0 [get_ports scan_en]
 }
