@@ -326,3 +326,14 @@ this one.
      - 0
      - 72,479
      - not measured
+   * - t11
+     - ad29267, every input port buffered again after each repair, both
+       revisions
+     - routed repair
+     - +35.5 and +31.9
+     - 0.0
+     - +8.6 and +8.0
+     - 338 tracks on 227 edges and 313 on 197, none short
+     - 0
+     - 72,265 and 71,893
+     - not measured

@@ -1,5 +1,5 @@
-t7 to t10: the line masks, the bank channel's strap and revision B's tree
-========================================================================
+t7 to t11: the line masks, the bank channel's strap, revision B's tree and the port buffers
+==========================================================================================
 
 Release 1.1 left revision A's static drop on ``VDD`` at 13.5 mV, over the 12.6 mV
 of the specification, and run t4 showed that one more M8 strap pair over the
@@ -22,6 +22,8 @@ t9           c2964c4: t8, and revision B's power recovery       B
              keeps 30 ps instead of 15
 t10          1115dd6: t9, and revision B's feed buffers of the  B
              macro clock gates made BUFx12f
+t11          ad29267: t10, and every input port buffered again  A and B
+             after each repair
 ============ ================================================= =============
 
 The path at its cause
@@ -134,9 +136,45 @@ route overflow                  227 on 170   323 on 222   339 on 222
 =============================== ============ ============ ============
 
 Revision A's feed buffers of the gates take 36 to 56 ps in t8 and its macro pins
-lie 4 to 28 ps after its mean register, so its flow keeps the tree as it is. The
-sign-off's figures of revision B on this flow, drop included, are those of the
-release run s9.
+lie 4 to 28 ps after its mean register, so its flow keeps the tree as it is. 
+Port buffers
+------------
+
+The first sign-off run of revision A on commit 1115dd6 (stopped before its end,
+once this was found) failed the electrical check, whose other items and the
+slack, power, ir, drc and lvs checks had passed:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 3 ports meet logic with no buffer or pad between: rt_rob[6], rt_rob[7], rt_valid
+
+The databases of that run show the cause. After global placement ``rt_rob[6]``
+and ``rt_rob[7]`` each drove one buffer that placement's repair had added, so the
+port buffering of the detailed placement passed them by, and the repair after it
+rebuilt a gate onto each port's net beside that buffer; ``rt_valid`` lost its
+port buffer from its path in the same repair. Release 1.1 had passed only
+because its repair happened not to do this. Each repair stage of both revisions
+now buffers the inputs once more, which touches only inputs left without a
+buffer: 3 in revision A (at the detailed placement) and 3 in revision B (at its
+clock tree stage). The extra buffer moved both layouts:
+
+=============================== ============ ============ ============ ============
+figure                          A, t8        A, t11       B, t10       B, t11
+=============================== ============ ============ ============ ============
+setup, flow                     +68.0 ps     +35.5 ps     +30.8 ps     +31.9 ps
+hold, flow                      +10.2 ps     +8.6 ps      +7.9 ps      +8.0 ps
+placed cells                    71,220       72,265       72,479       71,893
+hold buffers                    4,375        5,501        5,551        5,246
+skew over all sinks, SS         55.0 ps      61.6 ps      59.2 ps      46.7 ps
+route overflow                  331 on 227   338 on 227   339 on 222   313 on 197
+=============================== ============ ============ ============ ============
+
+The worst path of revision A is now ``rt_rob[1]`` to the completion valid
+register (+35.5 ps in the flow's report): 611 ps of the ROB's input budget, the
+new input buffer, ten gates and two hold buffers that the fast corner asks for
+at that register. The sign-off's figures of both revisions on this flow, drop
+included, are those of the release run s9.
 
 .. code-block:: text
 
@@ -149,3 +187,5 @@ release run s9.
    t9 B cells 73969  worst slack max 32.4  worst slack min 7.9
    t10 B cells 72479 worst slack max 30.8  worst slack min 7.9
         registers 11651 261.6 272.1 287.2 25.6 / sinks 11673 261.6 272.1 320.8 59.2
+   t11  cells 72265  worst slack max 35.5  worst slack min 8.6
+   t11 B cells 71893 worst slack max 31.9  worst slack min 8.0
