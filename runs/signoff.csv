@@ -8,18 +8,18 @@ vsq,bench_seg8_elements_per_cycle,2
 vsq,bench_seg8_scattered_elements_per_cycle,2
 vsq,bench_workload_end_ns,1799
 vsq,bench_workload_start_ns,66
-vsq,cell_area_um2,10781.3
+vsq,cell_area_um2,10618.5
 vsq,core_area_um2,26957.8
 vsq,die_area_um2,27716
 vsq,excepted_endpoints,0
 vsq,exceptions,1
-vsq,hold_slack_ns,0.008566
+vsq,hold_slack_ns,0.008587
 vsq,period_ns,1.111
-vsq,power_mw,52.4952
-vsq,setup_slack_ns,0.046418
-vsq,synth_cells,61942
+vsq,power_mw,52.5897
+vsq,setup_slack_ns,0.040732
+vsq,synth_cells,62305
 vsq,timed_endpoints,63024
-vsq,wire_length_um,538601
+vsq,wire_length_um,533199
 vsq-revb,bench_cycles,1652
 vsq-revb,bench_elements_per_cycle,2
 vsq-revb,bench_l1_lines_per_cycle,1
@@ -29,15 +29,15 @@ vsq-revb,bench_seg8_elements_per_cycle,2
 vsq-revb,bench_seg8_scattered_elements_per_cycle,2
 vsq-revb,bench_workload_end_ns,1799
 vsq-revb,bench_workload_start_ns,66
-vsq-revb,cell_area_um2,10790.1
+vsq-revb,cell_area_um2,10579
 vsq-revb,core_area_um2,24780
 vsq-revb,die_area_um2,25497.4
 vsq-revb,excepted_endpoints,0
 vsq-revb,exceptions,1
-vsq-revb,hold_slack_ns,0.007521
+vsq-revb,hold_slack_ns,0.007652
 vsq-revb,period_ns,1.111
-vsq-revb,power_mw,52.407
-vsq-revb,setup_slack_ns,0.033272
-vsq-revb,synth_cells,61942
+vsq-revb,power_mw,52.612
+vsq-revb,setup_slack_ns,0.030436
+vsq-revb,synth_cells,62305
 vsq-revb,timed_endpoints,63024
-vsq-revb,wire_length_um,541649
+vsq-revb,wire_length_um,514156
