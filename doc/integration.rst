@@ -11,16 +11,19 @@ strip of 18.846 um along the east edge, the east pins move with the new edge,
 and every other pin keeps its position. The behaviour at the ports is given in
 the interface specification and the design behind it in the specification.
 
-The layouts are those of release 1.1. Revision A is the layout of the RTL of
-commit 873b7c7, built by run s7 from a clean checkout of commit ff7a815 and
+The layouts are those of release 1.2. Revision A is the layout of the RTL of
+commit 3653770, built by run s9 from a clean checkout of commit ad29267 and
 judged by the whole sign-off in that run. Revision B is revision A's final
 netlist placed and routed again in the smaller outline by a scripted ECO that
 changes only buffers and sizes, judged in the same run. Both revisions gave
-SIGNOFF PASS. Run s7 also held revision B to revision A's final layout and
+SIGNOFF PASS. Run s9 also held revision B to revision A's final layout and
 found no change in the logic beyond buffers and sizes, in the ports, or in the
 pins and their order apart from the positions of the 73 east pins. Each figure
 below names the run whose final layout it was read from. Figures of the timing
-views and the abstract come from ``make handoff`` on the layouts of run s7.
+views and the abstract come from ``make handoff`` on the layouts of run s9.
+Ports, pins, pin orders, supply pins and M7 stripes are those of release 1.1,
+and the top level sees release 1.2 only in the timing figures and the drop
+below.
 
 
 Views
@@ -48,8 +51,8 @@ is missing.
      - ``signoff/vsq.toml``
      - ``signoff/vsq_revb.toml``
    * - sign-off run and verdict
-     - s7, PASS
-     - s7, PASS
+     - s9, PASS
+     - s9, PASS
    * - pin order (committed)
      - ``doc/pin_order_a.txt``
      - ``doc/pin_order_b.txt``
@@ -99,7 +102,7 @@ under the clock below.
 The views order their clock-to-output delays as the corners do, so no view
 takes its delays from another corner. The table gives the late rising arc at a
 clock transition of 0 and the SDC's load of 4 fF, interpolated in the views
-that ``make handoff`` wrote on the layouts of run s7.
+that ``make handoff`` wrote on the layouts of run s9.
 
 .. list-table::
    :header-rows: 1
@@ -112,24 +115,24 @@ that ``make handoff`` wrote on the layouts of run s7.
      - SS (ps)
    * - ``cmp_valid``
      - A
-     - 284.1
-     - 361.2
-     - 494.5
+     - 242.8
+     - 310.4
+     - 429.1
    * - ``cmp_valid``
      - B
-     - 239.6
-     - 311.6
-     - 437.7
+     - 245.8
+     - 312.6
+     - 428.0
    * - ``tlb_req_valid``
      - A
-     - 230.8
-     - 291.3
-     - 399.2
+     - 214.6
+     - 268.1
+     - 363.5
    * - ``tlb_req_valid``
      - B
-     - 201.4
-     - 258.3
-     - 359.3
+     - 207.8
+     - 263.5
+     - 360.1
 
 
 Outline and pins
@@ -253,11 +256,11 @@ Clock
 =====
 
 ``clk`` is the only clock. It runs at 1,111 ps in mode ``func`` and at 10 ns in
-mode ``shift``. In both revisions of run s7 the block has its own tree from the
+mode ``shift``. In both revisions of run s9 the block has its own tree from the
 ``clk`` pin to 11,651 registers, 175 clock gates and the 22 clock pins of the
 macros. The table gives the late arrival from the pin, derates included, at the
 slow and the fast corner, from the flow's clock reports of the final layouts of
-run s7. The clock gates are reached early on purpose and are left out of the
+run t11, which run s9 rebuilt byte for byte. The clock gates are reached early on purpose and are left out of the
 skew.
 
 .. list-table::
@@ -272,45 +275,45 @@ skew.
      - FF skew (ps)
    * - registers
      - A
-     - 297.6
-     - 57.5
-     - 177.3
-     - 31.3
+     - 276.4
+     - 47.1
+     - 165.2
+     - 25.8
    * - registers
      - B
-     - 270.6
-     - 58.8
-     - 152.9
-     - 37.3
+     - 281.2
+     - 23.1
+     - 160.8
+     - 14.3
    * - macro clock pins
      - A
-     - 324.6
-     - 30.4
-     - 189.4
+     - 307.2
+     - 19.8
+     - 178.2
+     - 11.3
+   * - macro clock pins
+     - B
+     - 307.9
      - 15.5
-   * - macro clock pins
-     - B
-     - 293.6
-     - 50.8
-     - 166.4
-     - 28.0
+     - 175.9
+     - 12.1
    * - registers and macros
      - A
-     - 297.7
-     - 68.0
-     - 177.3
-     - 34.8
+     - 276.5
+     - 61.6
+     - 165.2
+     - 31.7
    * - registers and macros
      - B
-     - 270.6
-     - 78.8
-     - 153.0
-     - 48.2
+     - 281.2
+     - 46.7
+     - 160.9
+     - 28.4
 
 Every port budget counts from the mean clock arrival at the block's registers,
 taken midway between the early and the late arrival. The sign-off also holds
 the 1,867 registers on port paths near that mean. The figures are those of
-mode ``func`` in run s7.
+mode ``func`` in run s9.
 
 .. list-table::
    :header-rows: 1
@@ -320,26 +323,26 @@ mode ``func`` in run s7.
      - SS
      - TT
      - FF
-   * - mean register arrival, s7 A (ps)
-     - 275.7
-     - 205.0
-     - 165.9
-   * - mean register arrival, s7 B (ps)
-     - 256.9
-     - 185.3
-     - 146.6
-   * - farthest port register from the mean, s7 A (ps)
-     - 22.6
-     - 16.5
-     - 17.6
-   * - farthest port register from the mean, s7 B (ps)
-     - 20.0
-     - 14.1
-     - 10.6
+   * - mean register arrival, s9 A (ps)
+     - 257.2
+     - 191.8
+     - 155.3
+   * - mean register arrival, s9 B (ps)
+     - 261.6
+     - 189.3
+     - 150.3
+   * - farthest port register from the mean, s9 A (ps)
+     - 19.6
+     - 12.8
+     - 12.9
+   * - farthest port register from the mean, s9 B (ps)
+     - 11.2
+     - 8.8
+     - 7.0
 
 The timing views give the insertion delay as the clock tree path of ``clk``.
 The table gives its rising minimum and maximum at an input transition of 0 in
-the views that ``make handoff`` wrote on the layouts of run s7. The top level
+the views that ``make handoff`` wrote on the layouts of run s9. The top level
 must balance its tree to the block's ``clk`` pin against these figures, so
 that the block's registers are clocked with those of its partners.
 
@@ -353,21 +356,20 @@ that the block's registers are clocked with those of its partners.
      - B minimum (ps)
      - B maximum (ps)
    * - SS
-     - 238.4
-     - 313.4
-     - 185.2
-     - 273.8
+     - 223.4
+     - 295.6
+     - 204.6
+     - 262.7
    * - TT
-     - 179.4
-     - 228.4
-     - 139.6
-     - 203.7
+     - 169.7
+     - 216.2
+     - 154.3
+     - 197.0
    * - FF
-     - 143.4
-     - 181.8
-     - 112.4
-     - 164.7
-
+     - 135.6
+     - 172.6
+     - 125.5
+     - 160.0
 
 Port budgets
 ============
@@ -421,32 +423,30 @@ reach the completion valid register through about 150 ps of logic, so these
 inputs are not sampled by a register at the pin. Through the coalescer's take
 signal, ``l1_ready`` also selects the next read of the line macros and reaches
 their read enables and read clock gates in the same cycle. The sign-off found
-these margins on the port paths. Its worst setup path at SS lies inside the
-coalescer (``slot_line_q`` to ``buffered_q``, +46.4 ps in A and +33.3 ps in B,
-run s7), so the worst port path at SS was read from the sign-off's own timing
-session of run s7 with one more report of the paths from the inputs.
+these margins on the port paths. In release 1.2 the sign-off's worst setup
+path at SS is itself a port path in both revisions, from ``rt_rob[2]`` through
+its input buffer to the completion valid register, so the table takes every
+figure from the sign-off's reports of run s9.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - path
-     - run s7, A (ps)
-     - run s7, B (ps)
-   * - worst setup on a port path, SS
-     - +66.4, ``rt_rob[2]`` to the completion valid register
-     - +41.0, ``l1_ready`` to the read clock gate of column macro 1
-   * - ``rt_rob`` to the completion valid register, TT and FF (worst setup
-       of the block)
-     - +189.1, +253.2
-     - +185.2, +248.5
+     - run s9, A (ps)
+     - run s9, B (ps)
+   * - worst setup on a port path, SS (worst setup of the block)
+     - +40.7, ``rt_rob[2]`` to the completion valid register
+     - +30.4, ``rt_rob[2]`` to the completion valid register
+   * - the same path, TT and FF
+     - +173.9, +241.9
+     - +159.8, +229.6
    * - worst output setup, SS
-     - +212.2 (``rt_ready``)
-     - +163.9 (``rt_ready``)
+     - +164.1 (``cmp_rob[0]``)
+     - +109.9 (``rt_ready``)
    * - worst output hold, FF
-     - +36.7 (``l1_data[252]``)
-     - +40.4 (``l1_data[166]``)
-
+     - +33.0 (``l1_data[364]``)
+     - +39.7 (``l1_data[256]``)
 
 Reset
 =====
@@ -471,8 +471,8 @@ during shift. Shift runs on ``clk`` at up to 100 MHz. The ``shift`` constraints
 leave ``scan_en`` free, so shift and capture are both timed at 10 ns. The
 chain cells have only an inverted output, so a chain with an odd number of
 inversions delivers its data inverted at ``scan_out``. The lengths come from
-tracing the final netlists of runs s4a and s4b (``flow/scan_chains.py``), and
-the two revisions have the same chains.
+tracing the final netlists of run s9 (``flow/scan_chains.py``, in the scan shift
+check), and the two revisions have the same chains.
 
 .. list-table::
    :header-rows: 1
@@ -512,21 +512,25 @@ and the top level must keep the sum within the core's own limit.
    :widths: 40 30 30
 
    * - sign-off
-     - run s7, A
-     - run s7, B
+     - run s9, A
+     - run s9, B
    * - power on the workload (mW)
-     - 52.5
-     - 52.4
+     - 52.6
+     - 52.6
    * - of which the macros, with 1.5 mW each (mW)
      - 38.2
      - 38.2
    * - worst drop on ``VDD``
-     - 13.5 mV (1.92%)
-     - 8.45 mV (1.21%)
+     - 8.85 mV (1.26%)
+     - 6.30 mV (0.90%)
    * - worst drop on ``VSS``
-     - 12.2 mV (1.75%)
-     - 7.59 mV (1.08%)
+     - 9.58 mV (1.37%)
+     - 7.01 mV (1.00%)
 
+The block's limit is 1.8% of 0.7 V, 12.6 mV, on each rail. Release 1.2 adds an
+M8 strap pair over the channel between the two queue banks, inside the block's
+own grid and below its M9 pins, which release 1.1's revision A needed (13.5 mV
+on ``VDD`` there). The M9 pins, their pitch and the M7 stripes are unchanged.
 
 Reserved M7 stripes
 ===================
@@ -558,7 +562,7 @@ level must meet.
   a load miss an older store (interface specification, section "L1 write").
 * The ROB retires a store as soon as it is the oldest micro-op that may commit,
   before its completion (review finding A1). The throughput of 2.000 elements
-  a cycle in runs s4a and s4b (``test=workload``, and the three-field,
+  a cycle in runs s4a, s4b and s9 (``test=workload``, and the three-field,
   eight-field and scattered-page runs alike) is measured under this rule. A
   ROB that waits for each store's completion gives about 1.45 elements a
   cycle (interface specification, section "Assumptions on the partners").

@@ -153,7 +153,9 @@ name go to the unit where their fan-out cone ends. These counts are the planned
 size of the block, as stated under the sizes and margins below.
 
 Release 1.1 counts 61,942 synthesized cells without macros and 73,372 placed
-cells in revision A (run s7), within a tenth of the plan. The clock gates take
+cells in revision A (run s7), within a tenth of the plan. Release 1.2 counts
+62,305 and 72,265 (run s9): its RTL synthesizes to 363 more cells, and the
+layout steps add 1,470 fewer (9,949 against 11,419, macros counted). The clock gates take
 the place of the enable multiplexers of about 5,000 flops, and the chains
 stitched by clock leaf need about 2,200 fewer hold buffers than the first gated
 layout.
@@ -501,6 +503,15 @@ back and ORed with the new bits. Full-line detection and write-out use the
 combined mask, so a line keeps its earlier bytes and is recognized as full. On
 the mask macro's read port, write-out reads take priority over read-backs, and
 no read-back is made while a line is offered to the L1 writer.
+
+Full-line detection and the choice of the line that leaves take each slot's
+line number as a decoded one-hot vector, and OR the slots' vectors, so their
+logic depth grows with the logarithm of the slot count rather than with it.
+Release 1.1 updated both by an indexed read-modify-write in the slot loop, which
+synthesis mapped as a chain of eight line selects: 38 cells from ``slot_line_q``
+to ``buffered_q`` in its routed layout, whose slack moved with the placement.
+Release 1.2 decodes instead (12 cells on that path, run t7), with the same
+registers and the same function in two states.
 
 Column conflicts and the column buffer
 --------------------------------------
@@ -1137,6 +1148,14 @@ from M5 to M8, so its current never runs sideways through the M6 mesh. M7
 carries nothing but the stacks, and none stands in a reserved stripe. The M9
 pitch is below the macro width, so every macro is crossed by pins of both nets.
 
+The two queue banks cut the M6 mesh across the 14 um channel between them, where
+their pins face each other, and the core's M8 pairs at y 47.8 to 50.4 um and
+69.4 to 72.0 um leave the banks' band (y 54 to 82 um) without a strap. Since
+release 1.2 the grid finds the banks and adds the M8 pair at half the top pitch
+from the core pairs whose two straps lie within the banks' height, so the
+channel is fed from an M8 pair every 10.8 um over that band (run t8). The M7
+stripes, the supply pins, their layers and pitch are unchanged.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -1155,7 +1174,10 @@ pitch is below the macro width, so every macro is crossed by pins of both nets.
      - only the stacks from M5 to M8, cut pitch 0.114 um, at most four rows
        of cuts, so that the M6 landing stays within the 0.64 um width limit
    * - M8
-     - 1.6 um every 21.6 um over the logic, every 10.8 um over each macro
+     - 1.6 um every 21.6 um over the logic, and one more pair midway between
+       two of those pairs over the queue banks' channel (release 1.2: ``VSS``
+       at y 57.78 to 59.38 um, ``VDD`` at 60.38 to 61.98 um in both
+       revisions); every 10.8 um over each macro
    * - M9
      - 1.6 um every 5.4 um, supply pins along every strap
 
@@ -1449,7 +1471,14 @@ One input path does not end at a port register. ``rt_valid``, ``rt_flush`` and
 a flushed completion is withdrawn at the flush edge itself. This takes about
 150 ps of logic within the 467 ps left inside, and the path from ``rt_rob`` to
 the completion valid register is the worst of the block at placement, with
-+32.4 ps (p3).
++32.4 ps (p3). In release 1.2 it is again the worst path at SS after routing,
++40.7 ps in revision A and +30.4 ps in revision B (run s9), now through an input
+buffer of its own on every ``rt_`` pin.
+
+Every input pin drives one buffer of its own, so that no logic meets a pin
+directly. The flow buffers the inputs after global placement and again after
+each later repair, which may rebuild a gate onto a pin's net beside its buffer
+(three pins in the first sign-off run of release 1.2, run t11).
 
 Ready inputs
 ------------
@@ -1512,21 +1541,29 @@ the 10.5 mV aim of 1.5% allows 1.2 ohm from the pins; the measured path is about
 0.3 ohm, against about 16 ohm for the mask macro before each macro got its own
 stacks (run r2).
 
-Release 1.1 (run s7) draws 52.5 mW in revision A and 52.4 mW in revision B. In
-revision A the worst drop is 13.5 mV (1.92%) on VDD, at a repair buffer in the
-channel between the two queue banks, and 12.2 mV (1.75%) on VSS beside it. In
-revision B it is 8.45 mV (1.21%) on VDD and 7.59 mV (1.08%) on VSS, in the same
-channel. Revision A passes the sign-off's 2% but misses the 12.6 mV of this
-section on VDD, which stays open. The channel between the banks has no M8 strap
-across the band that the banks take, so each rail reaches its cells over two
-0.12 um M5 straps fed 21.6 um apart, and the drop peaks midway between them. It
-follows the power of the channel's cells: 0.66 mW in release 1.0 (run t2),
-1.09 mW in revision A of release 1.1, where the gated placement put more repair
-and hold buffers there, and 0.82 mW in revision B. One more M8 strap pair
-across the band of the banks (run t4) brought the drop to 7.50 mV, but moved
-the whole placement and cost 28 ps of setup slack on the path from
-``slot_line_q`` to ``buffered_q``, whose margin a later release has to win back
-first.
+Release 1.1 (run s7) drew 52.5 mW in revision A and 52.4 mW in revision B. In
+revision A the worst drop was 13.5 mV (1.92%) on VDD, at a repair buffer in the
+channel between the two queue banks, and 12.2 mV (1.75%) on VSS beside it, over
+the 12.6 mV of this section. The channel had no M8 strap across the band that
+the banks take, so each rail reached its cells over two 0.12 um M5 straps fed
+21.6 um apart, and the drop peaked midway between them. It followed the power of
+the channel's cells: 0.66 mW in release 1.0 (run t2), 1.09 mW in revision A of
+release 1.1, where the gated placement put more repair and hold buffers there,
+and 0.82 mW in revision B. Since then the sign-off judges the drop against 1.8%
+of 0.7 V, which is the same 12.6 mV, so release 1.1's revision A, rebuilt, fails
+its ir check (run t6 rebuilt it; run s7 gave the figure).
+
+Release 1.2 adds the M8 pair over the channel (see the power grid above). The
+line masks of the same release changed the placement too, but alone they left
+the drop at 13.24 mV (run t7); with the pair it fell to 7.80 mV (run t8). On the
+release's layouts (run s9) revision A draws 52.59 mW, and its worst drop is
+8.85 mV (1.26%) on VDD and 9.58 mV (1.37%) on VSS, both at the clock tree's
+largest leaf buffer (BUFx24, x 99.95 um, y 60.75 um) at the channel's west edge,
+3.75 and 3.02 mV inside the limit. Revision B draws 52.61 mW and drops
+6.30 mV (0.90%) on VDD and 7.01 mV (1.00%) on VSS, both in its bank channel
+(x 101.8 and 101.3 um, y 65.1 and 64.8 um), 6.30 and 5.59 mV inside the limit.
+The power in revision A's channel (x 99.0 to 113.1 um, y 54 to 82 um) is
+0.82 mW, and 0.89 mW in revision B's (x 90.6 to 104.6 um).
 
 
 Revision B
@@ -1627,13 +1664,17 @@ Each stage saves a database and may change only what the table gives.
        repair; the chains are not stitched again
    * - clock tree
      - the register tree, with the macro clock pins joined to it as in
-       revision A, and sizing and buffering repair of setup and hold
+       revision A; each feed buffer that then takes a macro clock gate is made
+       a BUFx12f, since the narrower outline can put the gates of several
+       macros under one feed buffer (run t10); sizing and buffering repair of
+       setup and hold
    * - route, final
      - global and detailed routing with the M7 stripes free, fill and
        extraction
    * - routed ECO
-     - downsizing where 15 ps of setup slack remain, then sizing and
-       buffering of the last violations on the routed database
+     - downsizing where 30 ps of setup slack remain in the flow's reading
+       (15 ps before release 1.2), then sizing and buffering of the last
+       violations on the routed database
 
 Every repair of revision B runs with pin swapping, gate cloning and logic
 rebuilding switched off, and keeps tie cells, so the logic changes only by

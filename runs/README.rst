@@ -276,7 +276,8 @@ this one.
      - not synthesized
    * - t6
      - 481c322 (release 1.1), bench of ca505a4, both revisions
-     - routed repair, sign-off power only: 52.495 and 52.407 mW, as s7
+     - routed repair, sign-off power only: 52.495 and 52.407 mW, as s7;
+       sign-off ir only on A with release 1.2's limits: fails, 13.5 mV
      - +38.6 and +23.8
      - 0.0
      - +8.8 and +7.7

@@ -31,3 +31,19 @@ takes 1,652 cycles on both benches: its stimulus is directed, and none of the
 draws that changed order feeds it, so its activity is the same. The bench's share
 of any change of power in release 1.2 is therefore nil, and all of it is the
 layout's and the RTL's.
+
+The drop bar on the same layouts
+--------------------------------
+
+The same rebuilt layout of revision A then ran the sign-off's ir check alone
+(``signoff run signoff/vsq.toml --only ir``) with release 1.2's limits file put
+into the clone, whose ``ir_drop_pct`` is 1.8:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed
+         fail drop/VDD: 1.922 % (at most 1.8), 13.5 mV at rebuffer3550 (108.135, 65.61)
+   drop/VSS: 1.7474 % (at most 1.8), 12.2 mV at hold15021 (112.833, 61.56)
+
+Release 1.1's revision A, rebuilt from its commit, therefore fails the drop bar
+that release 1.2 signs off against, on ``VDD`` only, at the figures of run s7.

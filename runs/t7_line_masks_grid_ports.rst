@@ -1,5 +1,5 @@
 t7 to t11: the line masks, the bank channel's strap, revision B's tree and the port buffers
-==========================================================================================
+===========================================================================================
 
 Release 1.1 left revision A's static drop on ``VDD`` at 13.5 mV, over the 12.6 mV
 of the specification, and run t4 showed that one more M8 strap pair over the
