@@ -338,3 +338,13 @@ this one.
      - 0
      - 72,265 and 71,893
      - not measured
+   * - s9
+     - ad29267, clean checkout, both revisions
+     - make signoff with --record, SIGNOFF PASS for A and B
+     - +40.7 and +30.4 (s)
+     - 0.0 (s)
+     - +8.6 and +7.7 (s)
+     - 338 tracks on 227 edges and 313 on 197, none short (as t11)
+     - 0 (s)
+     - 72,265 and 71,893
+     - 10,619 and 10,579 (s)
