@@ -348,3 +348,13 @@ this one.
      - 0 (s)
      - 72,265 and 71,893
      - 10,619 and 10,579 (s)
+   * - s10
+     - d67fe5e, s9's layouts
+     - signoff run --release on both, SIGNOFF PASS for A and B
+     - +40.7 and +30.4 (s)
+     - 0.0 (s)
+     - +8.6 and +7.7 (s)
+     - as s9
+     - 0 (s)
+     - as s9
+     - as s9
