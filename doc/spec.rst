@@ -504,8 +504,8 @@ combined mask, so a line keeps its earlier bytes and is recognized as full. On
 the mask macro's read port, write-out reads take priority over read-backs, and
 no read-back is made while a line is offered to the L1 writer.
 
-Full-line detection and the choice of the line that leaves take each slot's
-line number as a decoded one-hot vector, and OR the slots' vectors, so their
+Full-line detection and the set of lines that leave the buffer take each
+slot's line number as a decoded one-hot vector, and OR the slots' vectors, so their
 logic depth grows with the logarithm of the slot count rather than with it.
 Release 1.1 updated both by an indexed read-modify-write in the slot loop, which
 synthesis mapped as a chain of eight line selects: 38 cells from ``slot_line_q``
