@@ -57,7 +57,7 @@ supply pins, M7 stripes and the 16 scan chains are unchanged.
   checks follow the interface specification as written. All twelve runs pass
   in Verilator and in the team simulator's four-state mode with equal cycle
   counts (run t5), and `make ci` runs them in four states (`make bench_sim`,
-  12.4 s). On the fixed bench release 1.1's layouts draw the same power as
+  12.4 s of wall time in run t5). On the fixed bench release 1.1's layouts draw the same power as
   before, 52.495 and 52.407 mW (run t6).
 
 Release 1.1's revision A, rebuilt from its commit, fails the sign-off's drop bar
