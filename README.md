@@ -44,7 +44,8 @@ supply pins, M7 stripes and the 16 scan chains are unchanged.
   D1 to D8 of the design review.
 - The core grid has one more M8 strap pair over the channel between the two
   queue banks, which had no strap across the banks' band (commit c8e8611, run
-  t8). Revision A's worst drop on `VDD` fell from 13.5 to 8.85 mV.
+  t8). Revision A's worst drop on `VDD` fell from 13.5 mV (run s7) to 8.85 mV
+  (run s9).
 - Every repair stage buffers the input ports once more, since repair had
   rebuilt gates onto three port nets beside their buffers, which the sign-off's
   electrical check rejected (commit ad29267, run t11).
