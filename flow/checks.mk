@@ -8,7 +8,7 @@ TARGETS_LEF ?= $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc
                  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
 
 .PHONY: targets test_targets targets_revb test_targets_revb checks test_checks checks_revb test_checks_revb \
-        gating_share test_gating_share power_parts test_power_parts
+        gating_share test_gating_share power_parts test_power_parts channel_power view_figures
 
 targets: $(TARGETS_DEF) $(TARGETS_NETLIST) signoff/targets.py
 	@mkdir -p $(CHECK_ROOT)
@@ -66,6 +66,19 @@ power_parts: flow/power_parts.py flow/gating_share.py flow/unit_cells.py
 	$(PYTHON) flow/power_parts.py --instances $(POWER_INSTANCES) --report $(POWER_REPORT) --netlist $(POWER_NETLIST) \
 	  --limits $(POWER_LIMITS) --lef $(TARGETS_LEF) > $(GATING_DIR)/power_parts.txt 2>&1; \
 	  status=$$?; cat $(GATING_DIR)/power_parts.txt; exit $$status
+
+# power of the cells in the channel between the queue banks, by kind, from the same report
+CHANNEL_DEF ?= $(BUILD_DIR)/$(FINAL_STAGE).def
+channel_power: flow/channel_power.py flow/defread.py flow/unit_cells.py
+	@mkdir -p $(GATING_DIR)
+	$(PYTHON) flow/channel_power.py --def $(CHANNEL_DEF) --instances $(POWER_INSTANCES) \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef > $(GATING_DIR)/channel_power.txt 2>&1; \
+	  status=$$?; cat $(GATING_DIR)/channel_power.txt; exit $$status
+
+# the figures of the hand-off timing views that the integration notes quote
+VIEW_FIGURE_LIBS ?= $(foreach dir,$(BUILD_DIR) $(REVB_DIR),$(foreach corner,fast typ slow,$(dir)/handoff/vsq_$(corner).lib))
+view_figures: flow/view_figures.py
+	$(PYTHON) flow/view_figures.py $(VIEW_FIGURE_LIBS)
 
 test_power_parts: flow/power_parts.py tests/cases/power_parts_bad.tsv
 	@mkdir -p $(GATING_DIR)

@@ -27,7 +27,7 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 FINAL_STAGE := 13_eco
 
 .PHONY: synth floorplan pins grid scan place picture check_floorplan test_check_floorplan \
-        dplace cts groute route final gds eco views clock_report \
+        dplace cts groute route final gds eco views clock_report named_paths \
         clean_synth clean_floorplan clean_place clean_route FORCE
 
 synth: $(BUILD_DIR)/synth/vsq.v
@@ -129,6 +129,13 @@ $(BUILD_DIR)/clock_%_slow.rpt $(BUILD_DIR)/clock_%_fast.rpt: $(call hashes,$(BUI
 	@cat $(BUILD_DIR)/clock_$*_slow.rpt $(BUILD_DIR)/clock_$*_fast.rpt
 
 clock_report: $(BUILD_DIR)/clock_$(FINAL_STAGE)_slow.rpt
+
+# worst setup path of each named group of registers on a final layout (runs t7 to t11);
+# it builds nothing, so BUILD_DIR may name revision B's folder too
+named_paths: flow/named_paths.tcl
+	@test -f $(BUILD_DIR)/$(FINAL_STAGE).odb || { echo "named_paths: FAIL, no $(BUILD_DIR)/$(FINAL_STAGE).odb"; exit 1; }
+	$(call logged,$(FUNC_SDC) PATHS_STAGE=$(FINAL_STAGE) $(PNR) $(PNR_FLAGS) flow/named_paths.tcl,$(BUILD_DIR)/named_paths.log)
+	cat $(BUILD_DIR)/named_paths_$(FINAL_STAGE).rpt
 
 # Hand-off views of the final layout, by the rules that build them for either revision
 # from its final files alone.
