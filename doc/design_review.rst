@@ -39,7 +39,9 @@ output each cycle. It ran 6 million cycles from equal state, 4 million with
 ``scan_en`` raised for 1 to 20 cycles in mid-traffic, and 2 million from
 different random register values, in which only the masks, the reset registers
 and the valid outputs are compared. The same run took 3 million cycles in the
-simulator's four-state mode.
+simulator's four-state mode. The lockstep harness was a scratch bench outside
+the project and is not kept, so that run cannot be repeated from the project's
+files; the proof, the bench runs and the four-state runs can.
 
 .. list-table::
    :header-rows: 1

@@ -102,7 +102,8 @@ under the clock below.
 The views order their clock-to-output delays as the corners do, so no view
 takes its delays from another corner. The table gives the late rising arc at a
 clock transition of 0 and the SDC's load of 4 fF, interpolated in the views
-that ``make handoff`` wrote on the layouts of run s9.
+that ``make handoff`` wrote on the layouts of run s9 (``make view_figures``; each
+output has two rising arcs, and the table gives the later).
 
 .. list-table::
    :header-rows: 1
@@ -115,24 +116,24 @@ that ``make handoff`` wrote on the layouts of run s9.
      - SS (ps)
    * - ``cmp_valid``
      - A
-     - 242.8
-     - 310.4
-     - 429.1
+     - 253.5
+     - 324.9
+     - 449.3
    * - ``cmp_valid``
      - B
-     - 245.8
-     - 312.6
-     - 428.0
+     - 258.9
+     - 329.4
+     - 451.6
    * - ``tlb_req_valid``
      - A
-     - 214.6
-     - 268.1
-     - 363.5
+     - 225.4
+     - 282.1
+     - 383.1
    * - ``tlb_req_valid``
      - B
-     - 207.8
-     - 263.5
-     - 360.1
+     - 218.8
+     - 279.0
+     - 384.0
 
 
 Outline and pins
@@ -342,7 +343,8 @@ mode ``func`` in run s9.
 
 The timing views give the insertion delay as the clock tree path of ``clk``.
 The table gives its rising minimum and maximum at an input transition of 0 in
-the views that ``make handoff`` wrote on the layouts of run s9. The top level
+the views that ``make handoff`` wrote on the layouts of run s9
+(``make view_figures``). The top level
 must balance its tree to the block's ``clk`` pin against these figures, so
 that the block's registers are clocked with those of its partners.
 

@@ -1563,7 +1563,8 @@ largest leaf buffer (BUFx24, x 99.95 um, y 60.75 um) at the channel's west edge,
 6.30 mV (0.90%) on VDD and 7.01 mV (1.00%) on VSS, both in its bank channel
 (x 101.8 and 101.3 um, y 65.1 and 64.8 um), 6.30 and 5.59 mV inside the limit.
 The power in revision A's channel (x 99.0 to 113.1 um, y 54 to 82 um) is
-0.82 mW, and 0.89 mW in revision B's (x 90.6 to 104.6 um).
+0.82 mW, and 0.89 mW in revision B's (x 90.6 to 104.6 um), as ``make
+channel_power`` sums the sign-off's per-instance power there.
 
 
 Revision B

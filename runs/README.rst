@@ -338,6 +338,28 @@ this one.
      - 0
      - 72,265 and 71,893
      - not measured
+   * - s9a
+     - 27ce376, clean checkout, stopped
+     - revision A's own checks passed; stopped in its sign-off when revision
+       B's tree changed (t10), no verdict
+     - not read
+     - not read
+     - not read
+     - as t8
+     - not read
+     - 71,220
+     - not measured
+   * - s9b
+     - 1115dd6, clean checkout, stopped
+     - revision A's sign-off: electrical failed on 3 unbuffered input ports,
+       slack, power, ir, drc and lvs passed; stopped, fixed in t11
+     - not read
+     - not read
+     - not read
+     - as t8
+     - 0 (s)
+     - 71,220
+     - not measured
    * - s9
      - ad29267, clean checkout, both revisions
      - make signoff with --record, SIGNOFF PASS for A and B

@@ -23,6 +23,13 @@ netlist equal those of run t11 byte for byte.
    targets: all 23 passed
    SIGNOFF PASS vsq-revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
+Two earlier starts of this run did not finish, and neither is a release run.
+s9a, at commit 27ce376, was stopped during revision A's sign-off, after its own
+checks had passed, when revision B's clock tree was changed (commit 1115dd6,
+run t10). s9b, at commit 1115dd6, was stopped once revision A's sign-off had
+failed its electrical check on three unbuffered input ports; run t11 records
+that failure and its fix (commit ad29267).
+
 The record check wrote 21 figures of each revision to ``runs/signoff.csv``
 instead of comparing them, and no locked folder lay beside the clone, so the
 lock check had nothing to compare; ``make release`` (run s10) compared both.
@@ -56,7 +63,7 @@ IR drop VDD                     13.5 mV        8.85 mV        8.45 mV        6.3
 IR drop VSS                     12.2 mV        9.58 mV        7.59 mV        7.01 mV
 power in the bank channel       1.085 mW       0.817 mW       0.816 mW       0.894 mW
 clock skew, all sinks, SS (own) 68.0 ps        61.6 ps        78.8 ps        46.7 ps
-hold buffers (own)              5,139          5,501          5,141          5,246
+hold buffers (DEF count)        5,139          5,501          5,141          5,246
 placed cells (own)              73,372         72,265         73,274         71,893
 synthesized cells               61,942         62,305         61,942         62,305
 =============================== ============== ============== ============== ==============
@@ -83,8 +90,8 @@ other logic                      2.717      2.788      2.736      2.786
 total                            52.495     52.590     52.407     52.612
 ================================ ========== ========== ========== ==========
 
-The channel's power sums the per-instance power of the ir check over the
-channel between the banks (A: x 99.0 to 113.1 um, B: x 90.6 to 104.6 um, both
+The channel's power (``make channel_power``) sums the per-instance power of the
+ir check over the channel between the banks (A: x 99.0 to 113.1 um, B: x 90.6 to 104.6 um, both
 y 54 to 82 um); s7's figures are those of runs t2 and t6. Revision A's worst
 nodes of both rails lie at the clock tree's BUFx24 leaf buffer at the channel's
 west edge, at the height of the new M8 pair. Revision B's setup margin lies

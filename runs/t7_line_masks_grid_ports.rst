@@ -41,17 +41,21 @@ cases are rows D1 to D8 of the design review.
 
 The table gives the worst setup slack of each named group of registers in the
 flow's timer at SS on the routed repair, with the cells on the path (each cell
-has two points on it).
+has two points on it), as ``make named_paths`` reports them
+(``flow/named_paths.tcl``, committed after these runs). It gave every column
+again on the layouts still at hand (before, t7, t10 and t11); t8 and t9 were
+read with the same commands before it was committed, and their layouts have
+since been built over. t11's layouts are those of the release run s9.
 
-================================ ========== ========== ========== ========== ========== ==========
-path (slack ps, cells)           A, before  A, t7      A, t8      B, before  B, t9      B, t10
-================================ ========== ========== ========== ========== ========== ==========
-slot_line_q to buffered_q        +38.6, 38  +527.6, 12 +509.8, 12 +23.8, 39  +511.3, 12 +510.7, 12
-in_head_q to slot_line_q         +46.4, 25  +74.1, 22  +81.2, 24  +58.7, 22  +43.5, 24  +34.6, 24
-gen_step to gen_addr1            +88.6, 35  +101.3, 23 +87.9, 21  +46.7, 35  +90.7, 21  +83.9, 21
-dq_stride_q to base1_sum_q       +102.2, 35 +208.1, 24 +82.0, 32  +95.1, 35  +66.8, 32  +87.3, 32
-read_line_q to turn_mask_q       +92.9, 25  +65.0, 29  +68.0, 29  +78.9, 26  +68.0, 27  +35.1, 26
-================================ ========== ========== ========== ========== ========== ==========
+========================== ========== ========== ========== ========== ========= ========== ========== ==========
+path (slack ps, cells)     A, before  A, t7      A, t8      A, t11     B, before B, t9      B, t10     B, t11
+========================== ========== ========== ========== ========== ========= ========== ========== ==========
+slot_line_q to buffered_q  +38.6, 38  +527.6, 12 +509.8, 12 +497.9, 11 +23.8, 39 +511.3, 12 +510.7, 12 +490.7, 12
+in_head_q to slot_line_q   +46.4, 25  +74.1, 22  +81.2, 24  +55.6, 27  +58.7, 22 +43.5, 24  +34.6, 24  +35.8, 27
+gen_step to gen_addr1      +88.6, 35  +101.3, 23 +87.9, 21  +85.6, 21  +46.7, 35 +90.7, 21  +83.9, 21  +95.8, 21
+dq_stride_q to base1_sum_q +102.2, 35 +208.1, 24 +82.0, 32  +67.4, 34  +95.1, 35 +66.8, 32  +87.3, 32  +101.9, 30
+read_line_q to turn_mask_q +92.9, 25  +65.0, 29  +68.0, 29  +46.7, 29  +78.9, 26 +68.0, 27  +35.1, 26  +52.6, 21
+========================== ========== ========== ========== ========== ========= ========== ========== ==========
 
 With the depth gone, the two paths that followed it in release 1.1 got
 shallower too: ``gen_step`` to ``gen_addr1`` from 35 to 21 or 23 cells, and
@@ -59,8 +63,9 @@ shallower too: ``gen_step`` to ``gen_addr1`` from 35 to 21 or 23 cells, and
 had found the clock out of reach and mapped every path only for what it could
 reach; with the new RTL it no longer reports that, and its own worst slack with
 its wire model rose from -325.6 ps to -154.4 ps (the synthesis results of the
-builds of t6 and t8). No named path is now the worst of its layout, except
-``read_line_q`` to ``turn_mask_q`` in revision A, which holds +68.0 ps.
+builds of t6 and t8). In t8 the worst path of revision A was ``read_line_q`` to
+``turn_mask_q`` at +68.0 ps; in t11 no named path is the worst of either
+revision, since a port path is (see "Port buffers" below).
 
 The grid
 --------
@@ -93,7 +98,10 @@ route overflow                  386 on 246   345 on 228   331 on 227
 
 The channel is x 99.03 to 113.08 um and y 54 to 82 um; its power sums the
 per-instance power of the sign-off's ir check (block power is that sum with the
-macros' 1.5 mW each). In t7 the worst ``VDD`` node is still midway up the
+macros' 1.5 mW each), by ``make channel_power`` (``flow/channel_power.py``,
+committed after these runs; it gives the figures above again on the layouts of
+s7 and t7, and t8's was taken with the same computation before its layout was
+built over). In t7 the worst ``VDD`` node is still midway up the
 channel (a hold buffer at x 112.8, y 61.8 um). In t8 it is a bank's clock gate
 at x 99.7, y 79.7 um, in the channel's top between the new pair and the next
 core pair, and the worst ``VSS`` node is at x 101.3, y 28.6 um in the pin
@@ -118,7 +126,10 @@ one BUFx2 feed buffer at the die's south edge (x 85.4, y 11.9 um), which took
 90 ps where the other feed buffers took 34 to 66 ps. The tree had clustered the
 macros' clock gates as sinks into leaves under it, and the flow then moves each
 gate up onto its leaf's feed net, so that this BUFx2 drove the seven gates'
-clock pins, 35 to 48 um away, on top of its leaf buffers. t10 makes every feed
+clock pins, 35 to 48 um away, on top of its leaf buffers. (The feed buffers and
+their delays were read by tracing each macro clock pin's net back to the clock
+port in a timing session on t9's routed database, with its SPEF; that scratch
+script is not kept.) t10 makes every feed
 buffer that takes a gate a BUFx12f, as the trunk buffers are (eight in
 revision B):
 
@@ -140,8 +151,8 @@ lie 4 to 28 ps after its mean register, so its flow keeps the tree as it is.
 Port buffers
 ------------
 
-The first sign-off run of revision A on commit 1115dd6 (stopped before its end,
-once this was found) failed the electrical check, whose other items and the
+Run s9b, the first sign-off run of revision A on commit 1115dd6 (stopped
+before its end, once this was found), failed the electrical check, whose other items and the
 slack, power, ir, drc and lvs checks had passed:
 
 .. code-block:: text
@@ -152,9 +163,10 @@ slack, power, ir, drc and lvs checks had passed:
 The databases of that run show the cause. After global placement ``rt_rob[6]``
 and ``rt_rob[7]`` each drove one buffer that placement's repair had added, so the
 port buffering of the detailed placement passed them by, and the repair after it
-rebuilt a gate onto each port's net beside that buffer; ``rt_valid`` lost its
-port buffer from its path in the same repair. Release 1.1 had passed only
-because its repair happened not to do this. Each repair stage of both revisions
+rebuilt a gate onto each port's net beside that buffer; ``rt_valid`` also drove
+only such a buffer after global placement, and the same repair took it out of
+the path. Release 1.1's layouts passed the same check (run s7), so its repair
+left no such port. Each repair stage of both revisions
 now buffers the inputs once more, which touches only inputs left without a
 buffer: 3 in revision A (at the detailed placement) and 3 in revision B (at its
 clock tree stage). The extra buffer moved both layouts:

@@ -33,15 +33,16 @@ revisions, and makes the bench draw the same stimulus in every simulator. It is 
 drop-in for release 1.1: outline, ports, port budgets, pins and pin orders,
 supply pins, M7 stripes and the 16 scan chains are unchanged.
 
-- The coalescer builds its line masks (`full_line` and `buffer_leave`) as ORs
-  of each slot's decoded line. Release 1.1's indexed update in the slot loop
-  became a chain of eight line selects, 38 cells deep, on the path from
-  `slot_line_q` to `buffered_q`, whose slack moved between +5.2 and +38.6 ps
-  with the placement; it now has 12 cells and over 500 ps to spare (commit
-  3653770, run t7). The change after the RTL freeze is proved equal to release
-  1.1's RTL (commit 481c322) register by register, the proof refutes a planted
-  fault in the new form (`make test_equiv_rtl_leave`), and its review is rows
-  D1 to D8 of the design review.
+- The coalescer builds its line masks (`full_line` and `buffer_leave`) as ORs of
+  each slot's decoded line. Release 1.1's indexed update in the slot loop became
+  a chain of eight line selects, 38 cells deep in release 1.1's layout (run t6,
+  `make named_paths`), on the path from `slot_line_q` to `buffered_q`, whose
+  slack moved between +5.2 and +38.6 ps with the placement (runs g2, g3, t3 and
+  t4, where it was the worst); it now has 11 or 12 cells and over 490 ps to
+  spare (commit 3653770, runs t7 and s9). The change after the RTL freeze is
+  proved equal to release 1.1's RTL (commit 481c322) register by register, the
+  proof refutes a planted fault in the new form (`make test_equiv_rtl_leave`),
+  and its review is rows D1 to D8 of the design review.
 - The core grid has one more M8 strap pair over the channel between the two
   queue banks, which had no strap across the banks' band (commit c8e8611, run
   t8). Revision A's worst drop on `VDD` fell from 13.5 mV (run s7) to 8.85 mV
@@ -55,11 +56,11 @@ supply pins, M7 stripes and the 16 scan chains are unchanged.
   7,159 to 5,551 in the run that introduced it (commits c2964c4 and 1115dd6,
   runs t9 and t10).
 - The bench makes each random draw in a statement of its own, and its flush
-  checks follow the interface specification as written. All twelve runs pass
-  in Verilator and in the team simulator's four-state mode with equal cycle
-  counts (run t5), and `make ci` runs them in four states (`make bench_sim`,
-  12.4 s of wall time in run t5). On the fixed bench release 1.1's layouts draw the same power as
-  before, 52.495 and 52.407 mW (run t6).
+  checks follow the interface specification as written. All twelve runs pass in
+  Verilator and in the team simulator's four-state mode with equal cycle counts
+  (run t5), and `make ci` runs them in four states (`make bench_sim`, 12.4 s of
+  wall time in run t5). On the fixed bench release 1.1's layouts draw the same
+  power as before, 52.495 and 52.407 mW (run t6).
 
 Release 1.1's revision A, rebuilt from its commit, fails the sign-off's drop bar
 now: its ir check gives 13.5 mV (1.922%) on `VDD` at a repair buffer in the
@@ -171,9 +172,11 @@ included) and revision B (30 checks), with no item pending. `make handoff` wrote
 the views of both revisions from s9's layouts, and the pin orders that it wrote
 from the final DEFs equal the committed `doc/pin_order_a.txt` and
 `doc/pin_order_b.txt`. The commits after ad29267 change documents, run records,
-pictures and `runs/signoff.csv`, and no source of the layouts, so the figures
-above stand for them. No item is pending: `signoff/pending` is gone, and the
-locked bench list's one row `*` is dropped, since no bench run fails.
+pictures, `runs/signoff.csv` and three report scripts with their make rules
+(`flow/channel_power.py`, `flow/named_paths.tcl`, `flow/view_figures.py`), which
+no layout stage reads, so the figures above stand for them. No item is pending:
+`signoff/pending` is gone, and the locked bench list's one row `*` is dropped,
+since no bench run fails.
 
 Release 1.1 is commit 481c322, tagged `v1.1`, signed off by runs s7 and s8 and
 still buildable from its commit (run t6 rebuilt both revisions from it, with
@@ -192,8 +195,9 @@ Open items and known limits:
   Revision B's setup margin is the narrowest, +30.4 ps against the bar of
   +30 ps, since its power recovery is set to that bar (see above).
 - The clock skew over all sinks at SS is 61.6 ps in revision A and 46.7 ps in
-  revision B (own clock report), with 5,501 and 5,246 hold buffers, against
-  68.0 and 78.8 ps with 5,139 and 5,141 in release 1.1. The tree builder still
+  revision B (own clock report on run t11's layouts, which s9 rebuilt), with
+  5,501 and 5,246 hold buffers, against 68.0 and 78.8 ps with 5,139 and 5,141 in
+  release 1.1 (runs s7 and t6). The tree builder still
   balances the gated branches coarsely: the clock gates are reached 105 to 255
   ps after the pin, and revision A's registers spread over 47.1 ps. Revision A's
   feed buffers of the macro clock gates were left as they were (run t10), and
@@ -205,7 +209,9 @@ Open items and known limits:
 - In four states, with `scan_en` raised in mid-traffic, the new line masks can
   turn an unknown full flag into an unknown `full_line`, where release 1.1 held
   it at 0 (review row D8). In two states both forms agree, and the equivalence
-  proof holds `scan_en` at 0.
+  proof holds `scan_en` at 0. The review's lockstep run of both coalescers ran
+  on a scratch harness that is not kept in the project, so only the proof, the
+  bench runs and the four-state runs of the D rows can be repeated from it.
 - The throughput figures rest on a ROB that retires a store as soon as it is
   the oldest micro-op that may commit (review finding A1), and timing through
   the macros on their typical-only model.
@@ -235,6 +241,9 @@ for the protocol models. `FLOW_HOME` must point at the OpenROAD flow scripts.
 | `make equiv_rtl` | the RTL against release 1.1's (commit 481c322, from git), register by register |
 | `make gating_share` | flops behind a clock gate, by unit, in the final netlist |
 | `make power_parts POWER_DIR=DIR` | the sign-off's per-instance power report of `DIR` split into macros, flops, gates, tree, buffers and logic |
+| `make channel_power POWER_DIR=DIR CHANNEL_DEF=DEF` | the power of the same report in the channel between the queue banks, by kind |
+| `make named_paths` | the worst setup path at SS of each named group of registers on the final layout (`BUILD_DIR=build/vsq_revb` for revision B) |
+| `make view_figures` | the insertion delays and clock-to-output arcs of both revisions' hand-off timing views that the integration notes quote |
 | `make clock_report` | insertion delay and skew of the final layout at SS and FF, and the setup slack at every clock gate's enable |
 
 `build/` is a local link to a cache folder and is never committed. Each stage
