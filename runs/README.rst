@@ -380,3 +380,14 @@ this one.
      - 0 (s)
      - as s9
      - as s9
+   * - t12
+     - revision B's routed repair again after a comment-only change of
+       eco/eco.tcl
+     - routed repair: DEF and netlist equal to s9's byte for byte
+     - as s9
+     - as s9
+     - as s9
+     - as s9
+     - as s9
+     - 71,893
+     - as s9

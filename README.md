@@ -174,9 +174,11 @@ from the final DEFs equal the committed `doc/pin_order_a.txt` and
 `doc/pin_order_b.txt`. The commits after ad29267 change documents, run records,
 pictures, `runs/signoff.csv` and three report scripts with their make rules
 (`flow/channel_power.py`, `flow/named_paths.tcl`, `flow/view_figures.py`), which
-no layout stage reads, so the figures above stand for them. No item is pending:
-`signoff/pending` is gone, and the locked bench list's one row `*` is dropped,
-since no bench run fails.
+no layout stage reads, and a comment in `eco/eco.tcl`, after which revision B's
+routed repair ran again and wrote s9's DEF and netlist byte for byte (run t12),
+so the figures above stand for them. No item is pending: `signoff/pending` is
+gone, and the locked bench list's one row `*` is dropped, since no bench run
+fails.
 
 Release 1.1 is commit 481c322, tagged `v1.1`, signed off by runs s7 and s8 and
 still buildable from its commit (run t6 rebuilt both revisions from it, with
