@@ -18,9 +18,14 @@ FROZEN_DEF := $(FROZEN_ROOT)/13_eco.def
 # stage reruns for new content and never for a new date alone.
 REVB_HASH_DIR := $(REVB_ROOT)/hash
 revb_hashes = $(addprefix $(REVB_HASH_DIR)/,$(addsuffix .sha256,$(1)))
-REVB_COMMON := flow/platform.tcl flow/settings.tcl tools/pnr_options.tcl
+# A further configuration of the same ECO, such as the 1 GHz grade, adds its own
+# settings file and cell views.
+REVB_SETTINGS ?=
+REVB_CELL_VIEWS ?= L
+REVB_COMMON := flow/platform.tcl flow/settings.tcl tools/pnr_options.tcl $(REVB_SETTINGS)
 REVB_STAGE_COMMON := $(REVB_COMMON) flow/stage.tcl tools/frozen_repair.tcl $(REVB_SDC)
-REVB_ENV := BUILD_DIR=$(REVB_ROOT) SDC_FILE=$(abspath $(REVB_SDC))
+REVB_ENV := BUILD_DIR=$(REVB_ROOT) SDC_FILE=$(abspath $(REVB_SDC)) \
+  $(if $(REVB_SETTINGS),GRADE_SETTINGS=$(abspath $(REVB_SETTINGS)))
 revb_logged = $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 revb_timed = start=$$(date +%s) && $(call revb_logged,$(1),$(REVB_ROOT)/$(2).log) && \
   echo "$(2) $$(( $$(date +%s) - $$start ))" >> $(REVB_ROOT)/stage_seconds.txt
@@ -102,8 +107,10 @@ $(REVB_ROOT)/13_eco.odb: $(call revb_hashes,$(REVB_ROOT)/11_final.odb eco/eco.tc
 	@cat $(REVB_ROOT)/eco_summary.rpt
 
 REVB_GDS_INPUTS := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach view,$(REVB_CELL_VIEWS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(view)_1x_220121a.lef) \
+  --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+  $(foreach view,$(REVB_CELL_VIEWS),--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(view)_220121a.gds) \
   --allow-empty 'fake.*' --top vsq
 
 $(REVB_ROOT)/13_eco.gds: $(call revb_hashes,$(REVB_ROOT)/13_eco.odb flow/gds.py)

@@ -13,11 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 repair_design
 
-# Spare setup slack goes to smaller cells, down to the release's setup target of
-# +30 ps at SS in the flow's own reading. Sign-off's extraction read 8 to 10 ps better
-# than the flow's in runs s6 and s7 but 1.5 ps worse in s9 (+30.4 ps against +31.9),
-# so the margin kept is the target itself, with no allowance either way.
-set recovery_margin 30
+# spare setup slack to smaller cells
 repair_timing -recover_power 100 -setup_margin $recovery_margin {*}$repair_limits
 repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_limits
 repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_limits

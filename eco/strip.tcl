@@ -1,6 +1,11 @@
 source [file dirname [info script]]/../flow/platform.tcl
 
 read_db $::env(FROZEN_DB)
+
+# cell libraries of the settings that the frozen layout does not hold yet
+foreach lef [lrange $lef_files 1 end] {
+  if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} { read_lef -library $lef }
+}
 read_timing_views
 set block [ord::get_db_block]
 set removed [dict create]

@@ -9,6 +9,9 @@ set tap_distance 25
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 
+# cells
+set thresholds {LVT}
+
 # macros
 set macro_master fakeregfile_64x64
 set macro_halo {1.08 1.08}
@@ -66,5 +69,10 @@ set antenna_margin 10
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # routed repair
+# Revision B's power recovery spends setup slack down to release 1.2's target of +30 ps
+# at SS in the flow's own reading. Sign-off's extraction read 8 to 10 ps better than the
+# flow's in runs s6 and s7 but 1.5 ps worse in s9 (+30.4 ps against +31.9), so the margin
+# kept is the target itself, with no allowance either way.
+set recovery_margin 30
 set eco_setup_margin 0
 set eco_hold_margin 2
