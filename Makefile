@@ -1,6 +1,7 @@
 include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
+include grade/grade.mk
 -include formal/model.mk
 
 SIGNOFF ?= signoff
@@ -8,7 +9,7 @@ CONFIG ?= signoff/vsq.toml
 CI_DIR ?= build/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci function early own_checks own_tests signoff signoff_a signoff_b release floorplan_picture floorplan_picture_revb unit_cells handoff test_pin_order
+.PHONY: ci function early early_1ghz own_checks own_tests signoff signoff_a signoff_b signoff_1ghz release floorplan_picture floorplan_picture_revb unit_cells handoff test_pin_order
 
 # design, bench and mutants on the sources
 function:
@@ -18,6 +19,10 @@ function:
 early: $(BUILD_DIR)/6_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/6_place.def --out $(CI_DIR)/early
 
+# the grade's constraints on the same placed netlist, which the grade only buffers and sizes
+early_1ghz: $(BUILD_DIR)/6_place.def
+	$(SIGNOFF) run $(CONFIG_1GHZ) --early $(BUILD_DIR)/6_place.def --out $(CI_DIR)/early_1ghz
+
 # the flow through global placement, then its checks and the equivalence proof
 own_checks: place check_place check_floorplan equiv equiv_rtl
 
@@ -25,7 +30,7 @@ own_checks: place check_place check_floorplan equiv equiv_rtl
 own_tests: test_check_floorplan test_check_place test_targets test_targets_revb test_pin_order \
   test_gating_share test_power_parts test_equiv_rtl test_equiv_rtl_leave
 
-ci: function bench_sim own_checks early own_tests
+ci: function bench_sim own_checks early early_1ghz own_tests
 
 # Revision A: every stage to GDS and the hand-off views, the project's own scripts on
 # the final layout, then the whole sign-off. Revision B: the ECO on revision A's final
@@ -38,6 +43,7 @@ CONFIG_REVB ?= signoff/vsq_revb.toml
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff_a || status=1; \
 	$(MAKE) --no-print-directory signoff_b || status=1; \
+	$(MAKE) --no-print-directory signoff_1ghz || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off failed"; fi; exit $$status
 
 signoff_a: $(BUILD_DIR)/$(FINAL_STAGE).gds views
@@ -49,6 +55,15 @@ signoff_b: revb
 	status=0; $(MAKE) --no-print-directory -k checks_revb || status=1; \
 	$(SIGNOFF) run $(CONFIG_REVB) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff_b: an own check or the sign-off failed"; fi; exit $$status
+
+# The 1 GHz grade: revision B's ECO again with the grade's constraints and SLVT cells,
+# its own checks and its sign-off.
+CONFIG_1GHZ ?= signoff/vsq_1ghz.toml
+
+signoff_1ghz: grade
+	status=0; $(MAKE) --no-print-directory -k checks_grade || status=1; \
+	$(SIGNOFF) run $(CONFIG_1GHZ) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff_1ghz: an own check or the sign-off failed"; fi; exit $$status
 
 # the README's picture of a final layout: macros, reserved M7 stripes, pin edges and cell density
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -70,15 +85,17 @@ unit_cells: $(BUILD_DIR)/synth/vsq.v $(BUILD_DIR)/$(FINAL_STAGE).v $(BUILD_DIR)/
 	  --def $(BUILD_DIR)/$(FINAL_STAGE).def \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-# hand-off views of both revisions, each from its own final layout and sign-off report
+# hand-off views of both revisions and the grade, each from its own final layout and sign-off report
 handoff:
 	$(MAKE) -f flow/handoff.mk handoff REVISION=a
 	$(MAKE) -f flow/handoff.mk handoff REVISION=b
+	$(MAKE) -f flow/handoff.mk handoff REVISION=1ghz
 
 test_pin_order:
 	$(MAKE) -f flow/handoff.mk test_pin_order
 
-# the release bars on both revisions, after make signoff; each report goes to build/release
+# the release bars on both revisions and the grade, after make signoff; each report goes to build/release
 release:
 	status=0; $(SIGNOFF) run $(CONFIG) --release --out build/release/vsq || status=1; \
-	$(SIGNOFF) run $(CONFIG_REVB) --release --out build/release/vsq-revb || status=1; exit $$status
+	$(SIGNOFF) run $(CONFIG_REVB) --release --out build/release/vsq-revb || status=1; \
+	$(SIGNOFF) run $(CONFIG_1GHZ) --release --out build/release/vsq-1ghz || status=1; exit $$status

@@ -10,8 +10,13 @@ SIGNOFF_CONFIG := signoff/vsq.toml
 else ifeq ($(REVISION),b)
 BUILD_DIR := build/vsq_revb
 SIGNOFF_CONFIG := signoff/vsq_revb.toml
+else ifeq ($(REVISION),1ghz)
+BUILD_DIR := build/vsq_1ghz
+SIGNOFF_CONFIG := signoff/vsq_1ghz.toml
+SDC_FUNC := constraints/vsq_1ghz_func.sdc
+GRADE_SETTINGS := grade/settings.tcl
 else
-$(error REVISION is a or b, not '$(REVISION)')
+$(error REVISION is a, b or 1ghz, not '$(REVISION)')
 endif
 
 # The sign-off writes its report under the name given ahead of the configuration's first
@@ -33,7 +38,7 @@ CORNERS := slow typ fast
 VIEWS := $(addprefix $(HANDOFF_DIR)/,vsq.gds vsq.lef vsq.v vsq_func.sdc vsq_shift.sdc \
   $(foreach corner,$(CORNERS),vsq_$(corner).lib vsq_$(corner).spef))
 VIEW_ENV := BUILD_DIR=$(abspath $(BUILD_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_STAGE=$(FINAL_STAGE) \
-  VIEW_DIR=$(abspath $(HANDOFF_DIR))
+  VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(abspath $(GRADE_SETTINGS)))
 logged = $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 
 .PHONY: handoff views pin_order test_pin_order
@@ -75,7 +80,7 @@ $(HANDOFF_DIR)/vsq_shift.sdc: $(SDC_SHIFT)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/vsq.lef: $(FINAL).odb flow/abstract.tcl flow/platform.tcl flow/settings.tcl
+$(HANDOFF_DIR)/vsq.lef: $(FINAL).odb flow/abstract.tcl flow/platform.tcl flow/settings.tcl $(GRADE_SETTINGS)
 	@mkdir -p $(@D) $(VIEW_WORK)
 	$(call logged,$(VIEW_ENV) $(PNR) $(PNR_FLAGS) flow/abstract.tcl,$(VIEW_WORK)/lef.log)
 
@@ -87,17 +92,25 @@ $(VIEW_WORK)/views.sdc: $(SDC_FUNC)
 
 # one session a corner
 $(HANDOFF_DIR)/vsq_%.lib: $(FINAL).odb $(FINAL).spef $(VIEW_WORK)/views.sdc flow/timing_model.tcl \
-    flow/platform.tcl flow/settings.tcl
+    flow/platform.tcl flow/settings.tcl $(GRADE_SETTINGS)
 	@mkdir -p $(@D)
 	$(call logged,$(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEW_WORK)/views.sdc) \
 	  $(PNR) $(PNR_FLAGS) flow/timing_model.tcl,$(VIEW_WORK)/lib_$*.log)
 
+ifeq ($(REVISION),1ghz)
+# The grade is a drop-in for revision B, so its pin order must be revision B's.
+$(HANDOFF_DIR)/vsq_pin_order.txt: $(FINAL).def flow/pin_order.py flow/defread.py doc/pin_order_b.txt
+	@mkdir -p $(@D)
+	$(PYTHON) flow/pin_order.py $< -o $@
+	cmp $@ doc/pin_order_b.txt || { echo "the grade's pin order differs from doc/pin_order_b.txt"; rm -f $@; false; }
+else
 $(PIN_ORDER): $(FINAL).def flow/pin_order.py flow/defread.py
 	$(PYTHON) flow/pin_order.py $< -o $@
 
 $(HANDOFF_DIR)/vsq_pin_order.txt: $(PIN_ORDER)
 	@mkdir -p $(@D)
 	cp $< $@
+endif
 
 # Each hand-written case must be refused by the script's own verdict for its own fault,
 # not by a crash or a missing file.

@@ -1,0 +1,48 @@
+include = "signoff/vsq_1ghz.limits.toml"
+design = "design.json"
+name = "vsq-1ghz"
+
+# The 1 GHz grade is revision B's ECO run again on revision A's final database with
+# the grade's constraints and SLVT cells, so the synthesized netlist is revision A's.
+# Its start is revision B's final layout, whose outline, ports, pins and logic it keeps.
+[vars]
+stage = "13_eco"
+build = "build/vsq_1ghz"
+frozen = "build/vsq"
+revision_b = "build/vsq_revb"
+
+[files]
+synth = "$frozen/synth/vsq.v"
+def = "$build/$stage.def"
+gds = "$build/$stage.gds"
+
+[frozen]
+start = "$revision_b/13_eco.def"
+keep = ["ports", "logic", "pins", "pin_order", "outline"]
+reason = "the grade is a drop-in for revision B: only buffering, sizing and threshold swaps may differ"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vsq_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vsq_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into 16 chains after the first global placement"
+
+[power]
+workload = "test=workload"
+
+# release 1.2's revision B energy a cycle (52.61 mW at 0.9 GHz, 58.46 pJ) plus 4%, at 1 GHz
+[[goal]]
+figure = "power_mw"
+max = 60.8
