@@ -27,7 +27,7 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 FINAL_STAGE := 13_eco
 
 .PHONY: synth floorplan pins grid scan place picture check_floorplan test_check_floorplan \
-        dplace cts groute route final gds eco views clock_report named_paths \
+        dplace cts groute route final gds eco views clock_report named_paths path_classes \
         clean_synth clean_floorplan clean_place clean_route FORCE
 
 synth: $(BUILD_DIR)/synth/vsq.v
@@ -136,6 +136,14 @@ named_paths: flow/named_paths.tcl
 	@test -f $(BUILD_DIR)/$(FINAL_STAGE).odb || { echo "named_paths: FAIL, no $(BUILD_DIR)/$(FINAL_STAGE).odb"; exit 1; }
 	$(call logged,$(FUNC_SDC) PATHS_STAGE=$(FINAL_STAGE) $(PNR) $(PNR_FLAGS) flow/named_paths.tcl,$(BUILD_DIR)/named_paths.log)
 	cat $(BUILD_DIR)/named_paths_$(FINAL_STAGE).rpt
+
+# worst setup path of each class (load-query search, coalescer, sequencer, store queue,
+# ports) on one stage's layout; it builds nothing, so BUILD_DIR may name another folder
+PATHS_STAGE ?= $(FINAL_STAGE)
+path_classes: flow/path_classes.tcl
+	@test -f $(BUILD_DIR)/$(PATHS_STAGE).odb || { echo "path_classes: FAIL, no $(BUILD_DIR)/$(PATHS_STAGE).odb"; exit 1; }
+	$(call logged,$(FUNC_SDC) PATHS_STAGE=$(PATHS_STAGE) $(PNR) $(PNR_FLAGS) flow/path_classes.tcl,$(BUILD_DIR)/path_classes.log)
+	cat $(BUILD_DIR)/path_classes_$(PATHS_STAGE).rpt
 
 # Hand-off views of the final layout, by the rules that build them for either revision
 # from its final files alone.
