@@ -43,7 +43,7 @@ define run_equiv
 	test -d $(SYNTH_STAGES) || { echo "equiv: no synthesis stages in $(SYNTH_STAGES)"; false; }
 	cp -rl $(SYNTH_STAGES) $(1)/in/stages 2>/dev/null || cp -r $(SYNTH_STAGES) $(1)/in/stages
 	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[15:0\] scan_out;$$/d' -e '/^ *assign scan_out\[/d' \
-	  $(2) > $(1)/in/net.v
+	  -e 's/(scan_out\[[0-9]*\])/()/' $(2) > $(1)/in/net.v
 	@if grep -qE '^ *(output|input) .*\bscan_out\b|^ *scan_out[,)]' $(1)/in/net.v; then \
 	  echo "equiv: scan_out is still a port of the netlist copy"; false; fi
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e 's|@THREADS@|$(CHECK_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
@@ -260,10 +260,10 @@ $(CELL_DIR)/cells.f: $(CELL_MODELS)
 	for model in $(CELL_MODELS); do \
 	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(@D)/L_$$(basename $$model); \
 	done
-	for model in $(filter-out %/empty.v,$(CELL_MODELS)); do \
+	for model in $(CELL_MODELS); do \
 	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(@D)/SL_$$(basename $$model); \
 	done
-	ls $(@D)/*_asap7sc7p5t_*.v $(@D)/L_empty.v > $@
+	ls $(@D)/*_asap7sc7p5t_*.v $(@D)/L_empty.v $(@D)/SL_empty.v > $@
 
 define run_scan_sim
 	@mkdir -p $(1)
