@@ -7,7 +7,7 @@ TARGETS_SYNTH ?=
 TARGETS_LEF ?= $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
                  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
 
-.PHONY: targets test_targets targets_revb test_targets_revb checks test_checks checks_revb test_checks_revb checks_grade \
+.PHONY: targets test_targets targets_revb test_targets_revb checks test_checks checks_revb test_checks_revb checks_grade test_checks_grade \
         gating_share test_gating_share power_parts test_power_parts channel_power view_figures
 
 targets: $(TARGETS_DEF) $(TARGETS_NETLIST) signoff/targets.py
@@ -161,6 +161,9 @@ GRADE_CHECKS := CHECK_DIR=$(GRADE_CHECK_DIR) SCAN_NETLIST=$(GRADE_NETLIST) SYNTH
 checks_grade:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(GRADE_CHECKS) \
 	  scan_sim xcheck_netlist equiv equiv_revb targets_revb
+
+test_checks_grade:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(GRADE_CHECKS) test_equiv test_equiv_revb
 
 checks: check_place equiv equiv_rtl scan_sim xcheck xcheck_netlist targets gating_share
 test_checks: test_check_place test_equiv test_scan_sim test_xcheck test_targets test_targets_revb \
