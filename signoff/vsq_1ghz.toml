@@ -39,8 +39,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into 16 chains after the first global placement"
 
+# the locked bench clocks the workload at 1.111 ns unless given the grade's period
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=1.0"
 
 # release 1.2's revision B energy a cycle (52.61 mW at 0.9 GHz, 58.46 pJ) plus 4%, at 1 GHz
 [[goal]]
