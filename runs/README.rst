@@ -391,3 +391,53 @@ this one.
      - as s9
      - 71,893
      - as s9
+   * - u1
+     - b1db5cc, threshold flavours as a setting, both revisions
+     - routed repair: DEFs and netlists equal to s9's byte for byte
+     - as s9
+     - as s9
+     - as s9
+     - as s9
+     - as s9
+     - 72,265 and 71,893
+     - as s9
+   * - u2
+     - 1 GHz grade, first run, working tree before bd8cb14
+     - detailed route; fill failed (no SLVT filler named)
+     - +36.2
+     - 0.0
+     - +6.8
+     - 327 tracks on 214 edges, none short
+     - 0
+     - 71,316
+     - not measured
+   * - u3
+     - 1 GHz grade, bd8cb14
+     - routed repair; sign-off failed power only (workload at 1.112 ns)
+     - +10.2
+     - 0.0
+     - +7.7
+     - 327 tracks on 214 edges, none short
+     - 0
+     - 71,461
+     - not measured
+   * - u4
+     - 1 GHz grade, u3 with a tree skew bound of 15 ps, not kept
+     - routed repair
+     - +10.8
+     - 0.0
+     - +8.1
+     - 330 tracks on 209 edges, none short
+     - 0
+     - 72,256
+     - not measured
+   * - u5
+     - 1 GHz grade, u3 with SLVT register-file clock gates
+     - routed repair
+     - +9.8
+     - 0.0
+     - +8.0
+     - 319 tracks on 207 edges, none short
+     - 0
+     - 71,493
+     - not measured
