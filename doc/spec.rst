@@ -12,7 +12,9 @@ both load pipes search in each cycle. After retire it merges the elements into
 
 The block is one flat level, ``vsq``, in ASAP7. It runs at 900 MHz (1,111 ps) at
 the slow corner (SS, 0.63 V, 100 C) with OCV, contains 11 ``fakeregfile_64x64``
-macros and sustains two elements a cycle. It was first estimated at about
+macros and sustains two elements a cycle. Revision B, the block in the
+narrower outline of the next stepping, also ships in a 1 GHz grade closed at
+1,000 ps (section "1 GHz grade"). It was first estimated at about
 50,000 placed cells and places at 75,145 with 32 queue entries, which is now its
 planned size, as derived under the sizes and margins below. This document is the plan of the block and its
 specification. Ports, registers and cycle-level behaviour are given in the
@@ -742,7 +744,8 @@ Modes, clocks and scan
 ======================
 
 There is one clock port, ``clk``, and no asynchronous clock. Mode ``func``
-clocks it at 1,111 ps with ``scan_en`` held at 0. Mode ``shift`` clocks it at
+clocks it at 1,111 ps with ``scan_en`` held at 0, and at 1,000 ps in the 1 GHz
+grade. Mode ``shift`` clocks it at
 10 ns with ``scan_en`` left free, so shift, capture and the scan enable are all
 timed. The uncertainty is 33 ps for setup and 8 ps for hold in both modes. The
 port budgets of ``func`` are given below, and in ``shift`` each port has 50% of
@@ -1186,7 +1189,9 @@ Threshold voltages
 ------------------
 
 SLVT cells are at most 25% of all cells. LVT is the default, including the
-flops, the clock tree and the clock gates, and RVT is free.
+flops, the clock tree and the clock gates, and RVT is free. Revisions A and B
+use no SLVT cell. The 1 GHz grade uses them where its paths need them, and
+for the register files' clock gates (section "1 GHz grade").
 
 
 Sizes and margins
@@ -1697,6 +1702,220 @@ equivalent to that of revision A with ``scan_en`` free and the scan outputs
 compared, so the scan paths are compared too. The project's target report checks the pins, the stripes, the
 outline and the utilization of revision B against revision A's layout, and the
 scan shift and reset simulations run on revision B's netlist.
+
+
+1 GHz grade
+===========
+
+The stepping that carries revision B also ships in a faster grade of the server
+part, whose cores run at 1 GHz. The 1 GHz grade is revision B closed at a
+1,000 ps core clock. Outline, ports, pins and pin order, supply pins, the M7
+stripes and the 16 scan chains are revision B's, so the grade is a drop-in for
+revision B at the core's top level. Its targets are those of revision B at the
+shorter period, with the port budgets at the same shares of the period, and a
+goal of at most 60.8 mW on the workload at TT, which is revision B's energy a
+cycle in release 1.2 (52.61 mW at 900 MHz, 58.46 pJ) plus 4%.
+
+Build
+-----
+
+The grade is built from revision B's frozen netlist with buffering, sizing and
+threshold swaps only. It runs revision B's scripted ECO on revision A's final
+database again, in a build folder of its own, with the grade's constraints and
+the settings of ``grade/settings.tcl`` over the flow's settings. Synthesis at
+1 GHz was not needed, for two reasons from the path reports:
+
+* Revision B's final layout, timed with the grade's constraints, misses 1,000 ps
+  by at most 75.7 ps, on paths of 12 to 27 cells (table below, with the ends
+  that miss in each class). A miss of that size on paths of that depth is
+  within what sizing and SLVT cells recover.
+* The grade's first run (u3) met setup at SS in the flow's reading at every stage
+  after the first repair of placement, with 1.6% SLVT cells.
+
+.. list-table:: Worst setup path of each class at SS with the grade's constraints
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - class (capturing registers)
+     - revision B, routed repair, 1,000 ps (ps, cells)
+     - grade, global placement (ps, cells)
+     - grade, routed repair (ps, cells)
+   * - load-query search (``u_search0``, ``u_search1``)
+     - -24.5, 18, 2 ends
+     - -258.2, 12
+     - +18.1, 18
+   * - coalescer tag and allocate (``u_coal``)
+     - -75.2, 27, 885 ends
+     - -81.6, 22
+     - +9.8, 26
+   * - sequencer address (``u_seq``)
+     - -44.2, 23, 73 ends
+     - -11.6, 16
+     - +11.6, 30
+   * - store queue, extractor, L1 writer
+     - -75.7, 26, 58 ends
+     - -87.4, 12
+     - +13.6, 25
+   * - input ports to registers
+     - -18.1, 12, 1 end
+     - -26.0, 5
+     - +12.1, 14
+   * - registers to output ports
+     - +43.3, 7, none
+     - +0.7, 4
+     - +116.1, 6
+
+The figures are ``make path_classes`` and ``make grade_paths`` (flow's timer,
+extracted wires after routing, the placement estimate with both corners loaded
+at global placement). At global placement the search's hit-to-blocking-entry
+path is the worst, 258 ps short before any buffering, with three single gates
+driving 17 to 39 fF. The first repair of placement brings the class to
++127.7 ps, and it stays among the least critical classes after that. The
+paths that set the grade's margin after routing are those of the coalescer,
+the sequencer's address adder and the completion port, every one within a few
+picoseconds of the recovery margin, because recovery spends slack down to it.
+
+Clocking and port budgets
+-------------------------
+
+Mode ``func`` clocks ``clk`` at 1,000 ps, with 33 ps of setup and 8 ps of hold
+uncertainty as at 900 MHz. Mode ``shift`` is revision B's, 10 ns. The grade's
+functional SDC is ``constraints/vsq_1ghz_func.sdc`` and has no timing exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - interface
+     - 900 MHz budget (ps)
+     - 1 GHz budget (ps)
+     - left inside at 1 GHz (ps)
+   * - ``dp_`` dispatch
+     - 500
+     - 450
+     - 1,000 - 450 - 33 = 517
+   * - ``sd_`` store data
+     - 556
+     - 500
+     - 467
+   * - ``lq0_``, ``lq1_`` load query and response
+     - 444
+     - 400
+     - 567
+   * - ``rt_`` retire, ``cmp_`` completion
+     - 611
+     - 550
+     - 417
+   * - ``tlb_`` translation
+     - 444
+     - 400
+     - 567
+   * - ``l1_`` line write
+     - 500
+     - 450
+     - 517
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (``func``)
+     - 500
+     - 450
+     - 517
+   * - every port (``shift``)
+     - 5,000
+     - 5,000
+     - 4,967
+
+Each budget is 45%, 50%, 40% or 55% of the period, the same share as at
+900 MHz, so every path from a pin to its first register, or from a register to
+a pin, loses 10% of its share inside the block. The completion path from
+``rt_rob`` through the held completion's compare keeps its 150 ps of logic in
+417 ps, and it is again among the worst paths after routing.
+
+Threshold voltages
+------------------
+
+Every repair of the grade may use SLVT cells of the same footprint as the LVT
+cells, and the routed repair's power recovery changes each one back to LVT where
+its paths keep 10 ps of setup slack, which leaves SLVT cells only where the
+timing needs them. The placer fills beside each cell with the filler of its own
+implant. The 22 clock gates of the register-file macros are SLVT (see the clock
+tree below). The SLVT count, share and the leakage that SLVT adds at TT are
+measured on the final layout by ``make grade_leakage``, which swaps every SLVT
+cell for its LVT twin in memory and times the leakage again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure (run u6)
+     - grade
+   * - SLVT cells, taps and fill left out
+     - 2,363 of 71,493 (3.3%)
+   * - leakage at TT, as built and with LVT twins
+     - 1.527 and 1.501 mW
+   * - leakage added by SLVT
+     - 0.026 mW
+
+Clock tree
+----------
+
+At 1,000 ps skew costs setup directly, so the grade's tree was judged by the
+skew over all sinks, the insertion delay and the hold buffers, beside revision
+B's. Revision B's tree clocks its registers within 23 ps, but the register
+files 27 ps after the registers' mean, because each macro clock gate takes the
+place of a leaf buffer and an LVT ``ICGx5`` takes 59 ps where the leaf buffers
+take 26 (run u3). The gated branches of the registers spread from the gates'
+own arrival of 130 to 238 ps, and the tree builder balances them at the
+registers, which stay within 21 ps.
+
+Two changes were tried, each on the whole flow:
+
+* A skew bound of 15 ps instead of 30 for the tree builder (run u4) made the tree
+  deeper and no tighter: the mean insertion delay rose from 262 to 294 ps, the
+  skew over all sinks from 44.4 to 48.0 ps, and the hold buffers from 4,338 to
+  4,927. It was not kept.
+* The macro clock gates as SLVT ``ICGx5`` cells (run u5) bring the macros within
+  18 ps of the registers' mean and cut the skew over all sinks at SS from 44.4
+  to 33.9 ps and the hold buffers from 4,338 to 4,069. It is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (routed repair)
+     - revision B (s9)
+     - grade (u6)
+   * - insertion delay at SS, min, mean, max over all sinks (ps)
+     - 268.5, 281.2, 315.2
+     - 254.7, 264.4, 288.6
+   * - skew over all sinks, SS and FF (ps)
+     - 46.7, 28.4
+     - 33.9, 21.9
+   * - skew over the registers, SS (ps)
+     - 23.1
+     - 21.3
+   * - register-file clock pins after the registers' mean, SS (ps)
+     - 26.7
+     - 17.7
+   * - hold buffers
+     - 5,246
+     - 4,069
+
+Stages and checks
+-----------------
+
+The grade's stages are revision B's, with the grade's SDC in every repair and
+four differences in its settings: SLVT cells offered to repair, fillers of both
+implants, SLVT macro clock gates, and a recovery margin of 10 ps instead of 30,
+since the grade has no setup target beyond the sign-off's own. Its sign-off
+configuration holds the final layout to revision B's final layout: the logic
+(sizes, buffers and threshold swaps only), the ports, the pin shapes and the
+pin order, and the outline. The grade's own checks are revision B's target
+report against revision A's layout (pins, stripes, outline, SLVT share), the
+scan shift simulation through all 16 chains and the four-state reset
+simulation on the grade's final netlist, and two equivalence proofs of that
+netlist: against the RTL, and against revision B's final netlist with
+``scan_en`` free, so that the scan paths are compared too. Each proof is seen
+to refute a planted fault on the grade's netlist (``make test_checks_grade``).
+The workload's power is taken from the bench run at the grade's period.
 
 
 Protocol models
