@@ -441,3 +441,14 @@ this one.
      - 0
      - 71,493
      - not measured
+   * - u6
+     - a5441f1, the grade as committed
+     - routed repair equal to u5's byte for byte; sign-off's electrical,
+       slack, power and ir passed (--only)
+     - +8.8 (s)
+     - 0.0 (s)
+     - +8.2 (s)
+     - 319 tracks on 207 edges, none short
+     - 0
+     - 71,493
+     - not measured
