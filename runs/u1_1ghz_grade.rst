@@ -132,7 +132,11 @@ their arrival. u5 is kept.
 
 Every overflow is of tracks over the adjusted capacity on gcell edges that
 still had free tracks, and every detailed route and routed repair ended with no
-violation. u5 has twice u3's SLVT cells, most of them inverters and OR gates;
+violation. The congestion map of u5 shows revision B's picture: the demand
+gathers below the coalescer's column macros, where the line buses run to the
+south edge, and the tightest area, at (91.2, 17.1) um, asks 111% of what
+detailed routing can fill (113% in revision B), with 0.2% of the die above
+100%. u5 has twice u3's SLVT cells, most of them inverters and OR gates;
 where the change of the macro gates moved them was not traced. Their leakage
 at TT is 0.026 mW (``make grade_leakage``).
 

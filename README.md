@@ -232,13 +232,17 @@ for the protocol models. `FLOW_HOME` must point at the OpenROAD flow scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the twelve bench runs in the team simulator's four-state mode (`make bench_sim`), the flow through global placement with its placement and floorplan checks, the equivalence proofs of the placed netlist against the RTL and of the RTL against release 1.1's, the early sign-off on the placed layout, and the own checks against their planted bad cases (`make test_checks` also plants bad cases for the equivalence, scan and reset X checks, outside CI) |
-| `make signoff` | revision A from synthesis to the GDS and its views, its own checks and whole sign-off; then revision B by its ECO on revision A's final database, its own checks and whole sign-off |
-| `make release` | the sign-off's release bars on both revisions, after `make signoff` |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and sign-off report of each revision |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the twelve bench runs in the team simulator's four-state mode (`make bench_sim`), the flow through global placement with its placement and floorplan checks, the equivalence proofs of the placed netlist against the RTL and of the RTL against release 1.1's, the early sign-off on the placed layout with the 900 MHz constraints and again with the 1 GHz grade's (lock, SDC, constrained endpoints, exceptions, taps), and the own checks against their planted bad cases (`make test_checks` also plants bad cases for the equivalence, scan and reset X checks, outside CI) |
+| `make signoff` | revision A from synthesis to the GDS and its views, its own checks and whole sign-off; then revision B by its ECO on revision A's final database, its own checks and whole sign-off; then the 1 GHz grade likewise |
+| `make release` | the sign-off's release bars on both revisions and the grade, after `make signoff` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and sign-off report of each revision and of the grade, whose pin order must equal revision B's |
 | `make model` | the two protocol models (outside CI) |
 | `make -f flow/flow.mk <stage>` | one stage of revision A: synth, floorplan, pins, grid, scan, place, dplace, cts, groute, route, final, eco, views |
 | `make revb` | revision B's stages (`eco/eco.mk`) |
+| `make grade` | the 1 GHz grade's stages: revision B's with `grade/settings.tcl` and the grade's SDC (`grade/grade.mk`) |
+| `make checks_grade`, `make test_checks_grade` | the grade's own checks, and its two equivalence proofs against planted faults |
+| `make path_classes PATHS_STAGE=S`, `make grade_paths PATHS_STAGE=S` | the worst setup path of each class of paths (load-query search, coalescer, sequencer, store queue, ports) on stage S of revision A or of the grade |
+| `make grade_leakage` | the grade's SLVT cells, their share, and the leakage they add at TT |
 | `make unit_cells` | cells of each unit in the synthesized and final netlists |
 | `make equiv_rtl` | the RTL against release 1.1's (commit 481c322, from git), register by register |
 | `make gating_share` | flops behind a clock gate, by unit, in the final netlist |
@@ -258,11 +262,12 @@ saves its database there and reruns only when the content of an input changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/` | the self-checking testbench, the reference model, the macro model, the scan and reset X benches |
 | `formal/` | the Murphi models of the message and pipeline rules |
-| `constraints/` | the SDC of the functional and scan-shift modes |
+| `constraints/` | the SDC of the functional mode at 900 MHz and at 1 GHz, and of the scan-shift mode |
 | `flow/` | revision A's flow stages and settings, floorplan and pin scripts, hand-off rules, the own checks |
 | `eco/` | revision B: the scripted ECO on revision A's final database |
+| `grade/` | the 1 GHz grade: its settings over the flow's and its make rules |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | the locked limits, the sign-off configurations of both revisions, the target report |
+| `signoff/` | the locked limits, the sign-off configurations of both revisions and the grade, the target report |
 | `doc/` | specification, interface, design review, integration notes, pin orders, pictures |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/cases/` | the planted bad inputs of the own checks |
