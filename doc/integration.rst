@@ -8,7 +8,9 @@ and M5, every output comes from a register and every input ends at one. It is
 handed to the core's top level in two revisions with the same function and
 ports. Revision A has the original outline. In revision B the data TLB takes a
 strip of 18.846 um along the east edge, the east pins move with the new edge,
-and every other pin keeps its position. The behaviour at the ports is given in
+and every other pin keeps its position. Revision B also comes in a 1 GHz grade
+with revision B's pins, whose differences for the top level are given in the
+section "1 GHz grade". The behaviour at the ports is given in
 the interface specification and the design behind it in the specification.
 
 The layouts are those of release 1.2. Revision A is the layout of the RTL of
@@ -23,7 +25,9 @@ below names the run whose final layout it was read from. Figures of the timing
 views and the abstract come from ``make handoff`` on the layouts of run s9.
 Ports, pins, pin orders, supply pins and M7 stripes are those of release 1.1,
 and the top level sees release 1.2 only in the timing figures and the drop
-below.
+below. Release 1.3 rebuilt both revisions byte for byte from a clean checkout
+(run s11), so these figures stand for it, and adds the 1 GHz grade, built and
+signed off in the same run.
 
 
 Views
@@ -549,6 +553,149 @@ signal wires and the supply stacks from M5 to M8.
 
 The LEF abstract of each revision obstructs M7 only between its stripes, so the
 top level can route its fill buses in them.
+
+
+1 GHz grade
+===========
+
+The stepping that carries revision B ships in two grades: revision B at
+900 MHz, and the 1 GHz grade, revision B's netlist closed again at 1,000 ps.
+The grade is a drop-in for revision B. Its outline, ports, pins and pin order
+(``doc/pin_order_b.txt``), supply pins, M7 stripes and scan chains are revision
+B's, and its sign-off holds its pins, pin order and outline to revision B's
+final layout. What the top level must do differently is given here: run
+``clk`` at 1,000 ps, give the grade's port budgets, and read the grade's own
+views, whose clock insertion delay and clock-to-output arcs differ from
+revision B's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * -
+     - 1 GHz grade
+   * - hand-off folder
+     - ``build/vsq_1ghz/handoff``
+   * - final layout
+     - ``build/vsq_1ghz/13_eco``
+   * - sign-off configuration
+     - ``signoff/vsq_1ghz.toml``
+   * - sign-off run and verdict
+     - s11, SIGNOFF PASS
+   * - pin order
+     - ``doc/pin_order_b.txt``, compared by ``make handoff``
+   * - functional SDC
+     - ``constraints/vsq_1ghz_func.sdc`` (``vsq_func.sdc`` in the folder)
+
+The folder holds the same files as those of the revisions. The netlist holds
+SLVT cells (2,363 of 71,493, 3.3%), so the LEF abstract obstructs the two SLVT implant layers
+too, and the GDS carries the SLVT cell layouts. Revision B's views must not
+stand in for the grade's.
+
+The functional budgets are the same shares of the period as at 900 MHz, and
+the shift mode is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - interface
+     - edge
+     - budget (ps)
+     - left inside (ps)
+   * - ``dp_`` dispatch
+     - north
+     - 450
+     - 517
+   * - ``sd_`` store data
+     - north
+     - 500
+     - 467
+   * - ``lq0_``, ``lq1_`` load query and response
+     - south
+     - 400
+     - 567
+   * - ``l1_`` line write
+     - south
+     - 450
+     - 517
+   * - ``rt_`` retire, ``cmp_`` completion
+     - west
+     - 550
+     - 417
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - 450
+     - 517
+   * - ``tlb_`` translation
+     - east
+     - 400
+     - 567
+
+The grade's clock tree clocks its registers earlier than revision B's and the
+register files closer to them (specification, section "1 GHz grade"). The
+figures are those of the flow's clock reports and of the sign-off, on the
+layout of run s11, and of the views that ``make handoff`` wrote from the same
+layout (run u6, which s11 rebuilt byte for byte; ``make view_figures``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - registers, mean and skew (ps)
+     - 264.3, 21.3
+     - not reported
+     - 162.5, 13.1
+   * - macro clock pins, mean and skew (ps)
+     - 282.0, 8.9
+     - not reported
+     - 172.5, 8.7
+   * - mean register arrival, sign-off (ps)
+     - 247.4
+     - 187.4
+     - 153.5
+   * - farthest port register from the mean, sign-off (ps)
+     - 9.2
+     - 7.3
+     - 6.9
+   * - clock tree path in the view, minimum and maximum (ps)
+     - 217.9, 263.4
+     - 167.0, 199.0
+     - 138.0, 163.4
+   * - ``cmp_valid`` clock to output in the view (ps)
+     - 442.2
+     - 322.5
+     - 252.8
+   * - ``tlb_req_valid`` clock to output in the view (ps)
+     - 387.5
+     - 284.6
+     - 225.5
+
+The sign-off's port paths of the grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - path
+     - run s11 (ps)
+   * - worst setup, SS (a port path)
+     - +8.8, ``rt_rob[0]`` to the completion valid register
+   * - the same check at TT and FF
+     - +131.4, +195.1
+   * - worst output setup, SS
+     - +143.4 (``cmp_rob[0]``)
+   * - worst output hold, FF
+     - +38.0 (``l1_data[256]``)
+
+The grade draws 56.8 mW on the workload at TT and 1 GHz, 40.5 mW of it in
+the macros with 1.5 mW each, against 60.8 mW allowed. Its worst static drop is
+6.26 mV (0.89%) on ``VDD`` and 6.28 mV (0.90%) on ``VSS``, within the block's 12.6 mV, over
+the same M9 pins as revision B's.
 
 
 Assumptions at the boundary
