@@ -1917,6 +1917,10 @@ netlist: against the RTL, and against revision B's final netlist with
 to refute a planted fault on the grade's netlist (``make test_checks_grade``).
 The workload's power is taken from the bench run at the grade's period.
 
+Run s11 rebuilt run u6's layout of the grade byte for byte from a clean
+checkout and gave SIGNOFF PASS: setup +8.8 ps at SS, hold +8.2 ps at FF, 56.83 mW
+on the workload at TT and 1 GHz, and a worst static drop of 6.28 mV.
+
 
 Protocol models
 ===============

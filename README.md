@@ -9,7 +9,9 @@ with a byte mask, to the L1. It is one flat ASAP7 block, `vsq`, with 11
 `fakeregfile_64x64` macros, clocked at 900 MHz (1,111 ps) at SS, 0.63 V, 100 C.
 It ships in two revisions with the same netlist: revision A in the original
 outline, and revision B with an 18.846 um strip of the east edge given to the
-growing data TLB.
+growing data TLB. Revision B also ships in a 1 GHz grade, the same netlist
+buffered, sized and given SLVT cells where its paths need them, closed at
+1,000 ps in revision B's outline with revision B's pins.
 
 ![revision A, final layout](doc/vsq_layout.png)
 
@@ -18,12 +20,41 @@ bank pair in the middle, the reserved M7 stripes hatched, the pins of each
 interface marked along the edges, and the cell density in three shades (drawn by
 `make floorplan_picture` from the final DEF of run t11, which the release run
 s9 rebuilt byte for byte). Revision B is drawn the same way in
-[doc/vsq_revb_layout.png](doc/vsq_revb_layout.png).
+[doc/vsq_revb_layout.png](doc/vsq_revb_layout.png), and the 1 GHz grade in
+[doc/vsq_1ghz_layout.png](doc/vsq_1ghz_layout.png) (final DEF of run u6, which
+the release run s11 rebuilt byte for byte).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and cycle-level
 behaviour [doc/interface.rst](doc/interface.rst), the review of the plan
 [doc/design_review.rst](doc/design_review.rst), and the notes for the core's top
 level [doc/integration.rst](doc/integration.rst).
+
+## Release 1.3
+
+Release 1.3 adds the 1 GHz grade: revision B closed at a 1,000 ps core clock,
+for the faster grade of the server part, as a drop-in for revision B at the
+core's top level. Outline, ports, pins and pin order, supply pins, M7 stripes
+and the 16 scan chains are revision B's, and revisions A and B at 900 MHz are
+release 1.2's, rebuilt byte for byte.
+
+- The RTL is release 1.2's. Revision B's final layout timed at 1,000 ps missed
+  by at most 75.7 ps, on paths of 12 to 27 cells, so the grade is built from
+  revision B's frozen netlist by revision B's ECO with buffering, sizing and
+  threshold swaps only (`grade/settings.tcl` over the flow's settings, the
+  grade's SDC, `make grade`). Its first run met setup in the flow's reading at
+  every stage after the first repair (run u3), and no path called for
+  resynthesis or a timing exception. The specification gives the path reports
+  by class.
+- SLVT cells are offered to every repair, and the routed repair's power
+  recovery takes each one back to LVT where 10 ps of setup slack remain:
+  2,363 (3.3%) of the grade's cells are SLVT, adding 0.026 mW of leakage at TT.
+- The register files' clock gates are SLVT in the grade, which took the macros'
+  clock from 27 to 18 ps after the registers' mean and the skew over all sinks
+  at SS from 44.4 to 33.9 ps (runs u3 and u5). A tighter skew bound for the tree
+  builder made the tree deeper and the skew worse (run u4).
+- The flow's cell libraries are a setting (`thresholds`), and revision B's ECO
+  takes a settings file of its own, which the grade uses (commit b1db5cc). Both
+  revisions rebuild byte for byte with it (run u1).
 
 ## Release 1.2
 
@@ -92,42 +123,47 @@ ones.
 
 ## Targets and results
 
-Release 1.2's figures come from run s9, `make signoff` from a clean checkout of
-commit ad29267 with `--record` on both configurations, which built revision A
-from the RTL and revision B by its ECO on revision A's final database. Both
-final DEFs equal those of run t11 byte for byte. Bench figures are the same for
-both revisions, since the netlist is. A figure marked (own) comes from the
-project's own scripts on the same layout. The run records are in [runs/](runs/).
+Release 1.3's figures come from run s11, `make signoff` from a clean checkout
+of commit a5441f1 with `--record` on all three configurations, which built
+revision A from the RTL, revision B by its ECO on revision A's final database,
+and the 1 GHz grade by the same ECO with the grade's settings. The final DEFs of
+revisions A and B equal those of runs t11 and s9 byte for byte, and the
+sign-off gave the same figures as in s9; the grade's equals run u6's. Bench
+figures are the same for all three, since the netlist's logic is. A figure
+marked (own) comes from the project's own scripts on the same layout. The run
+records are in [runs/](runs/).
 
-| target | specification | revision A (s9) | revision B (s9) |
-|---|---|---|---|
-| power on the workload, typical corner | at most 53.0 mW (goal of release 1.1) | 52.59 mW (macros 38.19) | 52.61 mW (macros 38.19) |
-| core clock, setup at SS | 1,111 ps, 33 ps uncertainty, 5% OCV; at least +30 ps (release 1.2) | +40.7 ps | +30.4 ps |
-| hold at FF | 8 ps uncertainty | +8.6 ps | +7.7 ps |
-| scan shift clock, setup at SS | 10 ns | +4.45 ns | +4.49 ns |
-| throughput, workload | at least 1.95 elements a cycle | 2.000 | 2.000 |
-| four-field, eight-segment store | at most 16 cycles | 16 | 16 |
-| three-field, eight-field, eight-field across scattered pages | at least 1.95 elements a cycle | 2.000, 2.000, 2.000 | 2.000, 2.000, 2.000 |
-| L1 lines a cycle | 1 | 1 | 1 |
-| flops behind a clock gate (own) | | 9,545 of 11,651 (81.9%), 175 gates | the same netlist |
-| placed cells, macros included (own) | planned 75,145, within a tenth | 72,265 | 71,893 |
-| synthesized cells | | 62,305 without macros | the same netlist |
-| die | A frozen at RTL freeze; B 92% of A | 235.44 x 117.72 um, 27,716 um2 | 216.594 x 117.72 um, 25,497 um2 |
-| utilization at floorplan, basis of the 43% start (own) | 43%; B near 48% | 42.6% | 46.4% |
-| final utilization, every placed cell but fill (own) | | 49.4% | 53.5% |
-| clock insertion delay over every sink, SS (own) | | 254.4 to 316.1 ps, mean 276.5 | 268.5 to 315.2 ps, mean 281.2 |
-| clock skew over every sink, macros included, SS and FF (own) | | 61.6 ps, 31.7 ps | 46.7 ps, 28.4 ps |
-| static IR drop per rail, macros at 1.5 mW | at most 1.8% of 0.7 V, which is 12.6 mV, 2% of 0.63 V | 1.26% VDD (8.85 mV, 3.75 mV inside), 1.37% VSS (9.58 mV, 3.02 mV inside) | 0.90% VDD (6.30 mV, 6.30 mV inside), 1.00% VSS (7.01 mV, 5.59 mV inside) |
-| SLVT share | at most 25% | 0% | 0% |
-| M7 reserved for the core | a third of the tracks | 34.1%, 38 stripes | 34.1%, 35 stripes at A's positions |
-| signal layers | M1 to M7, power on M8 and M9 | signals M2 to M7; power on M1, M2, M5, M6, M8, M9, with M7 only for its stacks | the same |
-| pins | N, S, W kept in B; E moved with the edge | pin order equal to release 1.1's | N, S, W identical; 73 E pins moved 18.846 um in order (own); pin order equal to release 1.1's |
-| equivalence | B equal to the frozen netlist; 1.2 RTL equal to 1.1 RTL | final netlist equal to the RTL and to the synthesized netlist; RTL equal to release 1.1's register by register | the same, and equal to A's final netlist with the scan paths (own) |
-| DRC, LVS | clean | clean | clean |
+| target | specification | revision A (s11) | revision B (s11) | 1 GHz grade (s11) |
+|---|---|---|---|---|
+| power on the workload, typical corner | A and B at most 53.0 mW (goal of release 1.1); grade at most 60.8 mW (release 1.3) | 52.59 mW (macros 38.19) | 52.61 mW (macros 38.19) | 56.83 mW at 1 GHz (macros 40.46) |
+| core clock, setup at SS | A and B 1,111 ps, at least +30 ps (release 1.2); grade 1,000 ps; 33 ps uncertainty, 5% OCV | +40.7 ps | +30.4 ps | +8.8 ps |
+| hold at FF | 8 ps uncertainty | +8.6 ps | +7.7 ps | +8.2 ps |
+| scan shift clock, setup at SS | 10 ns | +4.45 ns | +4.49 ns | +4.50 ns |
+| throughput, workload | at least 1.95 elements a cycle | 2.000 | 2.000 | 2.000 |
+| four-field, eight-segment store | at most 16 cycles | 16 | 16 | 16 |
+| three-field, eight-field, eight-field across scattered pages | at least 1.95 elements a cycle | 2.000, 2.000, 2.000 | 2.000, 2.000, 2.000 | 2.000, 2.000, 2.000 |
+| L1 lines a cycle | 1 | 1 | 1 | 1 |
+| flops behind a clock gate (own) | | 9,545 of 11,651 (81.9%), 175 gates | the same netlist | the same netlist |
+| placed cells, macros included (own) | planned 75,145, within a tenth | 72,265 | 71,893 | 71,493 |
+| synthesized cells | | 62,305 without macros | the same netlist | the same netlist |
+| die | A frozen at RTL freeze; B and the grade 92% of A | 235.44 x 117.72 um, 27,716 um2 | 216.594 x 117.72 um, 25,497 um2 | revision B's |
+| utilization at floorplan, basis of the 43% start (own) | 43%; B near 48% | 42.6% | 46.4% | 46.4% |
+| final utilization, every placed cell but fill (own) | | 49.4% | 53.5% | 53.4% |
+| clock insertion delay over every sink, SS (own) | | 254.4 to 316.1 ps, mean 276.5 | 268.5 to 315.2 ps, mean 281.2 | 254.7 to 288.6 ps, mean 264.4 |
+| clock skew over every sink, macros included, SS and FF (own) | | 61.6 ps, 31.7 ps | 46.7 ps, 28.4 ps | 33.9 ps, 21.9 ps |
+| static IR drop per rail, macros at 1.5 mW | at most 1.8% of 0.7 V, which is 12.6 mV, 2% of 0.63 V | 1.26% VDD (8.85 mV, 3.75 mV inside), 1.37% VSS (9.58 mV, 3.02 mV inside) | 0.90% VDD (6.30 mV, 6.30 mV inside), 1.00% VSS (7.01 mV, 5.59 mV inside) | 0.89% VDD (6.26 mV, at a queue bank macro), 0.90% VSS (6.28 mV) |
+| SLVT share | at most 25% | 0% | 0% | 3.3%, 2,363 cells, +0.026 mW leakage at TT (own) |
+| M7 reserved for the core | a third of the tracks | 34.1%, 38 stripes | 34.1%, 35 stripes at A's positions | revision B's |
+| signal layers | M1 to M7, power on M8 and M9 | signals M2 to M7; power on M1, M2, M5, M6, M8, M9, with M7 only for its stacks | the same | the same |
+| pins | N, S, W kept in B; E moved with the edge; the grade's are B's | pin order equal to release 1.1's | N, S, W identical; 73 E pins moved 18.846 um in order (own); pin order equal to release 1.1's | pins, pin order and outline equal to revision B's (sign-off frozen check) |
+| equivalence | B and the grade equal to the frozen netlist; 1.2 RTL equal to 1.1 RTL | final netlist equal to the RTL and to the synthesized netlist; RTL equal to release 1.1's register by register | the same, and equal to A's final netlist with the scan paths (own) | the same, and equal to the RTL and to B's final netlist with the scan paths (own) |
+| DRC, LVS | clean | clean | clean | clean |
 
-The three releases side by side, each from its release run: 1.0 from run s6
-(commit 8851809), 1.1 from run s7 (commit ff7a815, released as 481c322) and 1.2
-from run s9 (commit ad29267). The worst drop is that of the worse rail.
+The releases of revisions A and B side by side, each from its release run: 1.0
+from run s6 (commit 8851809), 1.1 from run s7 (commit ff7a815, released as
+481c322) and 1.2 from run s9 (commit ad29267). Release 1.3 rebuilt both
+revisions byte for byte and gave s9's figures again (run s11). The worst drop is
+that of the worse rail.
 
 | figure | A, 1.0 (s6) | A, 1.1 (s7) | A, 1.2 (s9) | B, 1.0 (s6) | B, 1.1 (s7) | B, 1.2 (s9) |
 |---|---|---|---|---|---|---|
@@ -154,31 +190,24 @@ A1).
 
 ## Status
 
-Release 1.2 is commit d67fe5e, tagged `v1.2`: commit ad29267 with the sign-off
-figures of run s9 recorded in `runs/signoff.csv`. The documents and run records
-of the release follow it on main. `make signoff` from a clean checkout of
-ad29267 with `--record` (run s9) gives SIGNOFF PASS for revision A (27 checks)
-and revision B (28 checks, the frozen table included), and every own check
-passes on both: the placement checks, the equivalence proofs (the placed netlist
-against the RTL, the RTL against release 1.1's, revision B against revision A
-with the scan paths), the gating share, the scan shift simulation through all 16
-chains (728 or 729 flops each), the four-state reset simulations and the target
-reports (18 and 23 targets). No locked folder lay beside that clone, so its lock
-check had nothing to compare, and its record check wrote the figures instead of
-comparing them. `make release` (`signoff run --release` on both configurations)
-then ran in the same clone, updated to d67fe5e, with the locked folder beside it
-(run s10): SIGNOFF PASS for revision A (29 checks, the lock and record checks
-included) and revision B (30 checks), with no item pending. `make handoff` wrote
-the views of both revisions from s9's layouts, and the pin orders that it wrote
-from the final DEFs equal the committed `doc/pin_order_a.txt` and
-`doc/pin_order_b.txt`. The commits after ad29267 change documents, run records,
-pictures, `runs/signoff.csv` and three report scripts with their make rules
-(`flow/channel_power.py`, `flow/named_paths.tcl`, `flow/view_figures.py`), which
-no layout stage reads, and a comment in `eco/eco.tcl`, after which revision B's
-routed repair ran again and wrote s9's DEF and netlist byte for byte (run t12),
-so the figures above stand for them. No item is pending: `signoff/pending` is
-gone, and the locked bench list's one row `*` is dropped, since no bench run
-fails.
+Release 1.3 is commit ab357d6, tagged `v1.3`: commit e85f6ea with the grade's
+sign-off figures of run s11 recorded in `runs/signoff.csv`. `make signoff` ran
+from a clean checkout of a5441f1 with `--record` on all three configurations
+(run s11) and gave SIGNOFF PASS for revision A (27 checks), revision B (28) and
+the 1 GHz grade (28, the frozen table against revision B's final layout
+included), and every own check passed on all three: the placement checks, the
+equivalence proofs (the placed netlist against the RTL, the RTL against release
+1.1's, revision B against revision A, and the grade against the RTL and against
+revision B, each with the scan paths where two netlists are compared), the
+gating share, the scan shift simulation through all 16 chains, the four-state
+reset simulations and the target reports (18, 23 and 23 targets). No locked
+folder lay beside that clone, so its lock check had nothing to compare and its
+record check wrote the figures. The commits from a5441f1 to e85f6ea change
+documents, run records, a picture and the tools' notes, which no layout stage
+reads. @RELEASE@
+
+Release 1.2 is commit d67fe5e, tagged `v1.2`, signed off by runs s9 and s10;
+release 1.3 rebuilt its layouts byte for byte (runs u1 and s11).
 
 Release 1.1 is commit 481c322, tagged `v1.1`, signed off by runs s7 and s8 and
 still buildable from its commit (run t6 rebuilt both revisions from it, with
@@ -194,16 +223,28 @@ masks (commit 3653770).
 Open items and known limits:
 
 - Every target of the release is met, and no check is skipped or waived.
-  Revision B's setup margin is the narrowest, +30.4 ps against the bar of
-  +30 ps, since its power recovery is set to that bar (see above).
-- The clock skew over all sinks at SS is 61.6 ps in revision A and 46.7 ps in
-  revision B (own clock report on run t11's layouts, which s9 rebuilt), with
-  5,501 and 5,246 hold buffers, against 68.0 and 78.8 ps with 5,139 and 5,141 in
-  release 1.1 (runs s7 and t6). The tree builder still
-  balances the gated branches coarsely: the clock gates are reached 105 to 255
-  ps after the pin, and revision A's registers spread over 47.1 ps. Revision A's
-  feed buffers of the macro clock gates were left as they were (run t10), and
-  no further balancing was tried.
+  Revision B's setup margin is +30.4 ps against the bar of +30 ps, since its
+  power recovery is set to that bar. The grade's is +8.8 ps at SS, since its
+  recovery spends setup slack down to 10 ps in the flow's reading; its worst
+  path is the completion port path from `rt_rob[0]`, as in both revisions.
+- The clock skew over all sinks at SS is 61.6 ps in revision A, 46.7 ps in
+  revision B and 33.9 ps in the grade (own clock reports on the layouts of
+  runs t11 and u6, which s11 rebuilt), with 5,501, 5,246 and 4,069 hold
+  buffers. The tree builder still balances the gated branches coarsely: the
+  clock gates are reached 105 to 251 ps after the pin in revision A, 141 to
+  255 ps in revision B and 131 to 241 ps in the grade. The grade's SLVT clock gates of the register files bring
+  the macros within 18 ps of the registers' mean; revisions A and B keep LVT
+  gates and 27 to 31 ps. A tighter skew bound made the grade's tree worse (run
+  u4), and no other balancing was tried.
+- The flow's two readings at global placement differ on the grade: with both
+  corners loaded, as every later stage runs, the search's nets carry about
+  twice the estimated capacitance of the placement stage's own single-corner
+  session (run u3's record). The next repair works on the two-corner reading,
+  and every later stage agrees with the sign-off within about 1 ps, so the
+  cause was not looked into.
+- The grade's early check in CI notes that `design.json` names the 900 MHz SDC
+  as the flow's; the grade's configuration lists its own SDC per mode, which is
+  what the check and the sign-off read.
 - The clock insertion delay follows the gated branches, and with it the
   clock-to-output of the timing views; the port budgets count from the mean
   register arrival, as the specification states them, and are met. The
