@@ -452,3 +452,13 @@ this one.
      - 0
      - 71,493
      - not measured
+   * - s11
+     - a5441f1, clean checkout, both revisions and the 1 GHz grade
+     - make signoff with --record, SIGNOFF PASS for A, B and the grade
+     - +40.7, +30.4 and +8.8 (s)
+     - 0.0 (s)
+     - +8.6, +7.7 and +8.2 (s)
+     - as s9 for A and B; 319 tracks on 207 edges, none short, for the grade
+     - 0 (s)
+     - 72,265, 71,893 and 71,493
+     - 10,619, 10,579 and 10,535 (s)
