@@ -1729,8 +1729,8 @@ the settings of ``grade/settings.tcl`` over the flow's settings. Synthesis at
   by at most 75.7 ps, on paths of 12 to 27 cells (table below, with the ends
   that miss in each class). A miss of that size on paths of that depth is
   within what sizing and SLVT cells recover.
-* The grade's first run (u3) met setup at SS in the flow's reading at every stage
-  after the first repair of placement, with 1.6% SLVT cells.
+* The grade's first complete run (u3) met setup at SS in the flow's reading at
+  every stage after the first repair of placement, with 1.6% SLVT cells.
 
 .. list-table:: Worst setup path of each class at SS with the grade's constraints
    :header-rows: 1
@@ -1824,10 +1824,10 @@ functional SDC is ``constraints/vsq_1ghz_func.sdc`` and has no timing exception.
      - 4,967
 
 Each budget is 45%, 50%, 40% or 55% of the period, the same share as at
-900 MHz, so every path from a pin to its first register, or from a register to
-a pin, loses 10% of its share inside the block. The completion path from
-``rt_rob`` through the held completion's compare keeps its 150 ps of logic in
-417 ps, and it is again among the worst paths after routing.
+900 MHz, so the time left inside the block on every port path, before the
+fixed 33 ps of uncertainty, is 10% shorter. The completion path from ``rt_rob``
+through the held completion's compare keeps its 150 ps of logic in 417 ps, and
+it is the grade's worst path at sign-off (+8.8 ps, run s11).
 
 Threshold voltages
 ------------------
@@ -1859,12 +1859,13 @@ Clock tree
 
 At 1,000 ps skew costs setup directly, so the grade's tree was judged by the
 skew over all sinks, the insertion delay and the hold buffers, beside revision
-B's. Revision B's tree clocks its registers within 23 ps, but the register
-files 27 ps after the registers' mean, because each macro clock gate takes the
-place of a leaf buffer and an LVT ``ICGx5`` takes 59 ps where the leaf buffers
-take 26 (run u3). The gated branches of the registers spread from the gates'
-own arrival of 130 to 238 ps, and the tree builder balances them at the
-registers, which stay within 21 ps.
+B's. Revision B's tree, which the grade's first complete run (u3) built again
+with the same scripts, clocks the registers within 23 ps (21 ps in u3) but the
+register files 27 ps after the registers' mean, because each macro clock gate
+takes the place of a leaf buffer and an LVT ``ICGx5`` takes 59 ps where the
+leaf buffers take 26. In u3 the gated branches start at the gates' own
+arrival, 130 to 238 ps after the pin, and the tree builder balances them at
+the registers.
 
 Two changes were tried, each on the whole flow:
 

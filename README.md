@@ -41,8 +41,8 @@ release 1.2's, rebuilt byte for byte.
   by at most 75.7 ps, on paths of 12 to 27 cells, so the grade is built from
   revision B's frozen netlist by revision B's ECO with buffering, sizing and
   threshold swaps only (`grade/settings.tcl` over the flow's settings, the
-  grade's SDC, `make grade`). Its first run met setup in the flow's reading at
-  every stage after the first repair (run u3), and no path called for
+  grade's SDC, `make grade`). Its first complete run met setup in the flow's
+  reading at every stage after the first repair (run u3), and no path called for
   resynthesis or a timing exception. The specification gives the path reports
   by class.
 - SLVT cells are offered to every repair, and the routed repair's power
