@@ -635,8 +635,8 @@ the shift mode is unchanged.
 The grade's clock tree clocks its registers earlier than revision B's and the
 register files closer to them (specification, section "1 GHz grade"). The
 figures are those of the flow's clock reports and of the sign-off, on the
-layout of run s11, and of the views that ``make handoff`` wrote from the same
-layout (run u6, which s11 rebuilt byte for byte; ``make view_figures``).
+layout of run s11, and of the views that ``make handoff`` wrote on that layout
+(``make view_figures``).
 
 .. list-table::
    :header-rows: 1

@@ -76,7 +76,7 @@ channel_power: flow/channel_power.py flow/defread.py flow/unit_cells.py
 	  status=$$?; cat $(GATING_DIR)/channel_power.txt; exit $$status
 
 # the figures of the hand-off timing views that the integration notes quote
-VIEW_FIGURE_LIBS ?= $(foreach dir,$(BUILD_DIR) $(REVB_DIR),$(foreach corner,fast typ slow,$(dir)/handoff/vsq_$(corner).lib))
+VIEW_FIGURE_LIBS ?= $(foreach dir,$(BUILD_DIR) $(REVB_DIR) $(GRADE_DIR),$(foreach corner,fast typ slow,$(dir)/handoff/vsq_$(corner).lib))
 view_figures: flow/view_figures.py
 	$(PYTHON) flow/view_figures.py $(VIEW_FIGURE_LIBS)
 

@@ -290,7 +290,7 @@ for the protocol models. `FLOW_HOME` must point at the OpenROAD flow scripts.
 | `make power_parts POWER_DIR=DIR` | the sign-off's per-instance power report of `DIR` split into macros, flops, gates, tree, buffers and logic |
 | `make channel_power POWER_DIR=DIR CHANNEL_DEF=DEF` | the power of the same report in the channel between the queue banks, by kind |
 | `make named_paths` | the worst setup path at SS of each named group of registers on the final layout (`BUILD_DIR=build/vsq_revb` for revision B) |
-| `make view_figures` | the insertion delays and clock-to-output arcs of both revisions' hand-off timing views that the integration notes quote |
+| `make view_figures` | the insertion delays and clock-to-output arcs of the hand-off timing views of both revisions and the grade that the integration notes quote |
 | `make clock_report` | insertion delay and skew of the final layout at SS and FF, and the setup slack at every clock gate's enable |
 
 `build/` is a local link to a cache folder and is never committed. Each stage
