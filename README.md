@@ -197,8 +197,8 @@ from a clean checkout of a5441f1 with `--record` on all three configurations
 the 1 GHz grade (28, the frozen table against revision B's final layout
 included), and every own check passed on all three: the placement checks, the
 equivalence proofs (the placed netlist against the RTL, the RTL against release
-1.1's, revision B against revision A, and the grade against the RTL and against
-revision B, each with the scan paths where two netlists are compared), the
+1.1's, the grade's final netlist against the RTL, and revision B against
+revision A and the grade against revision B with the scan paths), the
 gating share, the scan shift simulation through all 16 chains, the four-state
 reset simulations and the target reports (18, 23 and 23 targets). No locked
 folder lay beside that clone, so its lock check had nothing to compare and its
@@ -218,7 +218,7 @@ whose flow and RTL are 8851809's). The RTL freeze is at commit 5751e81. Release
 the reason: the clock gates (commit 367b58d) and the mask slots' line numbers
 back on the free clock for timing (commit 873b7c7). Release 1.2 changes it once
 more, with the path reports of release 1.1's layouts as the reason: the line
-masks (commit 3653770).
+masks (commit 3653770). Release 1.3 changes no RTL.
 
 Open items and known limits:
 
