@@ -462,3 +462,13 @@ this one.
      - 0 (s)
      - 72,265, 71,893 and 71,493
      - 10,619, 10,579 and 10,535 (s)
+   * - s12
+     - ab357d6, s11's layouts
+     - signoff run --release on all three, SIGNOFF PASS for A, B and the grade
+     - +40.7, +30.4 and +8.8 (s)
+     - 0.0 (s)
+     - +8.6, +7.7 and +8.2 (s)
+     - as s11
+     - 0 (s)
+     - as s11
+     - as s11

@@ -56,3 +56,40 @@ cell area (sign-off)            10,619 um2     10,579 um2     10,535 um2
 The grade's power is 56.83 mW against the goal of 60.8 mW: 56.83 pJ a cycle,
 2.8% below revision B's 58.46 pJ (52.61 mW at 0.9 GHz). Its leakage at TT is
 1.53 mW.
+
+s12: make release with the locked folder
+----------------------------------------
+
+``make release`` (``signoff run --release`` on the three configurations, one
+after the other) ran in run s11's clone, updated to commit ab357d6, which adds
+the grade's figures that s11 recorded in ``runs/signoff.csv`` to e85f6ea and
+changes no source of the layouts. The locked folder lay beside the clone for
+this run and was taken away after it. Each configuration rebuilt nothing and
+judged s11's final layouts; together they took 84 minutes.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS vsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       5 of 5 items passed
+         note: pins: frozen.except allows 73 changes
+   SIGNOFF PASS vsq-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS vsq-1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+All three reports carry the release flag, and no item was pending. The lock
+check found every locked file equal to the project's copy, the grade's limits
+included; the locked bench list's one row ``*`` is dropped in the project,
+which has no bench list, since no bench run fails. The record check found each
+run's figures within 2% of those that s11 wrote, and the figures equal s11's.
+
+``make handoff`` then wrote the views of all three from s11's layouts in 44
+seconds of wall time. The pin orders that it wrote for revisions A and B equal
+the committed files (the clone's working tree stayed clean), and the grade's
+equals ``doc/pin_order_b.txt`` but for the title line, which names the DEF it
+was written from. The grade's LEF abstract obstructs the SLVT implant layers
+beside the LVT ones.

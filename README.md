@@ -204,7 +204,17 @@ reset simulations and the target reports (18, 23 and 23 targets). No locked
 folder lay beside that clone, so its lock check had nothing to compare and its
 record check wrote the figures. The commits from a5441f1 to e85f6ea change
 documents, run records, a picture and the tools' notes, which no layout stage
-reads. @RELEASE@
+reads. `make release` (`signoff run --release` on all three configurations) then ran in
+the same clone, updated to ab357d6, with the locked folder beside it (run s12):
+SIGNOFF PASS for revision A (29 checks, the lock and record checks included),
+revision B (30) and the grade (30), with no item pending. `make handoff` wrote
+the views of all three from s11's layouts. The pin orders that it wrote for
+revisions A and B equal the committed `doc/pin_order_a.txt` and
+`doc/pin_order_b.txt`, and the grade's equals `doc/pin_order_b.txt` but for its
+title line, which names its DEF. The commits after ab357d6 change documents, run
+records and the report rule `make view_figures`, which no layout stage reads.
+No item is pending: there is no `signoff/pending`, and the locked bench list's
+one row `*` is dropped, since no bench run fails.
 
 Release 1.2 is commit d67fe5e, tagged `v1.2`, signed off by runs s9 and s10;
 release 1.3 rebuilt its layouts byte for byte (runs u1 and s11).
