@@ -580,17 +580,17 @@ revision B's.
      - ``build/vsq_1ghz/13_eco``
    * - sign-off configuration
      - ``signoff/vsq_1ghz.toml``
-   * - sign-off run and verdict
-     - s11, SIGNOFF PASS
+   * - sign-off runs and verdicts
+     - s11, SIGNOFF PASS; s12 with the release bars, SIGNOFF PASS
    * - pin order
      - ``doc/pin_order_b.txt``, compared by ``make handoff``
    * - functional SDC
      - ``constraints/vsq_1ghz_func.sdc`` (``vsq_func.sdc`` in the folder)
 
 The folder holds the same files as those of the revisions. The netlist holds
-SLVT cells (2,363 of 71,493, 3.3%), so the LEF abstract obstructs the two SLVT implant layers
-too, and the GDS carries the SLVT cell layouts. Revision B's views must not
-stand in for the grade's.
+SLVT cells (2,363 of 71,493, 3.3%), so the LEF abstract obstructs the two SLVT
+implant layers too, and the GDS carries the SLVT cell layouts. Revision B's
+views must not stand in for the grade's.
 
 The functional budgets are the same shares of the period as at 900 MHz, and
 the shift mode is unchanged.
