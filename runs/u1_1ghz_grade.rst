@@ -58,9 +58,10 @@ about 1 ps.
 Failures on the way
 -------------------
 
-u2 stopped in the fill stage: ``DPL-0050 No fillers found for SLVTN``. The
-placer fills beside each cell with the filler of the cell's own implant, so the
-grade names the SLVT fillers too. u3's whole sign-off then failed its power
+u2 stopped in the fill stage, which found no filler for the SLVT implant (the
+log line is in ``tools/log_excerpts.rst``). The placer fills beside each cell
+with the filler of the cell's own implant, so the grade names the SLVT fillers
+too. u3's whole sign-off then failed its power
 check, and with it ir, goals and record: the locked bench runs the workload's
 clock at 1.112 ns unless told the period, and the power check wants the
 sign-off's 1 ns. The grade's configuration passes ``+period_ns=1.0`` to the
