@@ -1915,7 +1915,8 @@ scan shift simulation through all 16 chains and the four-state reset
 simulation on the grade's final netlist, and two equivalence proofs of that
 netlist: against the RTL, and against revision B's final netlist with
 ``scan_en`` free, so that the scan paths are compared too. Each proof is seen
-to refute a planted fault on the grade's netlist (``make test_checks_grade``).
+to refute a planted fault on the grade's netlist (``make test_checks_grade``,
+on the final netlists of runs u3 and u6).
 The workload's power is taken from the bench run at the grade's period.
 
 Run s11 rebuilt run u6's layout of the grade byte for byte from a clean

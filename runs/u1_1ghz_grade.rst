@@ -26,8 +26,8 @@ Resynthesis or ECO
 
 Revision B's final layout, timed with the grade's constraints in the flow's
 timer (``make path_classes`` on revision B's folder with the grade's SDC),
-misses by at most 75.7 ps. The misses lie in every class of paths, on paths of
-12 to 27 cells, and most of them (885 ends) in the coalescer, whose paths
+misses by at most 75.7 ps. The misses lie in every class but the output
+paths, on paths of 12 to 27 cells, and most of them (885 ends) in the coalescer, whose paths
 revision B's power recovery had downsized to 30 ps of slack at 1,111 ps. No
 path showed a depth that sizing and SLVT cells could not bring within the
 period, so the grade is built from revision B's frozen netlist by the same ECO,
@@ -52,8 +52,8 @@ setup slack. ``make grade_paths``, which loads both corners as the later stages
 do, read -258.2 ps on the same database, with about twice the capacitance on the
 search's nets (38.7 against 18.3 fF on one of them). The repair of the next
 stage runs with both corners and mended it. The cause of the difference was not
-looked into further, since every later stage agrees with the sign-off within
-about 1 ps.
+looked into further, since the routed repair's reading lies within 1 ps of the
+sign-off's (+9.8 against +8.8 ps in u6 and s11).
 
 Failures on the way
 -------------------
@@ -79,7 +79,11 @@ leaf buffer and its LVT ``ICGx5`` takes 59 ps where the leaf buffers take 26
 (report of the path to ``u_stq.u_bank0.u_mem/rclk``). u4 bounded the tree
 builder's skew at 15 ps instead of 30, which made the tree deeper and no
 tighter. u5 made the 22 macro clock gates SLVT cells, which took 10 ps off
-their arrival. u5 is kept.
+their arrival. u5 is kept. Both trials ran with a settings file outside the
+repository: ``grade/settings.tcl`` of bd8cb14 with one line added,
+``set clock_max_skew 15`` for u4 and ``set macro_gate_cell ICGx5_ASAP7_75t_SL``
+for u5. u5's line is committed (u6); u4's layout cannot be rebuilt from a
+commit.
 
 .. list-table::
    :header-rows: 1

@@ -250,8 +250,8 @@ Open items and known limits:
   corners loaded, as every later stage runs, the search's nets carry about
   twice the estimated capacitance of the placement stage's own single-corner
   session (run u3's record). The next repair works on the two-corner reading,
-  and every later stage agrees with the sign-off within about 1 ps, so the
-  cause was not looked into.
+  and the routed repair's reading lies within 1 ps of the sign-off's (+9.8
+  against +8.8 ps, runs u6 and s11), so the cause was not looked into.
 - The grade's early check in CI notes that `design.json` names the 900 MHz SDC
   as the flow's; the grade's configuration lists its own SDC per mode, which is
   what the check and the sign-off read.
