@@ -151,8 +151,9 @@ u6
 u6 built u5's settings from the commit and wrote u5's final DEF and netlist byte
 for byte. The grade's own checks passed on it (scan shift through all 16
 chains, the four-state reset run, the netlist equal to the RTL and to revision
-B's final netlist, 23 targets), and the sign-off's electrical, slack, power and
-ir checks passed (``--only``, so no verdict):
+B's final netlist, 23 targets), both proofs refuted their planted faults on
+it (``make test_checks_grade``, as on u3's netlist before), and the sign-off's
+electrical, slack, power and ir checks passed (``--only``, so no verdict):
 
 .. code-block:: text
 
