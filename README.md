@@ -38,7 +38,8 @@ and the 16 scan chains are revision B's, and revisions A and B at 900 MHz are
 release 1.2's, rebuilt byte for byte.
 
 - The RTL is release 1.2's. Revision B's final layout timed at 1,000 ps missed
-  by at most 75.7 ps, on paths of 12 to 27 cells, so the grade is built from
+  by at most 75.7 ps, on paths of 12 to 27 cells (`make path_classes` on run
+  u1's layout of revision B with the grade's SDC), so the grade is built from
   revision B's frozen netlist by revision B's ECO with buffering, sizing and
   threshold swaps only (`grade/settings.tcl` over the flow's settings, the
   grade's SDC, `make grade`). Its first complete run met setup in the flow's
@@ -47,7 +48,8 @@ release 1.2's, rebuilt byte for byte.
   by class.
 - SLVT cells are offered to every repair, and the routed repair's power
   recovery takes each one back to LVT where 10 ps of setup slack remain:
-  2,363 (3.3%) of the grade's cells are SLVT, adding 0.026 mW of leakage at TT.
+  2,363 (3.3%) of the grade's cells are SLVT, adding 0.026 mW of leakage at TT
+  (`make grade_leakage` on run u6's layout, which s11 rebuilt byte for byte).
 - The register files' clock gates are SLVT in the grade, which took the macros'
   clock from 27 to 18 ps after the registers' mean and the skew over all sinks
   at SS from 44.4 to 33.9 ps (runs u3 and u5). A tighter skew bound for the tree
@@ -195,12 +197,13 @@ sign-off figures of run s11 recorded in `runs/signoff.csv`. `make signoff` ran
 from a clean checkout of a5441f1 with `--record` on all three configurations
 (run s11) and gave SIGNOFF PASS for revision A (27 checks), revision B (28) and
 the 1 GHz grade (28, the frozen table against revision B's final layout
-included), and every own check passed on all three: the placement checks, the
-equivalence proofs (the placed netlist against the RTL, the RTL against release
-1.1's, the grade's final netlist against the RTL, and revision B against
-revision A and the grade against revision B with the scan paths), the
-gating share, the scan shift simulation through all 16 chains, the four-state
-reset simulations and the target reports (18, 23 and 23 targets). No locked
+included), and every own check passed. On revision A these are the placement
+checks, the placed netlist and the RTL proved equal to the RTL and to release
+1.1's, and the gating share; on revision B, its netlist proved equal to revision
+A's; on the grade, its netlist proved equal to the RTL and to revision B's, the
+two proofs between netlists with the scan paths. Each of the three also passed
+the scan shift simulation through all 16 chains, the four-state reset
+simulations and its target report (18, 23 and 23 targets). No locked
 folder lay beside that clone, so its lock check had nothing to compare and its
 record check wrote the figures. The commits from a5441f1 to e85f6ea change
 documents, run records, a picture and the tools' notes, which no layout stage
