@@ -31,7 +31,7 @@ revb_timed = start=$$(date +%s) && $(call revb_logged,$(1),$(REVB_ROOT)/$(2).log
   echo "$(2) $$(( $$(date +%s) - $$start ))" >> $(REVB_ROOT)/stage_seconds.txt
 
 .PHONY: revb revb_strip revb_floorplan revb_place revb_dplace revb_cts revb_groute revb_route \
-        revb_final revb_eco revb_gds revb_clock_report clean_revb FORCE
+        revb_final revb_eco revb_gds revb_clock_report revb_spare clean_revb FORCE
 
 revb: revb_place revb_cts revb_groute revb_final revb_gds revb_clock_report
 revb_strip: $(REVB_ROOT)/1_strip.odb
@@ -45,6 +45,7 @@ revb_final: $(REVB_ROOT)/11_final.odb $(REVB_ROOT)/clock_11_final_slow.rpt
 revb_eco: $(REVB_ROOT)/13_eco.odb
 revb_gds: $(REVB_ROOT)/13_eco.gds
 revb_clock_report: $(REVB_ROOT)/clock_13_eco_slow.rpt
+revb_spare: $(REVB_ROOT)/14_spare.gds $(REVB_ROOT)/clock_14_spare_slow.rpt
 
 $(REVB_HASH_DIR)/%.sha256: % FORCE
 	@mkdir -p $(@D)
@@ -106,6 +107,11 @@ $(REVB_ROOT)/13_eco.odb: $(call revb_hashes,$(REVB_ROOT)/11_final.odb eco/eco.tc
 	$(call revb_timed,$(REVB_ENV) $(PNR) $(PNR_FLAGS) eco/eco.tcl,eco)
 	@cat $(REVB_ROOT)/eco_summary.rpt
 
+# spare cells in the free sites of the final layout, every other cell in its place
+$(REVB_ROOT)/14_spare.odb: $(call revb_hashes,$(REVB_ROOT)/13_eco.odb flow/spare.tcl flow/spare_plan.tcl $(REVB_STAGE_COMMON))
+	$(call revb_timed,$(REVB_ENV) $(PNR) $(PNR_FLAGS) flow/spare.tcl,spare)
+	@cat $(REVB_ROOT)/spare_summary.rpt
+
 REVB_GDS_INPUTS := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach view,$(REVB_CELL_VIEWS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(view)_1x_220121a.lef) \
@@ -115,6 +121,9 @@ REVB_GDS_INPUTS := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 
 $(REVB_ROOT)/13_eco.gds: $(call revb_hashes,$(REVB_ROOT)/13_eco.odb flow/gds.py)
 	$(call revb_timed,$(PYTHON) flow/gds.py $(REVB_GDS_INPUTS) --def $(REVB_ROOT)/13_eco.def $@,eco_gds)
+
+$(REVB_ROOT)/14_spare.gds: $(call revb_hashes,$(REVB_ROOT)/14_spare.odb flow/gds.py)
+	$(call revb_timed,$(PYTHON) flow/gds.py $(REVB_GDS_INPUTS) --def $(REVB_ROOT)/14_spare.def $@,spare_gds)
 
 # clock skew and insertion delay, one corner a session
 $(REVB_ROOT)/clock_%_slow.rpt $(REVB_ROOT)/clock_%_fast.rpt: $(call revb_hashes,$(REVB_ROOT)/%.odb flow/clock_report.tcl $(REVB_COMMON))

@@ -27,7 +27,7 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 FINAL_STAGE := 13_eco
 
 .PHONY: synth floorplan pins grid scan place picture check_floorplan test_check_floorplan \
-        dplace cts groute route final gds eco views clock_report named_paths path_classes \
+        dplace cts groute route final gds eco spare views clock_report named_paths path_classes \
         clean_synth clean_floorplan clean_place clean_route FORCE
 
 synth: $(BUILD_DIR)/synth/vsq.v
@@ -43,6 +43,7 @@ route: $(BUILD_DIR)/10_route.odb
 final: $(BUILD_DIR)/11_final.odb $(BUILD_DIR)/clock_11_final_slow.rpt $(BUILD_DIR)/clock_11_final_fast.rpt
 gds: $(BUILD_DIR)/11_final.gds
 eco: $(BUILD_DIR)/13_eco.gds $(BUILD_DIR)/clock_13_eco_slow.rpt $(BUILD_DIR)/clock_13_eco_fast.rpt
+spare: $(BUILD_DIR)/14_spare.gds $(BUILD_DIR)/clock_14_spare_slow.rpt $(BUILD_DIR)/clock_14_spare_fast.rpt
 
 # A stamp holds a file's hash and is rewritten only when that changes, so a stage
 # reruns for a change of content and never for a new date alone.
@@ -108,6 +109,11 @@ $(BUILD_DIR)/11_final.odb: $(call hashes,$(BUILD_DIR)/10_route.odb flow/final.tc
 $(BUILD_DIR)/13_eco.odb: $(call hashes,$(BUILD_DIR)/11_final.odb flow/eco.tcl $(STAGE_COMMON))
 	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/eco.tcl,eco)
 
+# spare cells in the free sites of the final layout, every other cell in its place
+$(BUILD_DIR)/14_spare.odb: $(call hashes,$(BUILD_DIR)/13_eco.odb flow/spare.tcl flow/spare_plan.tcl $(STAGE_COMMON))
+	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/spare.tcl,spare)
+	@cat $(BUILD_DIR)/spare_summary.rpt
+
 # Each layout is streamed by KLayout from its DEF. The register files have no layout in
 # the kit, so their cells are allowed to stay empty.
 GDS_INPUTS := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -120,6 +126,9 @@ $(BUILD_DIR)/11_final.gds: $(call hashes,$(BUILD_DIR)/11_final.odb flow/gds.py)
 
 $(BUILD_DIR)/13_eco.gds: $(call hashes,$(BUILD_DIR)/13_eco.odb flow/gds.py)
 	$(call timed,$(PYTHON) flow/gds.py $(GDS_INPUTS) --def $(BUILD_DIR)/13_eco.def $@,eco_gds)
+
+$(BUILD_DIR)/14_spare.gds: $(call hashes,$(BUILD_DIR)/14_spare.odb flow/gds.py)
+	$(call timed,$(PYTHON) flow/gds.py $(GDS_INPUTS) --def $(BUILD_DIR)/14_spare.def $@,spare_gds)
 
 # clock skew and insertion delay, one corner a session
 $(BUILD_DIR)/clock_%_slow.rpt $(BUILD_DIR)/clock_%_fast.rpt: $(call hashes,$(BUILD_DIR)/%.odb flow/clock_report.tcl $(FLOW_COMMON))
