@@ -1,16 +1,23 @@
 include = "signoff/vsq.limits.toml"
 design = "design.json"
 
-# The routed repair (13_eco) is the final layout. An earlier stage is judged with
-# -D stage=11_final.
+# The spare-cell base (14_spare) is the final layout: release 1.3's routed repair
+# (13_eco) with spare cells in its free sites. An earlier stage is judged with
+# -D stage=13_eco.
 [vars]
-stage = "13_eco"
+stage = "14_spare"
 build = "build/vsq"
 
 [files]
 synth = "$build/synth/vsq.v"
 def = "$build/$stage.def"
 gds = "$build/$stage.gds"
+
+[frozen]
+start = "$build/13_eco.def"
+keep = ["placement", "ports", "logic", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "the base adds spare cells in the free sites of release 1.3's final layout; no other cell moves"
 
 [[mode]]
 name = "func"

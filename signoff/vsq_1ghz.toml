@@ -4,9 +4,12 @@ name = "vsq-1ghz"
 
 # The 1 GHz grade is revision B's ECO run again on revision A's final database with
 # the grade's constraints and SLVT cells, so the synthesized netlist is revision A's.
-# Its start is revision B's final layout, whose outline, ports, pins and logic it keeps.
+# Its final layout is the spare-cell base (14_spare), release 1.3's grade with spare
+# cells in its free sites, which the frozen table compares with release 1.3's grade.
+# The grade's own freeze against revision B is judged with -D stage=13_eco and the
+# table of release 1.3.
 [vars]
-stage = "13_eco"
+stage = "14_spare"
 build = "build/vsq_1ghz"
 frozen = "build/vsq"
 revision_b = "build/vsq_revb"
@@ -17,9 +20,10 @@ def = "$build/$stage.def"
 gds = "$build/$stage.gds"
 
 [frozen]
-start = "$revision_b/13_eco.def"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
-reason = "the grade is a drop-in for revision B: only buffering, sizing and threshold swaps may differ"
+start = "$build/13_eco.def"
+keep = ["placement", "ports", "logic", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "the base adds spare cells in the free sites of release 1.3's final layout; no other cell moves"
 
 [[mode]]
 name = "func"

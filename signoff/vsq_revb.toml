@@ -3,9 +3,12 @@ design = "design.json"
 name = "vsq-revb"
 
 # Revision B is a routed ECO on revision A's final database, so the synthesized
-# netlist and the frozen start are revision A's.
+# netlist is revision A's. Its final layout is the spare-cell base (14_spare), release
+# 1.3's revision B with spare cells in its free sites, which the frozen table compares
+# with release 1.3's revision B. Revision B's own freeze against revision A is judged
+# with -D stage=13_eco and the table of release 1.3.
 [vars]
-stage = "13_eco"
+stage = "14_spare"
 build = "build/vsq_revb"
 frozen = "build/vsq"
 
@@ -15,10 +18,10 @@ def = "$build/$stage.def"
 gds = "$build/$stage.gds"
 
 [frozen]
-start = "$frozen/13_eco.def"
-keep = ["ports", "logic", "pins", "pin_order"]
-except = ["tlb_*"]
-reason = "the TLB pins move west with the east edge by the 18.846 um strip; an exception also lifts pin_order for them, so signoff/targets.py holds their order, heights, layers and shapes against revision A"
+start = "$build/13_eco.def"
+keep = ["placement", "ports", "logic", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "the base adds spare cells in the free sites of release 1.3's final layout; no other cell moves"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,47 @@
+include = "signoff/vsq.limits.toml"
+design = "eco/m1/design.json"
+name = "vsq-m1"
+
+# The metal revision of revision A: faults E1 and E2 fixed on the spare cells of the
+# base (14_spare), in metal only. Its netlist is compared with the patched RTL and
+# that RTL's synthesis, and its bench is the locked one with the two faults' runs.
+[vars]
+stage = "15_m1"
+build = "build/vsq"
+
+[files]
+synth = "build/m1/synth/vsq.v"
+def = "$build/$stage.def"
+gds = "$build/$stage.gds"
+
+[frozen]
+start = "$build/14_spare.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "a metal-only fix: every cell and all fill of the base stay in place, and the power layers above the signal layers are unchanged"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vsq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vsq_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into 16 chains after the first global placement"
+
+[power]
+workload = "test=workload"
+
+# release 1.1: workload power at the typical corner, macros at 1.5 mW each included
+[[goal]]
+figure = "power_mw"
+max = 53.0
