@@ -32,6 +32,15 @@ sdc = ["constraints/vsq_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# The bench check takes twelve runs at most, which the locked runs fill, so the two
+# runs of faults E1 and E2 stand as a further bench of the same top. They count for
+# coverage and mutants; bench_m1 and bench_m1_netlist run them on the RTL and on the
+# final netlist.
+[[extra_bench]]
+top = "vsq_tb"
+files = ["build/m1/src/model/vsq_ref_pkg.sv", "build/m1/src/tb/vsq_tb_pkg.sv", "build/m1/src/tb/vsq_tb.sv"]
+plusargs = ["+test=config_reuse", "+test=inval_flush"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,5 @@
+module vsq (
+  input clk,
+  input rst_n
+);
+endmodule
