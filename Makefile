@@ -2,6 +2,9 @@ include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
 include grade/grade.mk
+include eco/m1/m1.mk
+include tools/m1_bench.mk
+include tools/m1_fix.mk
 -include formal/model.mk
 
 SIGNOFF ?= signoff
