@@ -3,6 +3,7 @@ include flow/checks.mk
 include eco/eco.mk
 include grade/grade.mk
 include eco/m1/m1.mk
+include eco/m1/layout.mk
 include tools/m1_bench.mk
 include tools/m1_fix.mk
 -include formal/model.mk
@@ -12,7 +13,8 @@ CONFIG ?= signoff/vsq.toml
 CI_DIR ?= build/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci function early early_1ghz own_checks own_tests signoff signoff_a signoff_b signoff_1ghz release floorplan_picture floorplan_picture_revb unit_cells handoff test_pin_order
+.PHONY: ci ci_m1 function_m1 early_m1 function early early_1ghz own_checks own_tests signoff signoff_a signoff_b signoff_1ghz \
+  signoff_a_m1 signoff_b_m1 signoff_1ghz_m1 checks_m1_a checks_m1_b checks_m1_1ghz release floorplan_picture floorplan_picture_revb unit_cells handoff test_pin_order
 
 # design, bench and mutants on the sources
 function:
@@ -33,7 +35,28 @@ own_checks: place check_place check_floorplan equiv equiv_rtl
 own_tests: test_check_floorplan test_check_place test_targets test_targets_revb test_pin_order \
   test_gating_share test_power_parts test_equiv_rtl test_equiv_rtl_leave
 
-ci: function bench_sim own_checks early early_1ghz own_tests
+ci: function bench_sim own_checks early early_1ghz own_tests ci_m1
+
+# The metal fix: the fourteen runs on the patched RTL, the two new runs failing on the
+# frozen RTL, the locked runs traced on both, the fix's proof, and the metal revisions'
+# configurations through the lock and design checks. The bench check and the early
+# sign-off run on revision A's metal configuration only: the three share the patched RTL
+# and bench, and the early checks of revision A and the grade read the same placed
+# layout with each SDC.
+M1_CONFIGS := signoff/vsq_m1.toml signoff/vsq_revb_m1.toml signoff/vsq_1ghz_m1.toml
+CONFIG_M1 ?= signoff/vsq_m1.toml
+
+function_m1: m1_sources
+	status=0; for config in $(M1_CONFIGS); do \
+	  checks=lock,design; [ $$config = $(CONFIG_M1) ] && checks=lock,design,bench; \
+	  $(SIGNOFF) run $$config --only $$checks --out $(CI_DIR)/function_$$(basename $$config .toml) || status=1; \
+	done; exit $$status
+
+early_m1: $(BUILD_DIR)/6_place.def m1_sources
+	$(SIGNOFF) run $(CONFIG_M1) --early $(BUILD_DIR)/6_place.def --out $(CI_DIR)/early_m1
+
+ci_m1: bench_m1 bench_m1_frozen m1_traces m1_fix_proof function_m1 early_m1 \
+  test_bench_m1 test_bench_m1_frozen test_bench_m1_netlist test_m1_traces test_m1_fix_proof
 
 # Revision A: every stage to GDS and the hand-off views, the project's own scripts on
 # the final layout, then the whole sign-off. Revision B: the ECO on revision A's final
@@ -44,9 +67,8 @@ FINAL_CHECKS := SCAN_NETLIST=$(BUILD_DIR)/$(FINAL_STAGE).v TARGETS_DEF=$(BUILD_D
 CONFIG_REVB ?= signoff/vsq_revb.toml
 
 signoff:
-	status=0; $(MAKE) --no-print-directory signoff_a || status=1; \
-	$(MAKE) --no-print-directory signoff_b || status=1; \
-	$(MAKE) --no-print-directory signoff_1ghz || status=1; \
+	status=0; for target in signoff_a signoff_b signoff_1ghz signoff_a_m1 signoff_b_m1 signoff_1ghz_m1; do \
+	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off failed"; fi; exit $$status
 
 signoff_a: $(BUILD_DIR)/$(FINAL_STAGE).gds views
@@ -54,7 +76,7 @@ signoff_a: $(BUILD_DIR)/$(FINAL_STAGE).gds views
 	$(SIGNOFF) run $(CONFIG) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff_a: an own check or the sign-off failed"; fi; exit $$status
 
-signoff_b: revb
+signoff_b: revb revb_spare
 	status=0; $(MAKE) --no-print-directory -k checks_revb || status=1; \
 	$(SIGNOFF) run $(CONFIG_REVB) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff_b: an own check or the sign-off failed"; fi; exit $$status
@@ -63,10 +85,51 @@ signoff_b: revb
 # its own checks and its sign-off.
 CONFIG_1GHZ ?= signoff/vsq_1ghz.toml
 
-signoff_1ghz: grade
+signoff_1ghz: grade grade_spare
 	status=0; $(MAKE) --no-print-directory -k checks_grade || status=1; \
 	$(SIGNOFF) run $(CONFIG_1GHZ) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff_1ghz: an own check or the sign-off failed"; fi; exit $$status
+
+# The metal revisions: faults E1 and E2 fixed on each base's spare cells in metal only,
+# the own checks of the final netlist against the patched RTL, the two new bench runs on
+# that netlist, then the whole sign-off.
+CONFIG_REVB_M1 ?= signoff/vsq_revb_m1.toml
+CONFIG_1GHZ_M1 ?= signoff/vsq_1ghz_m1.toml
+M1_CHECKS = RTL_FILES="$(M1_RTL_FILES)" SYNTH_STAGES=$(M1_SYNTH_DIR)/stages
+
+checks_m1_a: m1_sources m1_synth
+	status=0; $(MAKE) --no-print-directory -k $(M1_CHECKS) CHECK_DIR=build/checks_m1 \
+	  PLACED_NETLIST=$(BUILD_DIR)/15_m1.v SCAN_NETLIST=$(BUILD_DIR)/15_m1.v TARGETS_DEF=$(BUILD_DIR)/15_m1.def \
+	  TARGETS_NETLIST=$(BUILD_DIR)/15_m1.v TARGETS_SYNTH=$(BUILD_DIR)/synth/vsq.v equiv scan_sim xcheck targets || status=1; \
+	$(MAKE) --no-print-directory bench_m1_netlist NETLIST=$(BUILD_DIR)/15_m1.v M1_EXPECT=pass || status=1; exit $$status
+
+checks_m1_b: m1_sources m1_synth
+	status=0; $(MAKE) --no-print-directory -k $(M1_CHECKS) CHECK_DIR=build/checks_revb_m1 SHIP_STAGE=15_m1 \
+	  PLACED_NETLIST=$(REVB_DIR)/15_m1.v SCAN_NETLIST=$(REVB_DIR)/15_m1.v SYNTH_NETLIST=$(REVB_DIR)/15_m1.v \
+	  REVB_REFERENCE=$(BUILD_DIR)/14_spare.def equiv scan_sim targets_revb || status=1; \
+	$(MAKE) --no-print-directory bench_m1_netlist NETLIST=$(REVB_DIR)/15_m1.v M1_EXPECT=pass || status=1; exit $$status
+
+checks_m1_1ghz: m1_sources m1_synth
+	status=0; $(MAKE) --no-print-directory -k $(M1_CHECKS) CHECK_DIR=build/checks_1ghz_m1 SHIP_STAGE=15_m1 \
+	  PLACED_NETLIST=$(GRADE_DIR)/15_m1.v SCAN_NETLIST=$(GRADE_DIR)/15_m1.v SYNTH_NETLIST=$(GRADE_DIR)/15_m1.v \
+	  REVB_DEF=$(GRADE_DIR)/15_m1.def REVB_NETLIST=$(GRADE_DIR)/15_m1.v REVB_REFERENCE=$(BUILD_DIR)/14_spare.def \
+	  equiv scan_sim targets_revb || status=1; \
+	$(MAKE) --no-print-directory bench_m1_netlist NETLIST=$(GRADE_DIR)/15_m1.v M1_EXPECT=pass || status=1; exit $$status
+
+signoff_a_m1: m1_a
+	status=0; $(MAKE) --no-print-directory checks_m1_a || status=1; \
+	$(SIGNOFF) run $(CONFIG_M1) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff_a_m1: an own check or the sign-off failed"; fi; exit $$status
+
+signoff_b_m1: m1_b
+	status=0; $(MAKE) --no-print-directory checks_m1_b || status=1; \
+	$(SIGNOFF) run $(CONFIG_REVB_M1) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff_b_m1: an own check or the sign-off failed"; fi; exit $$status
+
+signoff_1ghz_m1: m1_grade
+	status=0; $(MAKE) --no-print-directory checks_m1_1ghz || status=1; \
+	$(SIGNOFF) run $(CONFIG_1GHZ_M1) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff_1ghz_m1: an own check or the sign-off failed"; fi; exit $$status
 
 # the README's picture of a final layout: macros, reserved M7 stripes, pin edges and cell density
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -88,17 +151,22 @@ unit_cells: $(BUILD_DIR)/synth/vsq.v $(BUILD_DIR)/$(FINAL_STAGE).v $(BUILD_DIR)/
 	  --def $(BUILD_DIR)/$(FINAL_STAGE).def \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-# hand-off views of both revisions and the grade, each from its own final layout and sign-off report
+# hand-off views of the three metal revisions, each from its own final layout and
+# sign-off report, with its pin order compared against the committed one
 handoff:
-	$(MAKE) -f flow/handoff.mk handoff REVISION=a
-	$(MAKE) -f flow/handoff.mk handoff REVISION=b
-	$(MAKE) -f flow/handoff.mk handoff REVISION=1ghz
+	$(MAKE) -f flow/handoff.mk handoff REVISION=a METAL=m1
+	$(MAKE) -f flow/handoff.mk handoff REVISION=b METAL=m1
+	$(MAKE) -f flow/handoff.mk handoff REVISION=1ghz METAL=m1
 
 test_pin_order:
 	$(MAKE) -f flow/handoff.mk test_pin_order
 
-# the release bars on both revisions and the grade, after make signoff; each report goes to build/release
+# the release bars on the three bases and the three metal revisions, after make signoff;
+# each report goes to build/release
 release:
 	status=0; $(SIGNOFF) run $(CONFIG) --release --out build/release/vsq || status=1; \
 	$(SIGNOFF) run $(CONFIG_REVB) --release --out build/release/vsq-revb || status=1; \
-	$(SIGNOFF) run $(CONFIG_1GHZ) --release --out build/release/vsq-1ghz || status=1; exit $$status
+	$(SIGNOFF) run $(CONFIG_1GHZ) --release --out build/release/vsq-1ghz || status=1; \
+	$(SIGNOFF) run $(CONFIG_M1) --release --out build/release/vsq-m1 || status=1; \
+	$(SIGNOFF) run $(CONFIG_REVB_M1) --release --out build/release/vsq-revb-m1 || status=1; \
+	$(SIGNOFF) run $(CONFIG_1GHZ_M1) --release --out build/release/vsq-1ghz-m1 || status=1; exit $$status

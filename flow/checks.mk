@@ -98,16 +98,18 @@ test_power_parts: flow/power_parts.py tests/cases/power_parts_bad.tsv
 	  { cat $(GATING_DIR)/power_missing.log; echo "power_parts did not report the missing file by its own verdict"; exit 1; }
 	@echo "test_power_parts: PASS, the cut report and the missing one were refused"
 
-# revision B against revision A's final layout
+# revision B against revision A's final layout; the shipping layouts are the spare-cell
+# bases, and SHIP_STAGE=15_m1 checks the metal revisions
 
+SHIP_STAGE ?= $(FINAL_STAGE)
 REVB_DIR ?= $(BUILD_DIR)_revb
 REVB_CHECK_DIR ?= build/checks_revb
-REVB_DEF ?= $(REVB_DIR)/13_eco.def
-REVB_NETLIST ?= $(REVB_DIR)/13_eco.v
-REVB_REFERENCE ?= $(BUILD_DIR)/13_eco.def
+REVB_DEF ?= $(REVB_DIR)/$(SHIP_STAGE).def
+REVB_NETLIST ?= $(REVB_DIR)/$(SHIP_STAGE).v
+REVB_REFERENCE ?= $(BUILD_DIR)/$(SHIP_STAGE).def
 REVB_SYNTH ?= $(BUILD_DIR)/synth/vsq.v
 REVB_STRIP ?= 18.846
-REVB_GOLDEN ?= $(BUILD_DIR)/13_eco.v
+REVB_GOLDEN ?= $(BUILD_DIR)/$(SHIP_STAGE).v
 
 # Revision A's files are read as they stand. As prerequisites they could be remade by the
 # flow from a newer RTL, so they are only tested for.
@@ -153,10 +155,10 @@ test_checks_revb:
 # against the RTL and against revision B's final netlist, scan paths included.
 GRADE_DIR ?= build/vsq_1ghz
 GRADE_CHECK_DIR ?= build/checks_1ghz
-GRADE_NETLIST ?= $(GRADE_DIR)/13_eco.v
+GRADE_NETLIST ?= $(GRADE_DIR)/$(SHIP_STAGE).v
 GRADE_CHECKS := CHECK_DIR=$(GRADE_CHECK_DIR) SCAN_NETLIST=$(GRADE_NETLIST) SYNTH_NETLIST=$(GRADE_NETLIST) \
-  PLACED_NETLIST=$(GRADE_NETLIST) EQUIV_GOLDEN=$(REVB_DIR)/13_eco.v EQUIV_REVISED=$(GRADE_NETLIST) \
-  REVB_DEF=$(GRADE_DIR)/13_eco.def REVB_NETLIST=$(GRADE_NETLIST)
+  PLACED_NETLIST=$(GRADE_NETLIST) EQUIV_GOLDEN=$(REVB_DIR)/$(SHIP_STAGE).v EQUIV_REVISED=$(GRADE_NETLIST) \
+  REVB_DEF=$(GRADE_DIR)/$(SHIP_STAGE).def REVB_NETLIST=$(GRADE_NETLIST)
 
 checks_grade:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(GRADE_CHECKS) \

@@ -24,7 +24,7 @@ timed = start=$$(date +%s) && $(call logged,$(1),$(BUILD_DIR)/$(2).log) && \
 STAGE_COMMON := $(FLOW_COMMON) flow/stage.tcl $(SDC_FUNC)
 FUNC_SDC := SDC_FILE=$(abspath $(SDC_FUNC))
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-FINAL_STAGE := 13_eco
+FINAL_STAGE := 14_spare
 
 .PHONY: synth floorplan pins grid scan place picture check_floorplan test_check_floorplan \
         dplace cts groute route final gds eco spare views clock_report named_paths path_classes \
