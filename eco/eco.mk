@@ -21,7 +21,7 @@ revb_hashes = $(addprefix $(REVB_HASH_DIR)/,$(addsuffix .sha256,$(1)))
 # A further configuration of the same ECO, such as the 1 GHz grade, adds its own
 # settings file and cell views.
 REVB_SETTINGS ?=
-REVB_CELL_VIEWS ?= L
+REVB_CELL_VIEWS ?= L SL
 REVB_COMMON := flow/platform.tcl flow/settings.tcl tools/pnr_options.tcl $(REVB_SETTINGS)
 REVB_STAGE_COMMON := $(REVB_COMMON) flow/stage.tcl tools/frozen_repair.tcl $(REVB_SDC)
 REVB_ENV := BUILD_DIR=$(REVB_ROOT) SDC_FILE=$(abspath $(REVB_SDC)) \
@@ -126,7 +126,7 @@ $(REVB_ROOT)/14_spare.gds: $(call revb_hashes,$(REVB_ROOT)/14_spare.odb flow/gds
 	$(call revb_timed,$(PYTHON) flow/gds.py $(REVB_GDS_INPUTS) --def $(REVB_ROOT)/14_spare.def $@,spare_gds)
 
 # clock skew and insertion delay, one corner a session
-$(REVB_ROOT)/clock_%_slow.rpt $(REVB_ROOT)/clock_%_fast.rpt: $(call revb_hashes,$(REVB_ROOT)/%.odb flow/clock_report.tcl $(REVB_COMMON))
+$(REVB_ROOT)/clock_%_slow.rpt $(REVB_ROOT)/clock_%_fast.rpt: $(call revb_hashes,$(REVB_ROOT)/%.odb flow/clock_report.tcl flow/threshold_views.tcl $(REVB_COMMON))
 	for corner in slow fast; do \
 	  $(call revb_logged,$(REVB_ENV) CLOCK_STAGE=$* CLOCK_CORNER=$$corner $(PNR) $(PNR_FLAGS) flow/clock_report.tcl,$(REVB_ROOT)/clock_$*_$$corner.log) || exit 1; \
 	done

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/threshold_views.tcl
 
 # One corner a session, as sign-off times them.
 set corner $::env(CLOCK_CORNER)
@@ -6,7 +7,7 @@ set stage $::env(CLOCK_STAGE)
 set corner_map [dict get {slow {} fast {_SS_ _FF_}} $corner]
 
 read_db $build/$stage.odb
-foreach file $liberty_files { read_liberty [string map $corner_map $file] }
+foreach file [layout_liberty_files] { read_liberty [string map $corner_map $file] }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_timing_model

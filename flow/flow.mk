@@ -118,7 +118,8 @@ $(BUILD_DIR)/14_spare.odb: $(call hashes,$(BUILD_DIR)/13_eco.odb flow/spare.tcl 
 # the kit, so their cells are allowed to stay empty.
 GDS_INPUTS := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
   --allow-empty 'fake.*' --top $(DESIGN)
 
 $(BUILD_DIR)/11_final.gds: $(call hashes,$(BUILD_DIR)/11_final.odb flow/gds.py)
@@ -131,7 +132,7 @@ $(BUILD_DIR)/14_spare.gds: $(call hashes,$(BUILD_DIR)/14_spare.odb flow/gds.py)
 	$(call timed,$(PYTHON) flow/gds.py $(GDS_INPUTS) --def $(BUILD_DIR)/14_spare.def $@,spare_gds)
 
 # clock skew and insertion delay, one corner a session
-$(BUILD_DIR)/clock_%_slow.rpt $(BUILD_DIR)/clock_%_fast.rpt: $(call hashes,$(BUILD_DIR)/%.odb flow/clock_report.tcl $(FLOW_COMMON))
+$(BUILD_DIR)/clock_%_slow.rpt $(BUILD_DIR)/clock_%_fast.rpt: $(call hashes,$(BUILD_DIR)/%.odb flow/clock_report.tcl flow/threshold_views.tcl $(FLOW_COMMON))
 	for corner in slow fast; do \
 	  $(call logged,$(FUNC_SDC) CLOCK_STAGE=$* CLOCK_CORNER=$$corner $(PNR) $(PNR_FLAGS) flow/clock_report.tcl,$(BUILD_DIR)/clock_$*_$$corner.log) || exit 1; \
 	done

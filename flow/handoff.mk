@@ -106,7 +106,7 @@ $(VIEW_WORK)/views.sdc: $(SDC_FUNC)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
 # one session a corner
-$(HANDOFF_DIR)/vsq_%.lib: $(FINAL).odb $(FINAL).spef $(VIEW_WORK)/views.sdc flow/timing_model.tcl \
+$(HANDOFF_DIR)/vsq_%.lib: $(FINAL).odb $(FINAL).spef $(VIEW_WORK)/views.sdc flow/timing_model.tcl flow/threshold_views.tcl \
     flow/platform.tcl flow/settings.tcl $(GRADE_SETTINGS)
 	@mkdir -p $(@D)
 	$(call logged,$(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEW_WORK)/views.sdc) \

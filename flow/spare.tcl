@@ -94,6 +94,25 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# setup margin
+# The router moves a few neighbouring wires to reach the new pins, and the sign-off's
+# port budgets count from the register nearest the mean clock arrival, which such a
+# change can move by a few picoseconds. Revision B kept only 0.4 ps over its +30 ps bar
+# in release 1.3, so paths under the margin get SLVT cells of the same footprint, which
+# changes neither a place nor a wire.
+if {"SLVT" ni $thresholds} {
+  read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach file $liberty_files {
+    if {[string match *_LVT_SS_* $file]} {
+      set slvt [string map {_LVT_ _SLVT_} $file]
+      read_liberty -corner slow $slvt
+      read_liberty -corner fast [string map {_SS_ _FF_} $slvt]
+    }
+  }
+}
+extract_stage 14_spare
+repair_timing -setup -setup_margin $spare_setup_margin -sequence vt_swap -match_cell_footprint
+
 write_db $build/14_spare.odb
 write_def $build/14_spare.def
 write_verilog $build/14_spare.v

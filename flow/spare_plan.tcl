@@ -19,3 +19,6 @@ set spare_mix {
 # inputs tied low, a few dozen pins a tie cell
 set spare_tie_cell TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 24
+
+# setup margin kept after the spare cells are routed, 4 ps over the routed repair's
+set spare_setup_margin [expr {$recovery_margin + 4}]

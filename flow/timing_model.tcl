@@ -1,4 +1,5 @@
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/threshold_views.tcl
 
 # One corner a session: with several loaded, the fast view would take the slow clock to
 # output. The SDC has no set_driving_cell, which would add the port driver to every arc.
@@ -8,7 +9,7 @@ set corner_map [dict get {slow {} typ {_SS_ _TT_} fast {_SS_ _FF_}} $corner]
 
 # the register files keep their one typical view at every corner
 read_db $build/$stage.odb
-foreach file $liberty_files { read_liberty [string map $corner_map $file] }
+foreach file [layout_liberty_files] { read_liberty [string map $corner_map $file] }
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_timing_model
