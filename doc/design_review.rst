@@ -24,7 +24,13 @@ clock and the expected saving) was given with the requirements and release
 changed, which found C1 to C8. The line masks of release 1.2, rewritten for
 timing as ORs of decoded slot lines, were given with the requirements, the
 specification and release 1.1's RTL to a reviewer with no part in the change,
-which found D1 to D8.
+which found D1 to D8. After release 1.3, the RTL, the specification, the
+interface and the bench were read once more against the interface's text at its
+rare interleavings, which found E1 and E2 in the RTL. Their fix, a patch to a copy
+of the frozen RTL made in metal on spare cells, was given with the review's rows and
+the frozen RTL to a reviewer with no part in it, who worked the cases through the
+RTL, reran the fix's proof and trace comparison with narrower and wider exclusions,
+and found no fault.
 
 Each row names the bench run (``test=NAME``), protocol model or flow run that
 exercises the finding. The results are those of the twelve bench runs and the
@@ -539,3 +545,39 @@ files; the proof, the bench runs and the four-state runs can.
        on, mostly where one version held an unknown value. The 2 million
        four-state cycles without pulses, ``make xcheck`` and the four-state
        bench runs showed no difference.
+   * - E1
+     - Configuration A (idle 8, merge 0) retired in slot 0 long ago, and a
+       later configuration B (idle 64, merge 1) rules. Store S takes tag 16,
+       slot 0 again, and the ROB retires S at its own dispatch edge, which the
+       interface allows. The second load condition of the configuration
+       registers reads the slot's stored kind, still A's configuration, since
+       the slot is rewritten at the same edge, and loads idle 8 and merge 0.
+       Every element is then written out as a line of its own until another
+       configuration retires.
+     - serious
+     - The stored kind counts only when the slot is not written at that edge
+       (``write_hit`` of the retiring slot), a few gates and no flop, made in
+       metal on spare cells in release 1.4.
+     - ``test=config_reuse``
+     - fails on release 1.3's RTL and on its three final netlists at edge 49:
+       an L1 write with mask ``0xff`` where the whole line was due. Passes on
+       the patched RTL (1,258 cycles). No locked run reaches the case.
+   * - E2
+     - Invalidate I (tag T, slot s) has started, so translation for younger
+       stores is held until I retires. A flush removes I, and at the flush
+       edge store X is dispatched with tag T. The hold ends only when slot s
+       holds no unretired micro-op, and X rewrites slot s at once, so the hold
+       waits for X to retire. X sends no TLB request and never completes, so a
+       ROB that retires a store only after its completion deadlocks the unit.
+     - serious
+     - The hold also ends in the flush cycle when the flush removes the hold's
+       invalidate, about sixteen gates and no flop, made in metal on spare
+       cells in release 1.4.
+     - ``test=inval_flush``, ``test=random`` seed 2
+     - fails on release 1.3's RTL and on its three final netlists: no TLB
+       request for the store dispatched at edge 16 within the run's bound of
+       32 cycles (error at edge 49), and no completion by edge 409. Passes on
+       the patched RTL (779 cycles). The locked run ``test=random`` seed 2
+       meets the case at edge 15649 and passes on both, since its ROB retires
+       X before its completion, in 31,876 cycles on release 1.3's RTL and
+       22,325 on the patched RTL.

@@ -698,6 +698,42 @@ the macros with 1.5 mW each, against 60.8 mW allowed. Its worst static drop is
 the same M9 pins as revision B's.
 
 
+Faults E1 and E2 of releases 1.0 to 1.3
+=======================================
+
+Parts built from releases 1.0 to 1.3 carry two faults that release 1.4's metal
+revisions fix (specification, section "Spare cells and metal fixes"; design
+review, rows E1 and E2). The core's top level avoids both at the ROB and the
+dispatch stage, within the rules of the interface specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - fault
+     - what the part does
+     - rule for the core's top level
+   * - E1
+     - A micro-op retired at its own dispatch edge into a slot whose last
+       micro-op was a configuration loads that old configuration's idle time
+       and merge setting, which then rule every line until the next
+       configuration retires.
+     - Retire no micro-op at its own dispatch edge: a micro-op dispatched at
+       edge ``d`` is retired at edge ``d+1`` or later. A configuration retired
+       at its own dispatch edge is taken correctly, but the rule is simplest
+       kept for every kind.
+   * - E2
+     - A flush that removes a started translation invalidate, with a store
+       dispatched at the flush edge, keeps translation held until that store
+       retires. A ROB that retires a store only after its completion then
+       deadlocks the unit.
+     - Dispatch nothing at the edge of a flush (hold ``dp_valid`` low in the
+       cycle in which ``rt_valid`` and ``rt_flush`` are presented and
+       accepted). A dispatch one edge later is taken correctly.
+
+Both rules cost at most one cycle at a retire or a flush. The metal revisions of
+release 1.4 need neither.
+
 Assumptions at the boundary
 ===========================
 

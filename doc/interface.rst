@@ -994,4 +994,8 @@ Where the ROB's order of retires is left open above, the testbench's ROB may
 retire a fence or a configuration before its completion. It retires a store
 before its completion only when the store has more elements than the queue
 holds, and then retires nothing younger until that completion arrives. It
-retires a translation invalidate only after its completion.
+retires a translation invalidate only after its completion. The two runs
+written for faults E1 and E2 of releases 1.0 to 1.3 (see the specification's
+section on spare cells and metal fixes) use other ROBs that the rules above allow:
+``test=config_reuse`` retires micro-ops at their own dispatch edge, and
+``test=inval_flush`` retires a store only after its completion.

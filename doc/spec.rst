@@ -1924,6 +1924,100 @@ checkout and gave SIGNOFF PASS: setup +8.8 ps at SS, hold +8.2 ps at FF, 56.83 m
 on the workload at TT and 1 GHz, and a worst static drop of 6.28 mV.
 
 
+Spare cells and metal fixes
+===========================
+
+Every shipping layout (revision A, revision B and the 1 GHz grade) carries
+spare cells in its base layers, so that a small logic fix found after the base
+masks are released costs metal masks only. The plan is made for any fix of a
+few dozen gates, before any fix is mapped, and the cells stand on a fixed grid
+that no fault's location chooses.
+
+Plan
+----
+
+Clusters of spare cells stand at the centres of a grid over the core. The pitch
+follows from the wire that a fix can afford at 1,000 ps. A fix's gate in the
+nearest cluster is reached by a wire in and left by a wire out, each at most one
+pitch long in Manhattan distance, since no point of the core lies further than
+half a pitch in x and half a pitch in y from a cluster centre. A spare gate of
+drive x1 (``AOI22x1`` at SS) takes 4.85 ps a femtofarad, and a signal wire has
+0.173 fF and 32.3 ohm a micrometre, so a wire of length ``L`` um costs about
+``0.84 L + 0.0028 L^2`` ps. With 60 ps for the two wires of one fix path, 6% of
+the grade's period, ``L`` is 33 um. The pitch is set to 30 um and rounded so
+that the core divides into whole clusters: 8 columns by 4 rows, 29.0 by 28.0 um
+in revision A and 26.0 by 28.0 um in revision B and the grade.
+
+Each cluster holds the same 34 cells, all LVT and all of kinds that the netlist
+already uses, chosen so that a select, an enable term or a short decoder can be
+built inside one or two clusters:
+
+.. list-table:: Spare cells of one cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``INVx1``
+     - 4
+     - polarity, select complements
+   * - ``BUFx2``
+     - 3
+     - repeaters and hold delay on a fix's nets
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - enable and clear terms
+   * - ``AOI21x1``, ``OAI21x1``
+     - 3 each
+     - gated terms into an existing condition
+   * - ``AOI22x1``
+     - 6
+     - two-input selects, in trees of alternating polarity
+   * - ``OAI22x1``
+     - 3
+     - selects and wide conditions
+   * - ``XOR2x2``
+     - 2
+     - compares and parity
+   * - ``SDFHx1``
+     - 2
+     - a register, outside the scan chains
+
+The 32 clusters hold 1,088 spare cells, 1.5% of the placed cells, and 128
+``TIELOx1`` cells. Every spare input, the spare flops' clock, data, scan input
+and scan enable included, is tied low through a tie cell of its cluster, at most
+24 pins a tie cell. Each spare output drives a net of its own with no load.
+Spare cells, their tie cells and nets are named ``spare_<column>_<row>_...``
+(for example ``spare_3_1_aoi22x1_2``, its output net ``spare_3_1_aoi22x1_2_Y``
+and its tie net ``spare_3_1_tie_0``), and are marked do-not-touch.
+
+Base layout
+-----------
+
+The spare cells are laid into the free sites of release 1.3's final layouts by
+the stage ``14_spare`` (``flow/spare.tcl`` with ``flow/spare_plan.tcl``), and
+no cell of release 1.3 moves. A new placement was not made, since it would
+rebuild the clock tree and the routing of every net and spend release 1.3's
+closure, and the cores had room: revision A's final layout used 49.4% of its
+core, revision B 53.5% and the grade 53.4%. The stage removes the fill, locks every placed
+cell, places each cluster's cells at its grid point and lets the detailed placer
+put them into the nearest free sites, then routes only the tie nets and fills
+the layout again. The furthest spare cell lies 5.9 um (A) and 6.1 um (B and the
+grade) from its grid point. To reach the new pins, the router also moved the wiring
+of 134 nets of release 1.3 in revision B, three of them clock leaf nets. The first
+sign-off of revision B's base then read +28.1 ps at SS, 2.3 ps under release 1.3 on
+the same path from ``rt_rob[2]`` to ``cmp_valid_q``, because the port budgets count
+from the register nearest the mean clock arrival and that register had changed
+(0.2811 ns to 0.2834 ns of latency). The stage therefore ends with threshold swaps
+of the same footprint, which change neither a place nor a wire, on the paths under
+the routed repair's margin plus 4 ps in the flow's reading (34 ps for A and B,
+14 ps for the grade): none in revision A, one in revision B (``remap10255``, on that
+path) and 43 in the grade. Each base keeps release 1.3's outline, ports, pins
+and pin order, supply pins, M7 stripes and 16 scan chains, and its sign-off's
+frozen table proves that every cell of release 1.3 keeps its place and that the
+logic is unchanged apart from the spare cells.
+
 Protocol models
 ===============
 
