@@ -101,7 +101,8 @@ checks_m1_a: m1_sources m1_synth
 	status=0; $(MAKE) --no-print-directory -k $(M1_CHECKS) CHECK_DIR=build/checks_m1 \
 	  PLACED_NETLIST=$(BUILD_DIR)/15_m1.v SCAN_NETLIST=$(BUILD_DIR)/15_m1.v TARGETS_DEF=$(BUILD_DIR)/15_m1.def \
 	  TARGETS_NETLIST=$(BUILD_DIR)/15_m1.v TARGETS_SYNTH=$(BUILD_DIR)/synth/vsq.v equiv scan_sim xcheck targets || status=1; \
-	$(MAKE) --no-print-directory bench_m1_netlist NETLIST=$(BUILD_DIR)/15_m1.v M1_EXPECT=pass || status=1; exit $$status
+	$(MAKE) --no-print-directory bench_m1_netlist NETLIST=$(BUILD_DIR)/15_m1.v M1_EXPECT=pass || status=1; \
+	$(MAKE) --no-print-directory -k test_m1_fix test_m1_compare || status=1; exit $$status
 
 checks_m1_b: m1_sources m1_synth
 	status=0; $(MAKE) --no-print-directory -k $(M1_CHECKS) CHECK_DIR=build/checks_revb_m1 SHIP_STAGE=15_m1 \

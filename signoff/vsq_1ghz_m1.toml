@@ -17,8 +17,8 @@ gds = "$build/$stage.gds"
 [frozen]
 start = "$build/14_spare.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "V8", "M9"]
-reason = "a metal-only fix: every cell and all fill of the base stay in place, and the power layers above the signal layers are unchanged"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only fix: every cell and all fill of the base stay in place, and the fix routes on M2 to M6 only, so every shape from V6 up, the reserved M7 and the power layers included, is unchanged"
 
 [[mode]]
 name = "func"

@@ -473,7 +473,7 @@ class Fix:
         for order in (list(reversed(self.gates)), list(self.gates)):
             for gate in self.gates:
                 gate.spare = None
-            for round_index in range(6):
+            for _ in range(6):
                 self.place_round(order)
             length = self.new_wire()
             if best is None or length < best[0]:
@@ -567,7 +567,7 @@ def changed_nets(base, changes):
             raise Refusal(f"the DEF has no pin {instance}/{pin} on {old}")
         nets[old].remove((instance, pin))
         nets[new].append((instance, pin))
-    return nets, moved
+    return nets
 
 
 def check(base, fix, changes, expected, lanes, seed):
@@ -599,7 +599,7 @@ def check(base, fix, changes, expected, lanes, seed):
     return faults + missing
 
 
-def write_report(path, base, fix, nets, moved, args):
+def write_report(path, base, fix, nets, args):
     lines = [f"base {args.def_file}", f"netlist {args.verilog}", ""]
     lines.append("cuts")
     for fault, instance, pin, net in fix.cuts:
@@ -662,7 +662,7 @@ def main():
         for gate in fix.gates:
             if gate.spare not in spares.free:
                 raise Refusal(f"{gate.spare} is not a free spare")
-        nets, moved = changed_nets(base, changes)
+        nets = changed_nets(base, changes)
         faults = check(base, fix, changes, expected, args.lanes, args.seed)
         if faults:
             raise Refusal(f"the edited netlist departs from the fix at {', '.join(faults[:8])}")
@@ -674,7 +674,7 @@ def main():
 
     with open(args.nets, "w") as output:
         output.write("\n".join(sorted(nets)) + "\n")
-    write_report(args.report, base, fix, nets, moved, args)
+    write_report(args.report, base, fix, nets, args)
     print(f"fix: {len(fix.gates)} spares, {len(nets)} nets changed, {len(fix.cuts)} pins cut; "
           f"simulated on {args.lanes} random states")
 
