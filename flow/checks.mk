@@ -47,11 +47,15 @@ test_gating_share: flow/gating_share.py flow/unit_cells.py tests/cases/gating_wr
 	    > $(GATING_DIR)/wrong_clock.log 2>&1; then \
 	  cat $(GATING_DIR)/wrong_clock.log; echo "gating_share passed tests/cases/gating_wrong_clock.v"; false; \
 	fi
-	@grep -q '^gating_share: FAIL, 1 fault in' $(GATING_DIR)/wrong_clock.log || \
-	  { cat $(GATING_DIR)/wrong_clock.log; echo "gating_share ended without its own verdict on the one planted fault"; exit 1; }
+	@grep -q '^gating_share: FAIL, 2 faults in' $(GATING_DIR)/wrong_clock.log || \
+	  { cat $(GATING_DIR)/wrong_clock.log; echo "gating_share ended without its own verdict on the two planted faults"; exit 1; }
 	@grep '^fault: flop u_seq.wrong_q.* comes from data net data_clock' $(GATING_DIR)/wrong_clock.log || \
 	  { echo "gating_share did not name the flop on a data net"; exit 1; }
-	@echo "test_gating_share: PASS, the flop on a data net was reported"
+	@grep '^fault: flop spare_0_0_dffhqnx1_1 .* comes from data net data_clock' $(GATING_DIR)/wrong_clock.log || \
+	  { echo "gating_share did not name the spare flop on a data net"; exit 1; }
+	@grep -q '^spare flops with the clock tied, left out of the table: 1$$' $(GATING_DIR)/wrong_clock.log || \
+	  { echo "gating_share did not set the tied spare flop apart"; exit 1; }
+	@echo "test_gating_share: PASS, the flops on a data net were reported and the tied spare set apart"
 
 # parts of the sign-off power report, from a run with --only power
 

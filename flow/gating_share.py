@@ -12,6 +12,7 @@ GATE = re.compile(r"ICG")
 BUFFER = re.compile(r"(BUF|HB\d)")
 INVERTER = re.compile(r"INV")
 TIE = re.compile(r"TIE(HI|LO)")
+SPARE = re.compile(r"spare_")
 MACRO_CLOCKS = ("rclk", "wclk")
 
 
@@ -162,15 +163,26 @@ class ClockTrace:
         return result
 
 
+def tied_spare(trace, index):
+    # a spare flop of the spare-cell plan waits with its clock tied low for a metal fix
+    if not SPARE.match(trace.cells[index]["name"]):
+        return False
+    driver = trace.driver.get(trace.pin_net(index, "CLK"))
+    return driver is not None and TIE.match(trace.cells[driver[0]]["master"]) is not None
+
+
 def survey(design, masters, inputs):
     trace = ClockTrace(design, inputs)
     faults = []
     flops = []
     gates = []
     macro_pins = []
+    spares = 0
     for index, cell in enumerate(design["cells"]):
         name, master = cell["name"], cell["master"]
-        if FLOP.match(master):
+        if FLOP.match(master) and tied_spare(trace, index):
+            spares += 1
+        elif FLOP.match(master):
             ok, value = trace.clock(trace.pin_net(index, "CLK"))
             flops.append((index, value if ok else None))
             if not ok:
@@ -194,7 +206,7 @@ def survey(design, masters, inputs):
                     macro_pins.append((index, pin, value))
                 else:
                     faults.append(f"macro {name} pin {pin}: its clock {value}")
-    return trace, flops, gates, macro_pins, faults
+    return trace, flops, gates, macro_pins, faults, spares
 
 
 def tabulate(design, flops, gates, macro_pins):
@@ -244,7 +256,7 @@ def main():
         fail(str(error))
     if CLOCK_PORT not in (inputs := input_ports(args.netlist)):
         fail(f"{args.netlist} has no input port {CLOCK_PORT}")
-    trace, flops, gates, macro_pins, faults = survey(design, masters, inputs)
+    trace, flops, gates, macro_pins, faults, spares = survey(design, masters, inputs)
     if not flops and not faults:
         fail(f"{args.netlist} holds no flops")
     rows, total = tabulate(design, flops, gates, macro_pins)
@@ -270,6 +282,7 @@ def main():
     idle = [design["cells"][index]["name"] for index in gates if index not in used]
     print(f"clock gates driving flops or macros: {len(used)}, behind another gate: {nested}, "
           f"driving neither: {len(idle)}")
+    print(f"spare flops with the clock tied, left out of the table: {spares}")
     for name in idle:
         print(f"  drives no flop or macro: {name}")
 

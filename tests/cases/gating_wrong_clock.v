@@ -15,6 +15,9 @@ module vsq (clk, scan_en, dp_valid, rt_valid, sd_data, cmp_valid);
  wire held_qn;
  wire free_qn;
  wire wrong_qn;
+ wire spare_tie;
+ wire spare_qn;
+ wire spare_wrong_qn;
 
  BUFx4_ASAP7_75t_L clkbuf_0_clk (.A(clk),
     .Y(clk_root));
@@ -43,4 +46,11 @@ module vsq (clk, scan_en, dp_valid, rt_valid, sd_data, cmp_valid);
     .QN(wrong_qn));
  INVx1_ASAP7_75t_L \u_seq._003_  (.A(wrong_qn),
     .Y(cmp_valid));
+ TIELOx1_ASAP7_75t_L spare_0_0_tielo_0 (.L(spare_tie));
+ DFFHQNx1_ASAP7_75t_L spare_0_0_dffhqnx1_0 (.CLK(spare_tie),
+    .D(spare_tie),
+    .QN(spare_qn));
+ DFFHQNx1_ASAP7_75t_L spare_0_0_dffhqnx1_1 (.CLK(data_clock),
+    .D(spare_tie),
+    .QN(spare_wrong_qn));
 endmodule
