@@ -102,6 +102,18 @@ test_power_parts: flow/power_parts.py tests/cases/power_parts_bad.tsv
 	  { cat $(GATING_DIR)/power_missing.log; echo "power_parts did not report the missing file by its own verdict"; exit 1; }
 	@echo "test_power_parts: PASS, the cut report and the missing one were refused"
 
+# The chain count leaves out a spare flop only while its clock is tied: the case has
+# one tied spare, set apart, and one on the clock outside the chain, which must fail.
+test_scan_spares: flow/scan_chains.py tests/cases/scan_spare_clocked.v
+	@mkdir -p $(CHECK_ROOT)
+	@if $(PYTHON) flow/scan_chains.py --netlist tests/cases/scan_spare_clocked.v --chains 1 \
+	    --out $(CHECK_ROOT)/scan_spares.svh > $(CHECK_ROOT)/scan_spares.log 2>&1; then \
+	  cat $(CHECK_ROOT)/scan_spares.log; echo "the chain count passed tests/cases/scan_spare_clocked.v"; false; \
+	fi
+	@grep -qx 'scan: the chains hold 1 of 2 scan flops' $(CHECK_ROOT)/scan_spares.log || \
+	  { cat $(CHECK_ROOT)/scan_spares.log; echo "the chain count failed, but not on the clocked spare"; false; }
+	@echo "test_scan_spares: PASS, the clocked spare was counted and the tied one set apart"
+
 # revision B against revision A's final layout; the shipping layouts are the spare-cell
 # bases, and SHIP_STAGE=15_m1 checks the metal revisions
 

@@ -88,7 +88,11 @@ def main():
         length, invert = trace(chain, cells, driver, alias)
         lengths.append(length)
         inverts.append(invert)
-    flops = sum(1 for cell, _ in cells.values() if cell.startswith("SDF"))
+    # spare flops of the spare-cell plan wait outside the chains with their clock tied low
+    spares = sum(1 for name, (cell, pins) in cells.items()
+                 if cell.startswith("SDF") and name.startswith("spare_")
+                 and cells.get(driver.get(pins.get("CLK")), ("",))[0].startswith("TIE"))
+    flops = sum(1 for cell, _ in cells.values() if cell.startswith("SDF")) - spares
     plain = sorted({cell for cell, _ in cells.values() if re.match(r"(DFF|DHL|DLL)", cell)})
     if plain:
         sys.exit(f"scan: the netlist still holds flops without scan: {' '.join(plain)}")
@@ -101,7 +105,7 @@ def main():
         out.write("localparam int LENGTH [CHAINS] = '{" + ", ".join(map(str, lengths)) + "};\n")
         out.write("localparam bit INVERT [CHAINS] = '{" + ", ".join(f"1'b{v}" for v in inverts) + "};\n")
     print(f"scan: {args.chains} chains of {min(lengths)} to {max(lengths)} flops, {flops} in all, "
-          f"{sum(inverts)} inverting")
+          f"{sum(inverts)} inverting; {spares} spare flops with the clock tied stay outside")
 
 
 if __name__ == "__main__":
