@@ -132,19 +132,21 @@ signoff_1ghz_m1: m1_grade
 	$(SIGNOFF) run $(CONFIG_1GHZ_M1) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff_1ghz_m1: an own check or the sign-off failed"; fi; exit $$status
 
-# the README's picture of a final layout: macros, reserved M7 stripes, pin edges and cell density
+# the README's picture of a final layout: macros, reserved M7 stripes, pin edges, cell
+# density, spare clusters, and the spare cells that the metal fix took
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PICTURE_DEF ?= $(BUILD_DIR)/$(FINAL_STAGE).def
+PICTURE_DEF ?= $(BUILD_DIR)/15_m1.def
+PICTURE_FIX ?= $(BUILD_DIR)/m1_fix.rpt
 PICTURE ?= doc/vsq_layout.png
 PICTURE_WIDTH ?= 640
 floorplan_picture: $(PICTURE_DEF) flow/floorplan_picture.py
 	$(KLAYOUT_PYTHON) flow/floorplan_picture.py --def $(PICTURE_DEF) --width $(PICTURE_WIDTH) \
-	  --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PICTURE)
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(if $(PICTURE_FIX),--fix-report $(PICTURE_FIX)) $(PICTURE)
 
 # revision B at the same scale as revision A
 floorplan_picture_revb:
-	$(MAKE) --no-print-directory floorplan_picture PICTURE_DEF=$(REVB_DIR)/$(FINAL_STAGE).def \
-	  PICTURE=doc/vsq_revb_layout.png PICTURE_WIDTH=589
+	$(MAKE) --no-print-directory floorplan_picture PICTURE_DEF=$(REVB_DIR)/15_m1.def \
+	  PICTURE_FIX=$(REVB_DIR)/m1_fix.rpt PICTURE=doc/vsq_revb_layout.png PICTURE_WIDTH=589
 
 # cells of each unit in the synthesized and the final netlist
 unit_cells: $(BUILD_DIR)/synth/vsq.v $(BUILD_DIR)/$(FINAL_STAGE).v $(BUILD_DIR)/$(FINAL_STAGE).def flow/unit_cells.py

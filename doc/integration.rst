@@ -29,39 +29,53 @@ below. Release 1.3 rebuilt both revisions byte for byte from a clean checkout
 (run s11), so these figures stand for it, and adds the 1 GHz grade, built and
 signed off in the same run.
 
+Release 1.4 lays spare cells into the free sites of release 1.3's three layouts
+without moving a cell (the bases) and fixes the faults E1 and E2 on those spare
+cells in metal only (the metal revisions), which are the layouts handed off. Ports,
+pins, pin orders, outline, supply pins, M7 stripes and scan chains are release
+1.3's in both. The top level sees the metal revisions only in the function (section
+"Faults E1 and E2 of releases 1.0 to 1.3") and in timing changes of a few
+picoseconds, given with the runs; the figures below that name earlier runs were
+not measured again.
+
 
 Views
 =====
 
-``make handoff`` writes the views of both revisions from their final layouts
-(stage ``13_eco``). It reads only the final files of each build folder and the
-report of each revision's sign-off configuration, and it fails when any of them
-is missing.
+``make handoff`` writes the views of the three metal revisions of release 1.4
+from their final layouts (stage ``15_m1``). It reads only the final files of each
+build folder and the report of each metal revision's sign-off configuration, and
+it fails when any of them is missing. ``make -f flow/handoff.mk handoff
+REVISION=a`` without ``METAL=m1`` writes a base's views (stage ``14_spare``) into
+``handoff`` instead of ``handoff_m1``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 25 25 25
 
    * -
      - revision A
      - revision B
+     - 1 GHz grade
    * - hand-off folder
-     - ``build/vsq/handoff``
-     - ``build/vsq_revb/handoff``
+     - ``build/vsq/handoff_m1``
+     - ``build/vsq_revb/handoff_m1``
+     - ``build/vsq_1ghz/handoff_m1``
    * - final layout
-     - ``build/vsq/13_eco``
-     - ``build/vsq_revb/13_eco``
+     - ``build/vsq/15_m1``
+     - ``build/vsq_revb/15_m1``
+     - ``build/vsq_1ghz/15_m1``
    * - sign-off configuration
-     - ``signoff/vsq.toml``
-     - ``signoff/vsq_revb.toml``
-   * - sign-off run and verdict
-     - s9, PASS
-     - s9, PASS
-   * - pin order (committed)
+     - ``signoff/vsq_m1.toml``
+     - ``signoff/vsq_revb_m1.toml``
+     - ``signoff/vsq_1ghz_m1.toml``
+   * - pin order, compared with
      - ``doc/pin_order_a.txt``
      - ``doc/pin_order_b.txt``
+     - ``doc/pin_order_b.txt``
 
-Both folders hold the same file names.
+Every folder holds the same file names. The pin order of each hand-off is written
+from its final DEF and must equal the committed file apart from the title line.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +100,7 @@ Both folders hold the same file names.
    * - ``vsq_func.sdc``, ``vsq_shift.sdc``
      - the block's constraints of its two modes
    * - ``vsq_pin_order.txt``
-     - copy of the revision's pin order file
+     - the revision's pin order, written from its final layout
    * - ``signoff_report.json``
      - report of the revision's whole sign-off run
 

@@ -2018,6 +2018,81 @@ and pin order, supply pins, M7 stripes and 16 scan chains, and its sign-off's
 frozen table proves that every cell of release 1.3 keeps its place and that the
 logic is unchanged apart from the spare cells.
 
+Metal fix of faults E1 and E2
+-----------------------------
+
+Release 1.4 fixes the faults E1 and E2 of the design review in metal only, on the
+spare cells of each base, as a fix found after the base masks were released would
+be made. The frozen RTL, bench and model stay as they are. The fix is a patch to a
+copy of the RTL (``eco/m1/rtl.patch``, applied by ``make m1_sources``), and the
+two runs that expose the faults are a patch to a copy of the bench
+(``eco/m1/tb.patch``).
+
+.. list-table:: The fix
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - fault
+     - RTL change
+     - gates on spare cells
+   * - E1
+     - The second load condition of ``cfg_idle_q`` and ``cfg_merge_q`` also
+       needs ``!write_hit[retire_q[3:0]]``, so that a slot rewritten at the
+       retire edge does not count with its old kind.
+     - The net of the inverted load term, whose fan-out ends at the nine
+       registers' data inputs, goes through ``NOR2`` with the existing
+       ``write_hit`` net of the retiring slot and an ``INV``: 2 cells.
+   * - E2
+     - ``hold_q`` also clears when ``flush_now & flush_kill[hold_tag_q[3:0]]``,
+       so that a flush that removes the hold's invalidate ends the hold in its
+       own cycle.
+     - A select of the 16 existing kill nets by ``hold_tag_q``, 15 ``AOI22``
+       in four levels of alternating polarity with the flops' ``QN`` and
+       existing inverters as selects, then ``AOI21`` with ``flush_now`` and an
+       ``INV`` of the old data input: 17 cells.
+
+Outside the two cases the patched RTL behaves as the frozen RTL. A Yosys miter of
+the two, with every register, clock gate and macro cut into a free input and a
+compared output and the two cases assumed away, is proved by one SAT call
+(``make m1_fix_proof``); it finds the difference at ``cfg_idle_q`` and at
+``hold_q`` when either exclusion is left out. The equivalence checker takes no
+such assumption, so it serves only for the netlists. The twelve locked runs give
+the same port traces, cycle by cycle, on both RTLs (``make m1_traces``), except
+``test=random`` seed 2. That run meets E2 at edge 15649, where a flushed
+invalidate's slot is refilled at the flush edge, and the frozen RTL holds
+translation until that store retires. It passes on both, in 31,876 cycles on the
+frozen RTL and 22,325 on the patched RTL. The patched RTL also ends the hold one
+edge earlier after a flush that removes the invalidate without a refill, which
+showed at no port in the four such cases of ``test=random`` seed 1 and
+``test=pages``. A store dispatched at the flush edge into another slot, which
+happens when the flush also removes an older micro-op, can start translation one
+edge earlier than on the frozen RTL; the interface fixes no such latency. That
+case was worked through the RTL only, and no run produced it.
+
+The ECO is a scripted stage on each base's final database, ``15_m1``:
+
+#. ``eco/m1/slack.tcl`` writes each net's worst setup slack in the base.
+#. ``eco/m1/fix.py`` checks every spare cell against the plan (cell, cluster,
+   mix, inputs tied, output free), finds the nets that carry the signals the
+   fix joins by simulating the netlist on random register states against the
+   RTL's signals, with each net's fan-in limited to those signals' registers,
+   and takes the nearest free spare cells of each kind. Among nets that carry
+   the same signal it prefers one without wiring on M7, then one with at least
+   100 ps of setup slack, then the shortest wire. It simulates the edited
+   netlist against the patched RTL's next state before it writes the edited DEF,
+   with the changed nets unwired, and refuses any change outside the nets.
+#. ``eco/m1/route.tcl`` holds every other net as fixed special wiring, routes
+   only the changed nets on M2 to M6, and restores the held wiring.
+   ``eco/m1/compare.py`` fails the stage if any net outside the fix has new
+   wiring, or if components, pins or power wiring differ.
+
+No cell is added, removed, moved or resized. No hold, slew or capacitance repair
+was needed on the new nets, so no spare buffer is used. E2's select needs 15
+``AOI22``, more than the six of one cluster, so it takes them from three clusters,
+and a few of its nets run between clusters, up to 61 um in revision A, twice the
+pitch's budget. The fixed paths keep over 90 ps of setup slack in every base
+(run v5), so the plan's pitch was not revisited.
+
 Protocol models
 ===============
 

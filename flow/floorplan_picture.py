@@ -20,6 +20,8 @@ STYLE = {
     "banks": (7, 0x40b0e0, 0),
     "pins": (8, 0x60e060, 0),
     "labels": (9, 0xffffff, 0),
+    "spares": (10, 0xe04040, 0),
+    "fix": (11, 0x40ff80, 0),
 }
 BIN = 4.32
 PIN_MARK = 2.0
@@ -33,6 +35,7 @@ def main():
     parser.add_argument("--lef", required=True, help="the macro LEF, for the macro size")
     parser.add_argument("--reserved-layer", default="M7")
     parser.add_argument("--width", type=int, default=640)
+    parser.add_argument("--fix-report", help="a metal fix's report, whose spare cells are drawn apart")
     parser.add_argument("output")
     args = parser.parse_args()
 
@@ -91,6 +94,31 @@ def main():
     label("bank pair", min(c["x"] for c in banks), max(c["y"] for c in banks) + macro_height + 1)
 
     label(f"{args.reserved_layer} reserved (hatched)", x0 + 0.55 * (x1 - x0), y0 + 0.62 * (y1 - y0))
+
+    # spare cells as one outline a cluster, and the cells that a metal fix took
+    clusters = {}
+    for name, component in design["components"].items():
+        match = re.match(r"spare_(\d+)_(\d+)_", name)
+        if match and component["status"] is not None:
+            clusters.setdefault(match.groups(), []).append(component)
+    used = set()
+    if args.fix_report:
+        used = set(re.findall(r"^\s+(spare_\S+) \S+ at ", open(args.fix_report).read(), re.M))
+        if not used:
+            sys.exit(f"floorplan_picture: no spare cells named in {args.fix_report}")
+    for cells in clusters.values():
+        left, bottom = min(c["x"] for c in cells), min(c["y"] for c in cells)
+        right, top_edge = max(c["x"] for c in cells) + 1.0, max(c["y"] for c in cells) + 0.27
+        for edge in ((left, bottom, right, bottom + 0.3), (left, top_edge - 0.3, right, top_edge),
+                     (left, bottom, left + 0.3, top_edge), (right - 0.3, bottom, right, top_edge)):
+            box("spares", *edge)
+    for name in used:
+        component = design["components"].get(name)
+        if component is None:
+            sys.exit(f"floorplan_picture: {name} of {args.fix_report} is not in {args.layout}")
+        box("fix", component["x"] - 0.4, component["y"] - 0.4, component["x"] + 1.0, component["y"] + 0.7)
+    if clusters:
+        label("spare clusters", x0 + 0.02 * (x1 - x0), y0 + 0.80 * (y1 - y0))
 
     # pins as short marks pointing into the core, one label per interface
     width, height = x1 - x0, y1 - y0

@@ -472,3 +472,64 @@ this one.
      - 0 (s)
      - as s11
      - as s11
+   * - v0
+     - release 1.3's RTL and final netlists, with the bench patch of the metal fix
+     - ``test=config_reuse`` and ``test=inval_flush`` fail on all four, at edge 49
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - as s11
+     - as s11
+   * - v1
+     - 1301813's flow in the working tree, revision A's spare-cell base
+     - whole sign-off, SIGNOFF PASS
+     - +41.9 (s)
+     - 0.0 (s)
+     - +8.6 (s)
+     - tie nets only, routed clean
+     - 0 (s)
+     - 73,481
+     - 10,757 (s)
+   * - v2
+     - revision B's first spare-cell base, before the threshold swaps
+     - whole sign-off, SIGNOFF PASS, but under the project's +30 ps bar
+     - +28.1 (s)
+     - 0.0 (s)
+     - +7.7 (s)
+     - tie nets only, routed clean
+     - 0 (s)
+     - 73,109
+     - 10,718 (s)
+   * - v3
+     - revision B's spare-cell base with one threshold swap
+     - whole sign-off, SIGNOFF PASS
+     - +32.5 (s)
+     - 0.0 (s)
+     - +7.7 (s)
+     - as v2
+     - 0 (s)
+     - 73,109
+     - 10,718 (s)
+   * - v4
+     - the grade's spare-cell base with 43 threshold swaps
+     - whole sign-off, SIGNOFF PASS
+     - +14.5 (s)
+     - 0.0 (s)
+     - +8.2 (s)
+     - tie nets only, routed clean
+     - 0 (s)
+     - 72,709
+     - 10,673 (s)
+   * - v5
+     - the metal fix on the bases of v1, v3 and v4
+     - sign-off's frozen, structure, routing, slack, electrical and clocks passed
+       (--only) for A, B and the grade
+     - +40.5, +33.5 and +12.4 (s)
+     - 0.0 (s)
+     - +8.6, +7.7 and +8.2 (s)
+     - the changed nets only, routed clean
+     - 0
+     - as v1, v3 and v4
+     - as v1, v3 and v4
