@@ -16,17 +16,18 @@ verdict=$$(grep -h '^BENCH ' $$dir/sim.log | tail -1); \
 figure=$$(grep -h '^FIGURE cycles' $$dir/sim.log | tail -1)
 endef
 
-# the fourteen runs on the patched copy
+# the fourteen runs on the patched copy: the twelve of the metal configurations'
+# design.json, which the sign-off's bench check takes, and the two of their further bench
 
-M1_DESIGN_JSON := $(firstword $(wildcard eco/m1/design.json) design.json)
-M1_EXTRA_RUNS := $(if $(wildcard eco/m1/design.json),,$(M1_NEW_RUNS))
+M1_DESIGN_JSON := eco/m1/design.json
+M1_EXTRA_RUNS := $(M1_NEW_RUNS)
 
 bench_m1: $(M1_SRC)/patched.txt $(CELL_DIR)/cells.f $(M1_DESIGN_JSON)
 	@rm -rf $(M1_BENCH_ROOT)/m1 && mkdir -p $(M1_BENCH_ROOT)/m1
 	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"] + sys.argv[2:]))' \
 	  $(M1_DESIGN_JSON) $(M1_EXTRA_RUNS) > $(M1_BENCH_ROOT)/m1/runs.txt
-	@for run in $(M1_NEW_RUNS); do grep -qx -- "$$run" $(M1_BENCH_ROOT)/m1/runs.txt \
-	  || { echo "bench_m1: FAIL, $(M1_DESIGN_JSON) does not list $$run"; exit 1; }; done
+	@test $$(sort -u $(M1_BENCH_ROOT)/m1/runs.txt | wc -l) -eq 14 \
+	  || { echo "bench_m1: FAIL, $(M1_DESIGN_JSON) and the two new runs give no fourteen distinct runs"; exit 1; }
 	@status=0; count=0; while read -r args; do \
 	  count=$$((count + 1)); dir=$(M1_BENCH_ROOT)/m1/run$$count; \
 	  $(call m1_sim,$(abspath $(M1_RTL_FILES) $(M1_BENCH_FILES)),$(M1_RTL_SECONDS)); \
