@@ -164,12 +164,12 @@ handoff:
 test_pin_order:
 	$(MAKE) -f flow/handoff.mk test_pin_order
 
-# the release bars on the three bases and the three metal revisions, after make signoff;
-# each report goes to build/release
+# the release bars on the three metal revisions, which ship, then on their three bases,
+# after make signoff; each report goes to build/release
 release:
-	status=0; $(SIGNOFF) run $(CONFIG) --release --out build/release/vsq || status=1; \
-	$(SIGNOFF) run $(CONFIG_REVB) --release --out build/release/vsq-revb || status=1; \
-	$(SIGNOFF) run $(CONFIG_1GHZ) --release --out build/release/vsq-1ghz || status=1; \
-	$(SIGNOFF) run $(CONFIG_M1) --release --out build/release/vsq-m1 || status=1; \
+	status=0; $(SIGNOFF) run $(CONFIG_M1) --release --out build/release/vsq-m1 || status=1; \
 	$(SIGNOFF) run $(CONFIG_REVB_M1) --release --out build/release/vsq-revb-m1 || status=1; \
-	$(SIGNOFF) run $(CONFIG_1GHZ_M1) --release --out build/release/vsq-1ghz-m1 || status=1; exit $$status
+	$(SIGNOFF) run $(CONFIG_1GHZ_M1) --release --out build/release/vsq-1ghz-m1 || status=1; \
+	$(SIGNOFF) run $(CONFIG) --release --out build/release/vsq || status=1; \
+	$(SIGNOFF) run $(CONFIG_REVB) --release --out build/release/vsq-revb || status=1; \
+	$(SIGNOFF) run $(CONFIG_1GHZ) --release --out build/release/vsq-1ghz || status=1; exit $$status

@@ -12,22 +12,73 @@ outline, and revision B with an 18.846 um strip of the east edge given to the
 growing data TLB. Revision B also ships in a 1 GHz grade, the same netlist
 buffered, sized and given SLVT cells where its paths need them, closed at
 1,000 ps in revision B's outline with revision B's pins.
+Since release 1.4 every shipping layout carries spare cells in its base layers,
+and the three ship as metal revisions that fix two faults of releases 1.0 to 1.3
+(E1 and E2) on those spare cells, in metal only.
 
-![revision A, final layout](doc/vsq_layout.png)
+![revision A, metal revision](doc/vsq_layout.png)
 
-Revision A's final layout: the coalescer's macro row along the south edge, the
+Revision A's metal revision: the coalescer's macro row along the south edge, the
 bank pair in the middle, the reserved M7 stripes hatched, the pins of each
-interface marked along the edges, and the cell density in three shades (drawn by
-`make floorplan_picture` from the final DEF of run t11, which the release run
-s9 rebuilt byte for byte). Revision B is drawn the same way in
+interface marked along the edges, the cell density in three shades, the 32
+clusters of spare cells outlined in red and the 19 spare cells that the metal fix
+took in green (drawn by `make floorplan_picture` from the final DEF and the fix
+report of run v5). Revision B is drawn the same way in
 [doc/vsq_revb_layout.png](doc/vsq_revb_layout.png), and the 1 GHz grade in
-[doc/vsq_1ghz_layout.png](doc/vsq_1ghz_layout.png) (final DEF of run u6, which
-the release run s11 rebuilt byte for byte).
+[doc/vsq_1ghz_layout.png](doc/vsq_1ghz_layout.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and cycle-level
 behaviour [doc/interface.rst](doc/interface.rst), the review of the plan
 [doc/design_review.rst](doc/design_review.rst), and the notes for the core's top
 level [doc/integration.rst](doc/integration.rst).
+
+## Release 1.4
+
+Release 1.4 fixes two faults of releases 1.0 to 1.3 in metal only, on spare
+cells laid into the base layers of all three shipping configurations, as a fix
+found after the base masks were released would be made.
+
+- The faults. A reading of release 1.3's RTL against the interface found E1 (a
+  micro-op retired at its own dispatch edge into a slot that last held a
+  configuration loads that old configuration's settings) and E2 (a flush of a
+  started translation invalidate with a dispatch at the flush edge holds
+  translation until that store retires, and deadlocks a ROB that retires stores
+  only after completion). Two bench runs written from the interface,
+  `test=config_reuse` and `test=inval_flush`, fail on release 1.3's RTL and on its
+  three final netlists at edge 49, at the L1 write and at the TLB request (run
+  v0). The design review gives both rows, and the integration notes the rule that
+  avoids them on parts of releases 1.0 to 1.3.
+- The bases. 32 clusters of 34 spare cells (inverters, buffers, NAND2, NOR2,
+  AOI21, OAI21, AOI22, OAI22, XOR2 and two scan flops) and their tie cells, on a
+  grid of about 30 um over the core, 1.5% of the placed cells, are laid into the
+  free sites of release 1.3's final layouts with every cell locked (stage
+  `14_spare`). The plan and its pitch are derived in the specification. Only the
+  tie nets are routed. Revision B's first base read +28.1 ps of setup at SS, under
+  the +30 ps bar (run v2), so the stage ends with threshold swaps of the same
+  footprint on paths under the routed repair's margin plus 4 ps: one in revision
+  B, none in A, 43 in the grade. Each base keeps release 1.3's placement, logic,
+  ports, pins, pin order and outline (frozen table), and met release 1.3's targets
+  in runs v1, v3 and v4.
+- The fix. The RTL fix is a patch to a copy of the frozen RTL (`eco/m1/rtl.patch`,
+  2 gates for E1, 17 for E2, no flop), reviewed by a reviewer with no part in it.
+  Outside the two cases it is proved equal to the frozen RTL by a Yosys miter
+  with both cases assumed away; the equivalence checker takes no such
+  assumption. The twelve locked runs give the same port traces and cycle counts on
+  both RTLs but one: `test=random` seed 2 meets E2 itself at edge 15649 and passes
+  on both, in 31,876 cycles before the fix and 22,325 after.
+- The metal ECO (stage `15_m1`, `eco/m1/`) maps the fix onto 19 spare cells and the
+  base's tie cells of each base, found by simulating the netlist against the RTL's
+  signals, routes only the 54 or 55 changed nets on M2 to M6 with every other net
+  held, and adds, removes, moves or resizes no cell. The masks that change are V1
+  to M6; V6, M7, V7, M8, V8 and M9 keep every shape. Each metal revision's netlist
+  is proved equal to the patched RTL's synthesis.
+- New sign-off configurations `signoff/vsq_m1.toml`, `vsq_revb_m1.toml` and
+  `vsq_1ghz_m1.toml` hold each metal revision to its base (base layers, ports,
+  pins, pin order, outline, and the layers from V6 up) with the locked limits and
+  the base's goals. The sign-off's bench check takes twelve runs at most, so the
+  two new runs stand there as a further bench, which counts for coverage and
+  mutants; `make bench_m1` runs all fourteen on the patched RTL, and
+  `make bench_m1_netlist` the two new ones on each final netlist.
 
 ## Release 1.3
 
@@ -281,15 +332,15 @@ Open items and known limits:
 Tools that the project needs: the `signoff` command (the sign-off; only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and
-KLayout for pictures and the GDS merge, Verilator, and `rumur` (Debian package)
-for the protocol models. `FLOW_HOME` must point at the OpenROAD flow scripts.
+KLayout for pictures and the GDS merge, Verilator, Yosys for the metal fix's
+miter proof, and `rumur` (Debian package) for the protocol models. `FLOW_HOME` must point at the OpenROAD flow scripts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the twelve bench runs in the team simulator's four-state mode (`make bench_sim`), the flow through global placement with its placement and floorplan checks, the equivalence proofs of the placed netlist against the RTL and of the RTL against release 1.1's, the early sign-off on the placed layout with the 900 MHz constraints and again with the 1 GHz grade's (lock, SDC, constrained endpoints, exceptions, taps), and the own checks against their planted bad cases (`make test_checks` also plants bad cases for the equivalence, scan and reset X checks, outside CI) |
-| `make signoff` | revision A from synthesis to the GDS and its views, its own checks and whole sign-off; then revision B by its ECO on revision A's final database, its own checks and whole sign-off; then the 1 GHz grade likewise |
-| `make release` | the sign-off's release bars on both revisions and the grade, after `make signoff` |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and sign-off report of each revision and of the grade, whose pin order must equal revision B's |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the twelve bench runs in the team simulator's four-state mode (`make bench_sim`), the flow through global placement with its placement and floorplan checks, the equivalence proofs of the placed netlist against the RTL and of the RTL against release 1.1's, the early sign-off on the placed layout with the 900 MHz constraints and again with the 1 GHz grade's (lock, SDC, constrained endpoints, exceptions, taps), the own checks against their planted bad cases (`make test_checks` also plants bad cases for the equivalence, scan and reset X checks, outside CI), and the metal fix's checks (`make ci_m1`): the fourteen runs on the patched RTL, the two new runs failing on the frozen RTL, the locked runs traced on both RTLs, the fix's miter proof, each with its planted bad case, the lock and design checks of the three metal configurations, and the bench check and early sign-off of revision A's |
+| `make signoff` | revision A from synthesis to its spare-cell base, its GDS and views, its own checks and whole sign-off; revision B by its ECO on revision A's final database and its base, likewise; the 1 GHz grade likewise; then each metal revision's fix on its base, its own checks (its netlist against the patched RTL, the scan chains, the targets, the two new runs on its netlist, and on revision A the fix tool's planted cases) and whole sign-off |
+| `make release` | the sign-off's release bars on the three bases and the three metal revisions, after `make signoff` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and sign-off report of each metal revision, whose pin order must equal the committed one of its outline |
 | `make model` | the two protocol models (outside CI) |
 | `make -f flow/flow.mk <stage>` | one stage of revision A: synth, floorplan, pins, grid, scan, place, dplace, cts, groute, route, final, eco, views |
 | `make revb` | revision B's stages (`eco/eco.mk`) |
@@ -305,6 +356,12 @@ for the protocol models. `FLOW_HOME` must point at the OpenROAD flow scripts.
 | `make named_paths` | the worst setup path at SS of each named group of registers on the final layout (`BUILD_DIR=build/vsq_revb` for revision B) |
 | `make view_figures` | the insertion delays and clock-to-output arcs of the hand-off timing views of both revisions and the grade that the integration notes quote |
 | `make clock_report` | insertion delay and skew of the final layout at SS and FF, and the setup slack at every clock gate's enable |
+| `make spare`, `make revb_spare`, `make grade_spare` | the spare-cell base of revision A, B or the grade (stage `14_spare`) |
+| `make m1_a`, `make m1_b`, `make m1_grade` | the metal revision of each base (stage `15_m1`) |
+| `make m1_sources`, `make m1_synth` | the patched copy of the sources, and its synthesis |
+| `make bench_m1`, `make bench_m1_frozen`, `make bench_m1_netlist NETLIST=V M1_EXPECT=pass\|fail` | the fourteen runs on the patched RTL; the two new runs on the frozen RTL, expected to fail; the two on a gate netlist |
+| `make m1_traces`, `make m1_fix_proof` | the twelve locked runs traced port by port on both RTLs; the miter proof of the two RTLs outside the two cases |
+| `make checks_m1_a`, `make checks_m1_b`, `make checks_m1_1ghz` | a metal revision's own checks |
 
 `build/` is a local link to a cache folder and is never committed. Each stage
 saves its database there and reruns only when the content of an input changes.
@@ -317,11 +374,11 @@ saves its database there and reruns only when the content of an input changes.
 | `tb/`, `model/` | the self-checking testbench, the reference model, the macro model, the scan and reset X benches |
 | `formal/` | the Murphi models of the message and pipeline rules |
 | `constraints/` | the SDC of the functional mode at 900 MHz and at 1 GHz, and of the scan-shift mode |
-| `flow/` | revision A's flow stages and settings, floorplan and pin scripts, hand-off rules, the own checks |
-| `eco/` | revision B: the scripted ECO on revision A's final database |
+| `flow/` | revision A's flow stages and settings, the spare-cell stage and plan, floorplan and pin scripts, hand-off rules, the own checks |
+| `eco/` | revision B: the scripted ECO on revision A's final database; `eco/m1/`: the metal fix of release 1.4, its patches to copies of the RTL and bench, its mapping, route and comparison scripts |
 | `grade/` | the 1 GHz grade: its settings over the flow's and its make rules |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | the locked limits, the sign-off configurations of both revisions and the grade, the target report |
+| `signoff/` | the locked limits, the sign-off configurations of the three bases and the three metal revisions, the target report |
 | `doc/` | specification, interface, design review, integration notes, pin orders, pictures |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/cases/` | the planted bad inputs of the own checks |
