@@ -561,7 +561,8 @@ files; the proof, the bench runs and the four-state runs can.
      - ``test=config_reuse``
      - fails on release 1.3's RTL and on its three final netlists at edge 49:
        an L1 write with mask ``0xff`` where the whole line was due. Passes on
-       the patched RTL (1,258 cycles). No locked run reaches the case.
+       the patched RTL (1,258 cycles) and on the final netlists of the three
+       metal revisions (run v5). No locked run reaches the case.
    * - E2
      - Invalidate I (tag T, slot s) has started, so translation for younger
        stores is held until I retires. A flush removes I, and at the flush
@@ -577,7 +578,8 @@ files; the proof, the bench runs and the four-state runs can.
      - fails on release 1.3's RTL and on its three final netlists: no TLB
        request for the store dispatched at edge 16 within the run's bound of
        32 cycles (error at edge 49), and no completion by edge 409. Passes on
-       the patched RTL (779 cycles). The locked run ``test=random`` seed 2
+       the patched RTL (779 cycles) and on the final netlists of the three
+       metal revisions (run v5). The locked run ``test=random`` seed 2
        meets the case at edge 15649 and passes on both, since its ROB retires
        X before its completion, in 31,876 cycles on release 1.3's RTL and
        22,325 on the patched RTL.

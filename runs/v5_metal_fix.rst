@@ -81,6 +81,13 @@ base. Clock arrivals moved by up to 1 ps between the base's and the metal
 revision's clock reports. The router's own check, ``drt::check_drc`` on the whole
 layout and the antenna check found nothing in any base.
 
+The own checks of each metal revision (``make checks_m1_a``, ``checks_m1_b`` and
+``checks_m1_1ghz``) passed on these layouts: the netlist proved equal to the
+patched RTL, the scan shift through the 16 chains, the four-state reset
+simulation of the patched RTL on revision A, the target reports (18, 23 and 23
+targets), and ``test=config_reuse`` and ``test=inval_flush`` on each final
+netlist in four states.
+
 Checks seen to fail: ``make test_m1_fix`` moves one spare of revision A's base
 out of its cluster and the tool refuses it; ``make test_m1_compare`` leaves one
 changed net off the list and the comparison fails on exactly that net. A copy of
