@@ -61,7 +61,6 @@ logged = $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 
 handoff: $(HANDOFF_DIR)/signoff_report.json $(VIEWS) $(HANDOFF_DIR)/vsq_pin_order.txt
 views: $(VIEWS)
-pin_order: $(PIN_ORDER)
 
 # final files of the layout
 $(FINAL).gds $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef:
@@ -124,11 +123,11 @@ $(HANDOFF_DIR)/vsq_pin_order.txt: $(FINAL).def flow/pin_order.py flow/defread.py
 	  || { echo "the pin order of $(FINAL).def differs from $(PIN_REFERENCE)"; rm -f $@; false; }
 	@echo "pin order: equal to $(PIN_REFERENCE)"
 
-# make pin_order rewrites the committed file of revision A or B from its final layout
-ifneq ($(REVISION),1ghz)
-$(PIN_ORDER): $(FINAL).def flow/pin_order.py flow/defread.py
-	$(PYTHON) flow/pin_order.py $< -o $@
-endif
+# make pin_order rewrites the committed file of revision A or B from its final layout. It
+# is no file rule, so that the hand-off compares against the file as committed.
+pin_order: $(FINAL).def flow/pin_order.py flow/defread.py
+	@test "$(REVISION)" != 1ghz || { echo "pin_order: the grade keeps revision B's pin order"; false; }
+	$(PYTHON) flow/pin_order.py $< -o $(PIN_ORDER)
 
 # Each hand-written case must be refused by the script's own verdict for its own fault,
 # not by a crash or a missing file.
