@@ -533,3 +533,25 @@ this one.
      - 0
      - as v1, v3 and v4
      - as v1, v3 and v4
+   * - s13
+     - clean checkout of 1301813 for the bases, the same clone at 0c985f2 for the
+       metal revisions
+     - make signoff with --record on all six, SIGNOFF PASS for each
+     - +41.9, +32.5 and +14.5 (bases), +40.5, +33.5 and +12.4 (metal) (s)
+     - 0.0 (s)
+     - +8.6, +7.7 and +8.2 for bases and metal revisions (s)
+     - as v1 to v5
+     - 0 (s)
+     - 73,481, 73,109 and 72,709
+     - 10,757, 10,718 and 10,673 (s)
+   * - s14
+     - d3c1692, s13's layouts and records, the locked folder beside the clone
+     - make release: SIGNOFF PASS for the metal revisions of A and B; a first
+       call stopped on a full disk with no verdict
+     - +40.5 and +33.5 (s)
+     - 0.0 (s)
+     - +8.6 and +7.7 (s)
+     - as s13
+     - 0 (s)
+     - as s13
+     - as s13

@@ -8,18 +8,18 @@ vsq,bench_seg8_elements_per_cycle,2
 vsq,bench_seg8_scattered_elements_per_cycle,2
 vsq,bench_workload_end_ns,1799
 vsq,bench_workload_start_ns,66
-vsq,cell_area_um2,10618.5
+vsq,cell_area_um2,10757.1
 vsq,core_area_um2,26957.8
 vsq,die_area_um2,27716
 vsq,excepted_endpoints,0
 vsq,exceptions,1
 vsq,hold_slack_ns,0.008587
 vsq,period_ns,1.111
-vsq,power_mw,52.5897
-vsq,setup_slack_ns,0.040732
+vsq,power_mw,52.5919
+vsq,setup_slack_ns,0.041866
 vsq,synth_cells,62305
 vsq,timed_endpoints,63024
-vsq,wire_length_um,533199
+vsq,wire_length_um,534260
 vsq-1ghz,bench_cycles,1652
 vsq-1ghz,bench_elements_per_cycle,2
 vsq-1ghz,bench_l1_lines_per_cycle,1
@@ -29,18 +29,60 @@ vsq-1ghz,bench_seg8_elements_per_cycle,2
 vsq-1ghz,bench_seg8_scattered_elements_per_cycle,2
 vsq-1ghz,bench_workload_end_ns,1799
 vsq-1ghz,bench_workload_start_ns,66
-vsq-1ghz,cell_area_um2,10534.8
+vsq-1ghz,cell_area_um2,10673.3
 vsq-1ghz,core_area_um2,24780
 vsq-1ghz,die_area_um2,25497.4
 vsq-1ghz,excepted_endpoints,0
 vsq-1ghz,exceptions,1
 vsq-1ghz,hold_slack_ns,0.008187
 vsq-1ghz,period_ns,1
-vsq-1ghz,power_mw,56.8302
-vsq-1ghz,setup_slack_ns,0.008786
+vsq-1ghz,power_mw,56.8339
+vsq-1ghz,setup_slack_ns,0.014489
 vsq-1ghz,synth_cells,62305
 vsq-1ghz,timed_endpoints,63024
-vsq-1ghz,wire_length_um,517265
+vsq-1ghz,wire_length_um,518370
+vsq-1ghz-m1,bench_cycles,1652
+vsq-1ghz-m1,bench_elements_per_cycle,2
+vsq-1ghz-m1,bench_l1_lines_per_cycle,1
+vsq-1ghz-m1,bench_seg3_elements_per_cycle,2
+vsq-1ghz-m1,bench_seg4x8_cycles,16
+vsq-1ghz-m1,bench_seg8_elements_per_cycle,2
+vsq-1ghz-m1,bench_seg8_scattered_elements_per_cycle,2
+vsq-1ghz-m1,bench_workload_end_ns,1799
+vsq-1ghz-m1,bench_workload_start_ns,66
+vsq-1ghz-m1,cell_area_um2,10673.3
+vsq-1ghz-m1,core_area_um2,24780
+vsq-1ghz-m1,die_area_um2,25497.4
+vsq-1ghz-m1,excepted_endpoints,0
+vsq-1ghz-m1,exceptions,1
+vsq-1ghz-m1,hold_slack_ns,0.008187
+vsq-1ghz-m1,period_ns,1
+vsq-1ghz-m1,power_mw,56.8357
+vsq-1ghz-m1,setup_slack_ns,0.012436
+vsq-1ghz-m1,synth_cells,63105
+vsq-1ghz-m1,timed_endpoints,63024
+vsq-1ghz-m1,wire_length_um,519152
+vsq-m1,bench_cycles,1652
+vsq-m1,bench_elements_per_cycle,2
+vsq-m1,bench_l1_lines_per_cycle,1
+vsq-m1,bench_seg3_elements_per_cycle,2
+vsq-m1,bench_seg4x8_cycles,16
+vsq-m1,bench_seg8_elements_per_cycle,2
+vsq-m1,bench_seg8_scattered_elements_per_cycle,2
+vsq-m1,bench_workload_end_ns,1799
+vsq-m1,bench_workload_start_ns,66
+vsq-m1,cell_area_um2,10757.1
+vsq-m1,core_area_um2,26957.8
+vsq-m1,die_area_um2,27716
+vsq-m1,excepted_endpoints,0
+vsq-m1,exceptions,1
+vsq-m1,hold_slack_ns,0.008587
+vsq-m1,period_ns,1.111
+vsq-m1,power_mw,52.5926
+vsq-m1,setup_slack_ns,0.040457
+vsq-m1,synth_cells,63105
+vsq-m1,timed_endpoints,63024
+vsq-m1,wire_length_um,535073
 vsq-revb,bench_cycles,1652
 vsq-revb,bench_elements_per_cycle,2
 vsq-revb,bench_l1_lines_per_cycle,1
@@ -50,15 +92,36 @@ vsq-revb,bench_seg8_elements_per_cycle,2
 vsq-revb,bench_seg8_scattered_elements_per_cycle,2
 vsq-revb,bench_workload_end_ns,1799
 vsq-revb,bench_workload_start_ns,66
-vsq-revb,cell_area_um2,10579
+vsq-revb,cell_area_um2,10717.5
 vsq-revb,core_area_um2,24780
 vsq-revb,die_area_um2,25497.4
 vsq-revb,excepted_endpoints,0
 vsq-revb,exceptions,1
 vsq-revb,hold_slack_ns,0.007652
 vsq-revb,period_ns,1.111
-vsq-revb,power_mw,52.612
-vsq-revb,setup_slack_ns,0.030436
+vsq-revb,power_mw,52.6145
+vsq-revb,setup_slack_ns,0.032492
 vsq-revb,synth_cells,62305
 vsq-revb,timed_endpoints,63024
-vsq-revb,wire_length_um,514156
+vsq-revb,wire_length_um,515300
+vsq-revb-m1,bench_cycles,1652
+vsq-revb-m1,bench_elements_per_cycle,2
+vsq-revb-m1,bench_l1_lines_per_cycle,1
+vsq-revb-m1,bench_seg3_elements_per_cycle,2
+vsq-revb-m1,bench_seg4x8_cycles,16
+vsq-revb-m1,bench_seg8_elements_per_cycle,2
+vsq-revb-m1,bench_seg8_scattered_elements_per_cycle,2
+vsq-revb-m1,bench_workload_end_ns,1799
+vsq-revb-m1,bench_workload_start_ns,66
+vsq-revb-m1,cell_area_um2,10717.5
+vsq-revb-m1,core_area_um2,24780
+vsq-revb-m1,die_area_um2,25497.4
+vsq-revb-m1,excepted_endpoints,0
+vsq-revb-m1,exceptions,1
+vsq-revb-m1,hold_slack_ns,0.007652
+vsq-revb-m1,period_ns,1.111
+vsq-revb-m1,power_mw,52.6152
+vsq-revb-m1,setup_slack_ns,0.033542
+vsq-revb-m1,synth_cells,63105
+vsq-revb-m1,timed_endpoints,63024
+vsq-revb-m1,wire_length_um,516072

@@ -176,7 +176,34 @@ ones.
 
 ## Targets and results
 
-Release 1.3's figures come from run s11, `make signoff` from a clean checkout
+Release 1.4's figures come from run s13, `make signoff` from a clean checkout of
+commit 1301813 with `--record` on all six configurations: the three bases, built
+from the RTL through revision A's flow, revision B's ECO and the grade's, and the
+three metal revisions on them (the metal revisions and the bases' own checks were
+run in the same clone updated to 0c985f2, see the status). Each base's final DEF
+equals that of runs v1, v3 and v4 byte for byte. A figure marked (own) comes from
+the project's own scripts on the same layout.
+
+| target | specification | A base | A metal | B base | B metal | grade base | grade metal |
+|---|---|---|---|---|---|---|---|
+| sign-off (s13) | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
+| power on the workload, typical corner | A and B at most 53.0 mW; grade at most 60.8 mW | 52.59 mW | 52.59 mW | 52.61 mW | 52.62 mW | 56.83 mW | 56.84 mW |
+| core clock, setup at SS | A and B at least +30 ps at 1,111 ps; grade at least 0 at 1,000 ps; 33 ps uncertainty, 5% OCV | +41.9 ps | +40.5 ps | +32.5 ps | +33.5 ps | +14.5 ps | +12.4 ps |
+| hold at FF | 8 ps uncertainty | +8.6 ps | +8.6 ps | +7.7 ps | +7.7 ps | +8.2 ps | +8.2 ps |
+| scan shift clock, setup at SS | 10 ns | +4.45 ns | +4.45 ns | +4.49 ns | +4.49 ns | +4.50 ns | +4.49 ns |
+| worst static drop per rail | at most 12.6 mV, 1.8% of 0.7 V | 9.58 mV | 9.58 mV | 7.01 mV | 7.01 mV | 6.28 mV | 6.28 mV |
+| bench runs on the RTL | the twelve locked runs; the metal revisions also E1's and E2's | 12 pass | 14 pass (own `bench_m1`; sign-off 12) | 12 pass | 14 pass | 12 pass | 14 pass |
+| E1's and E2's runs on the final netlist (own) | fail on releases 1.0 to 1.3, pass when fixed | fail (release 1.3, v0) | pass | fail (release 1.3, v0) | pass | fail (release 1.3, v0) | pass |
+| throughput, workload; four-field store | at least 1.95 elements a cycle; at most 16 cycles | 2.000; 16 | 2.000; 16 | 2.000; 16 | 2.000; 16 | 2.000; 16 | 2.000; 16 |
+| spare cells | 1 to 2% of the placed cells, on a grid | 1,088 in 32 clusters and 128 tie cells | 19 used | the same plan | 19 used | the same plan | 19 used |
+| cells added, removed, moved, resized against the start (sign-off frozen table) | base: none moved or removed; metal: none at all | 1,216, 0, 0, 0 | 0, 0, 0, 0 | 1,216, 0, 0, 1 | 0, 0, 0, 0 | 1,216, 0, 0, 43 | 0, 0, 0, 0 |
+| layers kept by the metal revision (frozen table) | M8 and M9 at least | | V6 to M9 | | V6 to M9 | | V6 to M9 |
+| SLVT share (own) | at most 25% | 0% | 0% | 0.0%, 1 cell | 0.0%, 1 cell | 3.3% | 3.3% |
+| equivalence | bases to the frozen RTL; metal revisions to the patched RTL and its synthesis | equal | equal | equal | equal | equal | equal |
+| outline, ports, pins and pin order, supply pins, M7 stripes, scan chains | release 1.3's | kept (frozen table, own targets) | kept | kept | kept | kept | kept |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | clean |
+
+Release 1.3's figures, for comparison, come from run s11, `make signoff` from a clean checkout
 of commit a5441f1 with `--record` on all three configurations, which built
 revision A from the RTL, revision B by its ECO on revision A's final database,
 and the 1 GHz grade by the same ECO with the grade's settings. The final DEFs of
@@ -243,6 +270,34 @@ A1).
 
 ## Status
 
+Release 1.4 is the commit tagged `v1.4`, which holds run s13's records. Run s13 built the three bases
+from a clean checkout of 1301813, and the three metal revisions in the same clone
+updated to 0c985f2, whose changes since 1301813 touch no base stage. It gave
+SIGNOFF PASS for all six configurations: the bases of revision A, revision B and the grade (29 checks each,
+the frozen table against release 1.3's layouts included) and their metal
+revisions (29 checks each, the frozen table against the bases with the layers
+from V6 up included). The bases' own checks failed in that checkout on the 64
+spare flops, which the clock-gating share took for flops on a data net and the
+scan chain count for flops missing from the chains. Both scripts now set a spare
+flop with its clock tied apart, each with a planted case that must still fail
+(commits 495aae5 and 0062809). The bases' own checks then passed in the same
+clone, updated to 0c985f2 without a change to any layout stage: the placement
+checks, the equivalence proofs, the scan shift through all 16 chains, the
+four-state reset simulations, the target reports (18, 23 and 23 targets) and the
+gating share. So did the metal revisions' own checks, run there at that commit:
+each netlist proved equal to the patched RTL, the scan shift, the target
+reports, E1's and E2's runs on each final netlist, and the fix tool's two
+planted cases. `make handoff` wrote the views of the three metal revisions, and
+each pin order equals the committed one of its outline. `make release` then
+ran in the same clone with the locked folder beside it (run s14, which judges
+the metal revisions first): SIGNOFF PASS for revision A's metal revision (30
+checks, the lock and record checks included) and revision B's (30). The grade's metal revision was still being judged at this commit, so its release verdict is not recorded here.
+The release bars of the three bases were not run for release 1.4; their whole
+sign-offs passed in s13. A first call of `make release` had stopped in its first
+configuration with no verdict when the machine's disk filled.
+CI (`.ci/run`) passed on a clean clone of a86ee5a in 15 minutes, with the metal
+fix's checks.
+
 Release 1.3 is commit ab357d6, tagged `v1.3`: commit e85f6ea with the grade's
 sign-off figures of run s11 recorded in `runs/signoff.csv`. `make signoff` ran
 from a clean checkout of a5441f1 with `--record` on all three configurations
@@ -286,46 +341,57 @@ masks (commit 3653770). Release 1.3 changes no RTL.
 
 Open items and known limits:
 
-- Every target of the release is met, and no check is skipped or waived.
-  Revision B's setup margin is +30.4 ps against the bar of +30 ps, since its
-  power recovery is set to that bar. The grade's is +8.8 ps at SS, since its
-  recovery spends setup slack down to 10 ps in the flow's reading; its worst
-  path is the completion port path from `rt_rob[0]`, as in both revisions.
-- The clock skew over all sinks at SS is 61.6 ps in revision A, 46.7 ps in
-  revision B and 33.9 ps in the grade (own clock reports on the layouts of
-  runs t11 and u6, which s11 rebuilt), with 5,501, 5,246 and 4,069 hold
-  buffers. The tree builder still balances the gated branches coarsely: the
-  clock gates are reached 105 to 251 ps after the pin in revision A, 141 to
-  255 ps in revision B and 131 to 241 ps in the grade. The grade's SLVT clock gates of the register files bring
-  the macros within 18 ps of the registers' mean; revisions A and B keep LVT
-  gates and 27 to 31 ps. A tighter skew bound made the grade's tree worse (run
-  u4), and no other balancing was tried.
-- The flow's two readings at global placement differ on the grade: with both
-  corners loaded, as every later stage runs, the search's nets carry about
-  twice the estimated capacitance of the placement stage's own single-corner
-  session (run u3's record). The next repair works on the two-corner reading,
-  and the routed repair's reading lies within 1 ps of the sign-off's (+9.8
-  against +8.8 ps, runs u6 and s11), so the cause was not looked into.
-- The grade's early check in CI notes that `design.json` names the 900 MHz SDC
-  as the flow's; the grade's configuration lists its own SDC per mode, which is
-  what the check and the sign-off read.
-- The clock insertion delay follows the gated branches, and with it the
-  clock-to-output of the timing views; the port budgets count from the mean
-  register arrival, as the specification states them, and are met. The
-  integration notes give the new views' figures for the top level.
-- In four states, with `scan_en` raised in mid-traffic, the new line masks can
-  turn an unknown full flag into an unknown `full_line`, where release 1.1 held
-  it at 0 (review row D8). In two states both forms agree, and the equivalence
-  proof holds `scan_en` at 0. The review's lockstep run of both coalescers ran
-  on a scratch harness that is not kept in the project, so only the proof, the
-  bench runs and the four-state runs of the D rows can be repeated from it.
+- The release bars (`make release`) were run on the metal revisions only (run
+  s14); the three bases passed their whole sign-offs in s13 but were not judged
+  at the release bars for release 1.4.
+- Parts built from releases 1.0 to 1.3 carry faults E1 and E2. The integration
+  notes give the rule at the ROB and dispatch that avoids both; the metal
+  revisions of release 1.4 need none.
+- tool: the sign-off's bench check takes twelve runs at most, and the locked
+  bench fills them, so the metal configurations carry E1's and E2's runs as a
+  further bench, which counts for coverage and mutants but is not run by the
+  bench and gatesim checks. The row stands in `signoff/pending`. The project's
+  own `make bench_m1` (all fourteen on the patched RTL, in CI) and
+  `make bench_m1_netlist` (the two on each final netlist, in `make signoff`)
+  stand in.
+- The locked run `test=random` seed 2 meets E2 itself (edge 15649). It passes
+  on both RTLs, but its ports differ from edge 15653 and its cycle count falls
+  from 31,876 to 22,325 on the patched RTL, so that run's figure differs between
+  the bases and the metal revisions. The other eleven locked runs give the same
+  port traces and cycle counts. The trace comparison accepts any difference
+  after a run's first case of the fix, which is loose for a later patch.
+- The equivalence checker takes no assumption, so the fix's equality to the
+  frozen RTL outside the two cases rests on a Yosys miter (`make m1_fix_proof`),
+  not on the team's equivalence tool. The netlists are proved with the team's
+  tool against the patched RTL.
+- The sign-off's port budgets count from the register nearest the mean clock
+  arrival, and that choice moved by 2 to 2.4 ps between release 1.3's layouts,
+  the bases and the metal revisions, on paths whose data part did not change
+  (runs v2 and v5). Revision B's first base read +28.1 ps against its +30 ps bar;
+  the base's threshold swaps took it to +32.5 ps, and the metal revision reads
+  +33.5 ps.
+- E2's select needs 15 `AOI22`, more than the six of a cluster, so the fix takes
+  three clusters, and some of its nets run up to 61 um, twice the wire that the
+  pitch allows for. The fixed paths keep over 90 ps of setup slack at SS.
+- The logic check lists no spare outputs as allowed constant outputs: it finds
+  no constant output at the spare cells, whose outputs drive unloaded nets, and
+  an `[[allow]]` entry that matches nothing fails the check.
+- The clock skew over all sinks at SS is about 62 ps in revision A, 47 ps in
+  revision B and 34 ps in the grade (own clock reports of release 1.3, whose
+  trees the bases keep), and the tree builder balances the gated branches
+  coarsely. A tighter skew bound made the grade's tree worse (run u4), and no
+  other balancing was tried.
+- The flow's two readings at global placement differ on the grade (run u3's
+  record), and the grade's early check in CI notes that `design.json` names the
+  900 MHz SDC as the flow's; both are release 1.3's, unchanged.
+- In four states, with `scan_en` raised in mid-traffic, the line masks can turn
+  an unknown full flag into an unknown `full_line` (review row D8), and the
+  review's lockstep harness of the D rows is not kept in the project.
 - The throughput figures rest on a ROB that retires a store as soon as it is
   the oldest micro-op that may commit (review finding A1), and timing through
   the macros on their typical-only model.
 - Two of the sign-off's 30 mutants survive the bench, the same two as in
-  releases 1.0 and 1.1. Neither changes a byte or an order at the ports (the
-  specification's verification section gives the reasoning), so no test
-  written from the specification can catch them.
+  releases 1.0 to 1.3; neither changes a byte or an order at the ports.
 
 ## Building and testing
 
