@@ -546,11 +546,12 @@ this one.
      - 10,757, 10,718 and 10,673 (s)
    * - s14
      - d3c1692, s13's layouts and records, the locked folder beside the clone
-     - make release: SIGNOFF PASS for the metal revisions of A and B; a first
-       call stopped on a full disk with no verdict
-     - +40.5 and +33.5 (s)
+     - make release on the metal revisions: SIGNOFF PASS for A, B and the
+       grade; a first call stopped on a full disk with no verdict; the bases
+       not judged
+     - +40.5, +33.5 and +12.4 (s)
      - 0.0 (s)
-     - +8.6 and +7.7 (s)
+     - +8.6, +7.7 and +8.2 (s)
      - as s13
      - 0 (s)
      - as s13

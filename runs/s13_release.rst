@@ -91,5 +91,7 @@ removed, and the second call judged the metal revisions first::
 
    SIGNOFF PASS vsq-m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS vsq-revb-m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vsq-1ghz-m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The grade's metal revision was still being judged when this record was written, and the release bars of the three bases were not run for release 1.4.
+The call was then stopped, so the release bars of the three bases were not run
+for release 1.4; their whole sign-offs passed in s13.

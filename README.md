@@ -287,15 +287,16 @@ four-state reset simulations, the target reports (18, 23 and 23 targets) and the
 gating share. So did the metal revisions' own checks, run there at that commit:
 each netlist proved equal to the patched RTL, the scan shift, the target
 reports, E1's and E2's runs on each final netlist, and the fix tool's two
-planted cases. `make handoff` wrote the views of the three metal revisions, and
+planted cases. The hand-off rules of `make handoff` wrote the views of the three metal revisions, and
 each pin order equals the committed one of its outline. `make release` then
 ran in the same clone with the locked folder beside it (run s14, which judges
 the metal revisions first): SIGNOFF PASS for revision A's metal revision (30
-checks, the lock and record checks included) and revision B's (30). The grade's metal revision was still being judged at this commit, so its release verdict is not recorded here.
+checks, the lock and record checks included), revision B's (30) and the grade's
+(30). The tool row of `signoff/pending`, a key of the project's own, stays open.
 The release bars of the three bases were not run for release 1.4; their whole
 sign-offs passed in s13. A first call of `make release` had stopped in its first
 configuration with no verdict when the machine's disk filled.
-CI (`.ci/run`) passed on a clean clone of a86ee5a in 15 minutes, with the metal
+CI (`.ci/run`) passed on a clean clone of bb929d1 in 14 minutes, with the metal
 fix's checks.
 
 Release 1.3 is commit ab357d6, tagged `v1.3`: commit e85f6ea with the grade's
@@ -341,9 +342,10 @@ masks (commit 3653770). Release 1.3 changes no RTL.
 
 Open items and known limits:
 
-- The release bars (`make release`) were run on the metal revisions only (run
-  s14); the three bases passed their whole sign-offs in s13 but were not judged
-  at the release bars for release 1.4.
+- The release bars (`make release`) were run on the three metal revisions only
+  (run s14, SIGNOFF PASS for each); the call was stopped before the bases, which
+  passed their whole sign-offs in s13 but were not judged at the release bars
+  for release 1.4.
 - Parts built from releases 1.0 to 1.3 carry faults E1 and E2. The integration
   notes give the rule at the ROB and dispatch that avoids both; the metal
   revisions of release 1.4 need none.
