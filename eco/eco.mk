@@ -108,7 +108,7 @@ $(REVB_ROOT)/13_eco.odb: $(call revb_hashes,$(REVB_ROOT)/11_final.odb eco/eco.tc
 	@cat $(REVB_ROOT)/eco_summary.rpt
 
 # spare cells in the free sites of the final layout, every other cell in its place
-$(REVB_ROOT)/14_spare.odb: $(call revb_hashes,$(REVB_ROOT)/13_eco.odb flow/spare.tcl flow/spare_plan.tcl $(REVB_STAGE_COMMON))
+$(REVB_ROOT)/14_spare.odb: $(call revb_hashes,$(REVB_ROOT)/13_eco.odb flow/spare.tcl flow/spare_plan.tcl flow/threshold_views.tcl $(REVB_STAGE_COMMON))
 	$(call revb_timed,$(REVB_ENV) $(PNR) $(PNR_FLAGS) flow/spare.tcl,spare)
 	@cat $(REVB_ROOT)/spare_summary.rpt
 

@@ -110,7 +110,7 @@ $(BUILD_DIR)/13_eco.odb: $(call hashes,$(BUILD_DIR)/11_final.odb flow/eco.tcl $(
 	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/eco.tcl,eco)
 
 # spare cells in the free sites of the final layout, every other cell in its place
-$(BUILD_DIR)/14_spare.odb: $(call hashes,$(BUILD_DIR)/13_eco.odb flow/spare.tcl flow/spare_plan.tcl $(STAGE_COMMON))
+$(BUILD_DIR)/14_spare.odb: $(call hashes,$(BUILD_DIR)/13_eco.odb flow/spare.tcl flow/spare_plan.tcl flow/threshold_views.tcl $(STAGE_COMMON))
 	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/spare.tcl,spare)
 	@cat $(BUILD_DIR)/spare_summary.rpt
 

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/stage.tcl
 source [file dirname [info script]]/spare_plan.tcl
+source [file dirname [info script]]/threshold_views.tcl
 
 set ::clock_tree_built 1
 read_stage $build/13_eco.odb
@@ -100,16 +101,8 @@ check_placement -verbose
 # change can move by a few picoseconds. Revision B kept only 0.4 ps over its +30 ps bar
 # in release 1.3, so paths under the margin get SLVT cells of the same footprint, which
 # changes neither a place nor a wire.
-if {"SLVT" ni $thresholds} {
-  read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-  foreach file $liberty_files {
-    if {[string match *_LVT_SS_* $file]} {
-      set slvt [string map {_LVT_ _SLVT_} $file]
-      read_liberty -corner slow $slvt
-      read_liberty -corner fast [string map {_SS_ _FF_} $slvt]
-    }
-  }
-}
+if {"SLVT" ni $thresholds} { read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef }
+read_slvt_corner_views
 extract_stage 14_spare
 repair_timing -setup -setup_margin $spare_setup_margin -sequence vt_swap -match_cell_footprint
 

@@ -18,3 +18,15 @@ proc layout_liberty_files {} {
   }
   return $files
 }
+
+# SLVT Liberty of both corners, for a session whose settings offer LVT alone
+proc read_slvt_corner_views {} {
+  if {"SLVT" in $::thresholds} return
+  foreach file $::liberty_files {
+    if {[string match *_LVT_SS_* $file]} {
+      set slvt [string map {_LVT_ _SLVT_} $file]
+      read_liberty -corner slow $slvt
+      read_liberty -corner fast [string map {_SS_ _FF_} $slvt]
+    }
+  }
+}

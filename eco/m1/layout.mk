@@ -30,7 +30,7 @@ m1_grade:
 
 # revision A
 
-$(BUILD_DIR)/m1_slack.txt: $(call hashes,$(BUILD_DIR)/14_spare.odb eco/m1/slack.tcl $(STAGE_COMMON))
+$(BUILD_DIR)/m1_slack.txt: $(call hashes,$(BUILD_DIR)/14_spare.odb eco/m1/slack.tcl flow/threshold_views.tcl $(STAGE_COMMON))
 	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) eco/m1/slack.tcl,m1_slack)
 
 $(BUILD_DIR)/m1_edit.def: $(call hashes,$(BUILD_DIR)/14_spare.odb $(BUILD_DIR)/m1_slack.txt $(M1_FIX_INPUTS))
@@ -38,7 +38,7 @@ $(BUILD_DIR)/m1_edit.def: $(call hashes,$(BUILD_DIR)/14_spare.odb $(BUILD_DIR)/m
 
 # The route must leave every net outside the fix as the base has it, so a layout that
 # differs elsewhere is taken back.
-$(BUILD_DIR)/15_m1.odb: $(call hashes,$(BUILD_DIR)/m1_edit.def eco/m1/route.tcl eco/m1/compare.py $(STAGE_COMMON))
+$(BUILD_DIR)/15_m1.odb: $(call hashes,$(BUILD_DIR)/m1_edit.def eco/m1/route.tcl eco/m1/compare.py flow/threshold_views.tcl $(STAGE_COMMON))
 	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) eco/m1/route.tcl,m1_route)
 	$(call m1_compare,$(BUILD_DIR)) > /dev/null || { cat $(BUILD_DIR)/m1_layers.rpt; rm -f $@; false; }
 	@cat $(BUILD_DIR)/m1_summary.rpt
@@ -48,13 +48,13 @@ $(BUILD_DIR)/15_m1.gds: $(call hashes,$(BUILD_DIR)/15_m1.odb flow/gds.py)
 
 # revision B, and the grade through GRADE_MAKE
 
-$(REVB_ROOT)/m1_slack.txt: $(call revb_hashes,$(REVB_ROOT)/14_spare.odb eco/m1/slack.tcl $(REVB_STAGE_COMMON))
+$(REVB_ROOT)/m1_slack.txt: $(call revb_hashes,$(REVB_ROOT)/14_spare.odb eco/m1/slack.tcl flow/threshold_views.tcl $(REVB_STAGE_COMMON))
 	$(call revb_timed,$(REVB_ENV) $(PNR) $(PNR_FLAGS) eco/m1/slack.tcl,m1_slack)
 
 $(REVB_ROOT)/m1_edit.def: $(call revb_hashes,$(REVB_ROOT)/14_spare.odb $(REVB_ROOT)/m1_slack.txt $(M1_FIX_INPUTS))
 	$(call revb_timed,$(call m1_fix,$(REVB_ROOT)),m1_fix)
 
-$(REVB_ROOT)/15_m1.odb: $(call revb_hashes,$(REVB_ROOT)/m1_edit.def eco/m1/route.tcl eco/m1/compare.py $(REVB_STAGE_COMMON))
+$(REVB_ROOT)/15_m1.odb: $(call revb_hashes,$(REVB_ROOT)/m1_edit.def eco/m1/route.tcl eco/m1/compare.py flow/threshold_views.tcl $(REVB_STAGE_COMMON))
 	$(call revb_timed,$(REVB_ENV) $(PNR) $(PNR_FLAGS) eco/m1/route.tcl,m1_route)
 	$(call m1_compare,$(REVB_ROOT)) > /dev/null || { cat $(REVB_ROOT)/m1_layers.rpt; rm -f $@; false; }
 	@cat $(REVB_ROOT)/m1_summary.rpt

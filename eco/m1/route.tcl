@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../../flow/platform.tcl
 source [file dirname [info script]]/../../flow/stage.tcl
+source [file dirname [info script]]/../../flow/threshold_views.tcl
 
 set ::clock_tree_built 1
 foreach lef $lef_files { read_lef $lef }
@@ -9,15 +10,7 @@ foreach lef $lef_files { read_lef $lef }
 if {"SLVT" ni $thresholds} { read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef }
 read_def $build/m1_edit.def
 read_corner_views
-if {"SLVT" ni $thresholds} {
-  foreach file $liberty_files {
-    if {[string match *_LVT_SS_* $file]} {
-      set slvt [string map {_LVT_ _SLVT_} $file]
-      read_liberty -corner slow $slvt
-      read_liberty -corner fast [string map {_SS_ _FF_} $slvt]
-    }
-  }
-}
+read_slvt_corner_views
 read_sdc $::env(SDC_FILE)
 set_timing_model
 set_extraction_rules_file $platform/rcx_patterns.rules

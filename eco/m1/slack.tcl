@@ -1,20 +1,13 @@
 source [file dirname [info script]]/../../flow/platform.tcl
 source [file dirname [info script]]/../../flow/stage.tcl
+source [file dirname [info script]]/../../flow/threshold_views.tcl
 
 set ::clock_tree_built 1
 read_stage $build/14_spare.odb
 
 # The base's setup margin may have swapped cells to SLVT of the same footprint, also
 # where the settings name LVT alone.
-if {"SLVT" ni $thresholds} {
-  foreach file $liberty_files {
-    if {[string match *_LVT_SS_* $file]} {
-      set slvt [string map {_LVT_ _SLVT_} $file]
-      read_liberty -corner slow $slvt
-      read_liberty -corner fast [string map {_SS_ _FF_} $slvt]
-    }
-  }
-}
+read_slvt_corner_views
 foreach corner {slow fast} { read_spef -corner $corner $build/14_spare.spef }
 hold_scan_enable
 
