@@ -2016,7 +2016,7 @@ the routed repair's margin plus 4 ps in the flow's reading (34 ps for A and B,
 path) and 43 in the grade. Each base keeps release 1.3's outline, ports, pins
 and pin order, supply pins, M7 stripes and 16 scan chains, and its sign-off's
 frozen table proves that every cell of release 1.3 keeps its place and that the
-logic is unchanged apart from the spare cells.
+logic is unchanged apart from the spare cells and the threshold swaps below.
 
 Metal fix of faults E1 and E2
 -----------------------------

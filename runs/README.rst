@@ -483,7 +483,8 @@ this one.
      - as s11
      - as s11
    * - v1
-     - 1301813's flow in the working tree, revision A's spare-cell base
+     - revision A's spare-cell base, the stage of 3b7bf1a in the working tree;
+       its DEF equals s13's
      - whole sign-off, SIGNOFF PASS
      - +41.9 (s)
      - 0.0 (s)
@@ -493,7 +494,8 @@ this one.
      - 73,481
      - 10,757 (s)
    * - v2
-     - revision B's first spare-cell base, before the threshold swaps
+     - revision B's first spare-cell base, the same stage, before the threshold
+       swaps of b63997c
      - whole sign-off, SIGNOFF PASS, but under the project's +30 ps bar
      - +28.1 (s)
      - 0.0 (s)
@@ -503,7 +505,8 @@ this one.
      - 73,109
      - 10,718 (s)
    * - v3
-     - revision B's spare-cell base with one threshold swap
+     - revision B's spare-cell base with one threshold swap, b63997c; its DEF
+       equals s13's
      - whole sign-off, SIGNOFF PASS
      - +32.5 (s)
      - 0.0 (s)
@@ -513,7 +516,8 @@ this one.
      - 73,109
      - 10,718 (s)
    * - v4
-     - the grade's spare-cell base with 43 threshold swaps
+     - the grade's spare-cell base with 43 threshold swaps, b63997c; its DEF
+       equals s13's
      - whole sign-off, SIGNOFF PASS
      - +14.5 (s)
      - 0.0 (s)
@@ -523,7 +527,8 @@ this one.
      - 72,709
      - 10,673 (s)
    * - v5
-     - the metal fix on the bases of v1, v3 and v4
+     - the metal fix on the bases of v1, v3 and v4, the fix tool as committed in
+       80094f8; the DEFs equal s13's
      - sign-off's frozen, structure, routing, slack, electrical and clocks passed
        (--only) for A, B and the grade
      - +40.5, +33.5 and +12.4 (s)

@@ -23,7 +23,7 @@ bank pair in the middle, the reserved M7 stripes hatched, the pins of each
 interface marked along the edges, the cell density in three shades, the 32
 clusters of spare cells outlined in red and the 19 spare cells that the metal fix
 took in green (drawn by `make floorplan_picture` from the final DEF and the fix
-report of run v5). Revision B is drawn the same way in
+report of run v5, whose DEFs equal run s13's byte for byte). Revision B is drawn the same way in
 [doc/vsq_revb_layout.png](doc/vsq_revb_layout.png), and the 1 GHz grade in
 [doc/vsq_1ghz_layout.png](doc/vsq_1ghz_layout.png).
 
@@ -270,9 +270,12 @@ A1).
 
 ## Status
 
-Release 1.4 is the commit tagged `v1.4`, which holds run s13's records. Run s13 built the three bases
-from a clean checkout of 1301813, and the three metal revisions in the same clone
-updated to 0c985f2, whose changes since 1301813 touch no base stage. It gave
+Release 1.4 is commit a50ac76, tagged `v1.4`, which holds run s13's records. Run
+s13 built the three bases from a clean checkout of 1301813, and the three metal
+revisions in the same clone updated to 0c985f2, whose changes since 1301813 touch
+no base stage; the clone moved to d3c1692, which changes only documents and the
+hand-off's pin-order rule, while revision B's metal revision was being judged,
+so the grade's ran at d3c1692. It gave
 SIGNOFF PASS for all six configurations: the bases of revision A, revision B and the grade (29 checks each,
 the frozen table against release 1.3's layouts included) and their metal
 revisions (29 checks each, the frozen table against the bases with the layers
@@ -297,7 +300,9 @@ The release bars of the three bases were not run for release 1.4; their whole
 sign-offs passed in s13. A first call of `make release` had stopped in its first
 configuration with no verdict when the machine's disk filled.
 CI (`.ci/run`) passed on a clean clone of bb929d1 in 14 minutes, with the metal
-fix's checks.
+fix's checks. After the tag, commit 77fb122 puts the SLVT Liberty reading of three
+layout scripts into one procedure; the six layouts rebuilt from it byte for byte
+(DEF and netlist) and equal run s13's, so the figures stand for it.
 
 Release 1.3 is commit ab357d6, tagged `v1.3`: commit e85f6ea with the grade's
 sign-off figures of run s11 recorded in `runs/signoff.csv`. `make signoff` ran
@@ -345,7 +350,7 @@ Open items and known limits:
 - The release bars (`make release`) were run on the three metal revisions only
   (run s14, SIGNOFF PASS for each); the call was stopped before the bases, which
   passed their whole sign-offs in s13 but were not judged at the release bars
-  for release 1.4.
+  for release 1.4. The row `release_bases` in `signoff/pending` says so.
 - Parts built from releases 1.0 to 1.3 carry faults E1 and E2. The integration
   notes give the rule at the ROB and dispatch that avoids both; the metal
   revisions of release 1.4 need none.
