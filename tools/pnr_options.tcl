@@ -6,3 +6,8 @@ set cts_limits [list -max_skew $clock_max_skew -max_slew $clock_max_slew]
 # A short that the router left is reported by the route itself, so it does not stop
 # the extraction.
 set extraction_options {-allow_connection_faults}
+
+# The router's estimates foretell its extraction only once its rules are read.
+proc read_extraction_rules {} {
+  set_extraction_rules_file $::platform/rcx_patterns.rules
+}
