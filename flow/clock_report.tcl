@@ -11,7 +11,7 @@ foreach file [layout_liberty_files] { read_liberty [string map $corner_map $file
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_timing_model
-set_extraction_rules_file $platform/rcx_patterns.rules
+read_extraction_rules
 set spef $build/$stage.spef
 if {[file exists $spef]} {
   read_spef $spef

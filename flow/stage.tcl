@@ -14,7 +14,7 @@ proc read_stage {database} {
   read_corner_views
   uplevel #0 [list read_sdc $::env(SDC_FILE)]
   set_timing_model
-  set_extraction_rules_file $::platform/rcx_patterns.rules
+  read_extraction_rules
 }
 
 # The kit has one set of extraction rules, so both corners read the same parasitics.

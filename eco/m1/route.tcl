@@ -13,7 +13,7 @@ read_corner_views
 read_slvt_corner_views
 read_sdc $::env(SDC_FILE)
 set_timing_model
-set_extraction_rules_file $platform/rcx_patterns.rules
+read_extraction_rules
 
 set block [ord::get_db_block]
 set channel [open $build/m1_nets.txt]
