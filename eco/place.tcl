@@ -1,9 +1,14 @@
 source [file dirname [info script]]/../flow/platform.tcl
 
-read_db $build/5_grid.odb
-read_timing_views
-read_sdc $::env(SDC_FILE)
-set_timing_model
+if {$place_timing_views eq "stage"} {
+  source [file dirname [info script]]/../flow/stage.tcl
+  read_stage $build/5_grid.odb
+} else {
+  read_db $build/5_grid.odb
+  read_timing_views
+  read_sdc $::env(SDC_FILE)
+  set_timing_model
+}
 source [file dirname [info script]]/../tools/frozen_repair.tcl
 
 # The chains are stitched already, so placement runs once. scan_en stays free during

@@ -11,12 +11,17 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 SMALL_PICTURE ?= doc/vsq_place.png
 
-export PLATFORM_DIR THREADS
+# a derivative's own settings, read after the common ones
+DESIGN_SETTINGS ?=
+# the database that global placement starts from
+PLACE_START ?= 5_scan
+
+export PLATFORM_DIR THREADS DESIGN_SETTINGS PLACE_START
 export BUILD_DIR := $(abspath $(BUILD_DIR))
 
 HASH_DIR := $(BUILD_DIR)/hash
 hashes = $(addprefix $(HASH_DIR)/,$(addsuffix .sha256,$(1)))
-FLOW_COMMON := flow/platform.tcl flow/settings.tcl tools/pnr_options.tcl
+FLOW_COMMON := flow/platform.tcl flow/settings.tcl tools/pnr_options.tcl $(DESIGN_SETTINGS)
 logged = $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 # a stage's wall time goes to stage_seconds.txt beside its database
 timed = start=$$(date +%s) && $(call logged,$(1),$(BUILD_DIR)/$(2).log) && \
@@ -24,7 +29,7 @@ timed = start=$$(date +%s) && $(call logged,$(1),$(BUILD_DIR)/$(2).log) && \
 STAGE_COMMON := $(FLOW_COMMON) flow/stage.tcl $(SDC_FUNC)
 FUNC_SDC := SDC_FILE=$(abspath $(SDC_FUNC))
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-FINAL_STAGE := 14_spare
+FINAL_STAGE ?= 14_spare
 
 .PHONY: synth floorplan pins grid scan place picture check_floorplan test_check_floorplan \
         dplace cts groute route final gds eco spare views clock_report named_paths path_classes \
@@ -78,7 +83,12 @@ $(BUILD_DIR)/4_grid.odb: $(call hashes,$(BUILD_DIR)/3_pins.odb flow/grid.tcl $(F
 $(BUILD_DIR)/5_scan.odb: $(call hashes,$(BUILD_DIR)/4_grid.odb flow/scan_swap.tcl $(FLOW_COMMON))
 	$(call logged,$(PNR) $(PNR_FLAGS) flow/scan_swap.tcl,$(BUILD_DIR)/scan.log)
 
-$(BUILD_DIR)/6_place.odb: $(call hashes,$(BUILD_DIR)/5_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FUNC))
+# spare cells laid in ahead of the logic, for a layout planned with them
+$(BUILD_DIR)/5_spare.odb: $(call hashes,$(BUILD_DIR)/5_scan.odb flow/spare_first.tcl flow/spare_plan.tcl $(FLOW_COMMON))
+	$(call logged,$(PNR) $(PNR_FLAGS) flow/spare_first.tcl,$(BUILD_DIR)/spare_first.log)
+	@cat $(BUILD_DIR)/spare_first.rpt
+
+$(BUILD_DIR)/6_place.odb: $(call hashes,$(BUILD_DIR)/$(PLACE_START).odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FUNC))
 	$(call logged,SDC_FILE=$(abspath $(SDC_FUNC)) $(PNR) $(PNR_FLAGS) flow/place.tcl,$(BUILD_DIR)/place.log)
 	@cat $(BUILD_DIR)/place_summary.rpt
 
@@ -161,7 +171,7 @@ views: $(BUILD_DIR)/$(FINAL_STAGE).gds
 	$(MAKE) -f flow/handoff.mk views REVISION=a BUILD_DIR=$(BUILD_DIR)
 
 check_floorplan: $(BUILD_DIR)/6_place.odb
-	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl \
+	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl $(if $(DESIGN_SETTINGS),--settings $(DESIGN_SETTINGS)) \
 	  --floorplan $(BUILD_DIR)/2_floorplan.def --placed $(BUILD_DIR)/6_place.def
 
 # The hand-written case breaks several targets, so the check must fail on it, and by
@@ -189,3 +199,33 @@ LAYOUT_PICTURE ?= doc/vsq_layout.png
 layout_picture: $(BUILD_DIR)/$(FINAL_STAGE).odb flow/layout_picture.tcl
 	$(call logged,PICTURE_STAGE=$(FINAL_STAGE) LAYOUT_PICTURE=$(abspath $(LAYOUT_PICTURE)) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/layout_picture.tcl,$(BUILD_DIR)/layout_picture.log)
+
+# the load-query search's worst path and the query registers' fan-out on one stage
+search_path: flow/search_path.tcl
+	@test -f $(BUILD_DIR)/$(PATHS_STAGE).odb || { echo "search_path: FAIL, no $(BUILD_DIR)/$(PATHS_STAGE).odb"; exit 1; }
+	$(call logged,$(FUNC_SDC) PATHS_STAGE=$(PATHS_STAGE) $(PNR) $(PNR_FLAGS) flow/search_path.tcl,$(BUILD_DIR)/search_path.log)
+	cat $(BUILD_DIR)/search_path_$(PATHS_STAGE).rpt
+
+# The placement stage's reading of the worst search path against the later stages' on the
+# same placed database (review row F3): the path is found with the later stages' loading,
+# then read as the placement stage loads.
+READING_STAGE ?= 6_place
+READING_ENV = $(FUNC_SDC) READING_STAGE=$(READING_STAGE)
+place_reading: flow/place_reading.tcl flow/compare_reading.py
+	@test -f $(BUILD_DIR)/$(READING_STAGE).odb || { echo "place_reading: FAIL, no $(BUILD_DIR)/$(READING_STAGE).odb"; exit 1; }
+	$(call logged,$(READING_ENV) READING_LOADER=stage $(PNR) $(PNR_FLAGS) flow/place_reading.tcl,$(BUILD_DIR)/place_reading_stage.log)
+	from=$$(sed -n '1s/.* cells \([^ ]*\) to .*/\1/p' $(BUILD_DIR)/place_reading_$(READING_STAGE)_stage.rpt); \
+	to=$$(sed -n '1s/.* to \([^ ]*\)$$/\1/p' $(BUILD_DIR)/place_reading_$(READING_STAGE)_stage.rpt); \
+	$(call logged,$(READING_ENV) READING_LOADER=flow READING_FROM="$$from" READING_TO="$$to" \
+	  $(PNR) $(PNR_FLAGS) flow/place_reading.tcl,$(BUILD_DIR)/place_reading_flow.log)
+	$(PYTHON) flow/compare_reading.py $(BUILD_DIR)/place_reading_$(READING_STAGE)_flow.rpt \
+	  $(BUILD_DIR)/place_reading_$(READING_STAGE)_stage.rpt
+
+# Revision A keeps the placement setting of releases 1.0 to 1.4, so its placed database
+# must fail the comparison.
+test_place_reading: flow/place_reading.tcl flow/compare_reading.py
+	@if $(MAKE) --no-print-directory -f Makefile place_reading BUILD_DIR=build/vsq > $(BUILD_DIR)/place_reading_old.log 2>&1; then \
+	  cat $(BUILD_DIR)/place_reading_old.log; echo "place_reading passed revision A's placement"; false; fi
+	@grep '^compare_reading: FAIL, [0-9]* figures differ' $(BUILD_DIR)/place_reading_old.log || \
+	  { tail -5 $(BUILD_DIR)/place_reading_old.log; echo "place_reading failed without its own verdict"; false; }
+	@echo "test_place_reading: PASS"

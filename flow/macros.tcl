@@ -53,8 +53,8 @@ foreach name $coalescer_order {
 set row_width [expr {[llength $row_plan] * $macro_width}]
 foreach item [lrange $row_plan 0 end-1] { set row_width [expr {$row_width + [lindex $item 2]}] }
 
-# coalescer row along the south edge, centred on the west nine tenths
-set x [expr {$core_x + (1 - $east_keepout) * $core_width / 2 - $row_width / 2}]
+# coalescer row along the south edge
+set x [expr {$core_x + $coalescer_row_centre * $core_width - $row_width / 2}]
 set y [expr {$core_y + $macro_row_lift}]
 foreach item $row_plan {
   lassign $item name orientation gap
@@ -64,8 +64,9 @@ foreach item $row_plan {
 set row_east [expr {$x - [lindex $row_plan end 2]}]
 
 # store-queue banks in the middle band, west of the search array, facing one channel
-set x [expr {$core_x + 0.45 * $core_width - $macro_width - $pin_channel / 2}]
-set y [expr {$core_y + 0.58 * $core_height - $macro_height / 2}]
+lassign $bank_channel_centre bank_x bank_y
+set x [expr {$core_x + $bank_x * $core_width - $macro_width - $pin_channel / 2}]
+set y [expr {$core_y + $bank_y * $core_height - $macro_height / 2}]
 place [lindex $bank_order 0] $x $y MY
 place [lindex $bank_order 1] [expr {$x + $macro_width + $pin_channel}] $y R0
 

@@ -1,9 +1,14 @@
 source [file dirname [info script]]/platform.tcl
 
-read_db $build/5_scan.odb
-read_timing_views
-read_sdc $::env(SDC_FILE)
-set_timing_model
+if {$place_timing_views eq "stage"} {
+  source [file dirname [info script]]/stage.tcl
+  read_stage $build/$::env(PLACE_START).odb
+} else {
+  read_db $build/$::env(PLACE_START).odb
+  read_timing_views
+  read_sdc $::env(SDC_FILE)
+  set_timing_model
+}
 
 # Placement and repair see scan_en free, so that its net gets a buffer tree and shift
 # paths are repaired too. The report at the end holds it low again, as the functional

@@ -2,6 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 source [file dirname [info script]]/settings.tcl
 if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }
+if {[info exists ::env(DESIGN_SETTINGS)] && $::env(DESIGN_SETTINGS) ne ""} { source $::env(DESIGN_SETTINGS) }
 source [file dirname [info script]]/../tools/pnr_options.tcl
 
 set lib_dir $platform/lib/NLDM

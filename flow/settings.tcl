@@ -19,6 +19,10 @@ set pin_channel 16.2
 set macro_row_lift 12.15
 set coalescer_order {u_col0 u_col1 u_col2 u_col3 u_mask u_col4 u_col5 u_col6 u_col7}
 set bank_order {u_bank0 u_bank1}
+# centres as shares of the core: the coalescer row's on the west nine tenths, the
+# bank pair's channel in the middle band
+set coalescer_row_centre 0.45
+set bank_channel_centre {0.45 0.58}
 
 # routing
 # signals start at M2: router wires on M1 widened cells' M1 over their V0 contacts
@@ -44,6 +48,12 @@ set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 
 
 # placement
 set place_density 0.62
+# Releases 1.0 to 1.4 placed with the SS views in one corner and the platform's wire RC,
+# without the extraction rules that the later stages read, and their estimate gave the
+# search's nets about half the capacitance that the later stages see (review row F3).
+# The shipping layouts keep that setting, so that they stay release 1.4's byte for byte.
+# "stage" loads both corners and the rules, as the later stages do.
+set place_timing_views platform
 
 # detailed placement and repair
 set port_buffer BUFx4_ASAP7_75t_L
