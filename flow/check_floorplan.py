@@ -76,11 +76,13 @@ def trace_chains(design):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append", help="settings files, later ones override")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     args = parser.parse_args()
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     sizes = read_sizes(os.environ["PLATFORM_DIR"])
     failures = []
 
@@ -171,7 +173,13 @@ def main():
 
     # scan chains
     lengths = trace_chains(placed)
-    flops = sum(1 for c in placed["components"].values() if c["master"].startswith("SDF"))
+    scan_flops = [name for name, c in placed["components"].items() if c["master"].startswith("SDF")]
+    # spare flops wait outside the chains with their scan input tied to a spare tie net
+    tied = {inst for net, pins in placed["nets"].items() if net.startswith("spare_")
+            for inst, pin in pins if pin == "SI" and inst.startswith("spare_")}
+    flops = len(scan_flops) - len(tied & set(scan_flops))
+    if tied:
+        print(f"note  {len(tied)} spare flops with the scan input tied are left out of the chains")
     chains = int(settings["scan_chains"])
     if any(lengths):
         check(len(lengths) == chains and max(lengths) - min(lengths) <= 1 and sum(lengths) == flops,

@@ -43,6 +43,20 @@ with_output_to_variable setup_messages {
     -multiple_clock -loops -generated_clocks
 }
 set gaps [lsearch -all -inline -regexp [split $setup_messages \n] {^Warning}]
+
+# Spare flops wait with their clock tied low, so they are the one kind of unclocked
+# register allowed, and only when the warning lists nothing else.
+set lines [split $setup_messages \n]
+set first [lsearch -regexp $lines {^Warning: There are [0-9]+ unclocked register/latch pins\.$}]
+if {$first >= 0} {
+  regexp {There are ([0-9]+) } [lindex $lines $first] -> listed
+  set pins [lmap line [lrange $lines [expr {$first + 1}] [expr {$first + $listed}]] { string trim $line }]
+  set spares [lsearch -all -inline -regexp $pins {^spare_[0-9]+_[0-9]+_sdfhx1_[0-9]+/CLK$}]
+  if {[llength $spares] == $listed && $listed == [llength $pins]} {
+    set gaps [lsearch -all -inline -not -exact $gaps [lindex $lines $first]]
+    puts "ok    $listed spare flops with the clock tied are not clocked"
+  }
+}
 foreach line [lrange [split [string trim $setup_messages] \n] 0 19] { puts "      $line" }
 check {[llength $gaps] == 0} "[file tail $::env(SDC_FILE)]: no unconstrained endpoint, unclocked register or missing port delay"
 

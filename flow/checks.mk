@@ -4,6 +4,8 @@ TARGETS_DEF ?= $(BUILD_DIR)/6_place.def
 TARGETS_NETLIST ?= $(BUILD_DIR)/6_place.v
 # the synthesized netlist, for the utilization at the floorplan; left out when empty
 TARGETS_SYNTH ?=
+# planned placed cells, macros included; the script's own figure when empty
+TARGETS_PLANNED ?=
 TARGETS_LEF ?= $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
                  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
 
@@ -13,7 +15,8 @@ TARGETS_LEF ?= $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc
 targets: $(TARGETS_DEF) $(TARGETS_NETLIST) signoff/targets.py
 	@mkdir -p $(CHECK_ROOT)
 	$(PYTHON) signoff/targets.py --def $(TARGETS_DEF) --netlist $(TARGETS_NETLIST) --lef $(TARGETS_LEF) \
-	  $(if $(TARGETS_SYNTH),--synth $(TARGETS_SYNTH)) > $(CHECK_ROOT)/targets.txt 2>&1; \
+	  $(if $(TARGETS_SYNTH),--synth $(TARGETS_SYNTH)) $(if $(TARGETS_PLANNED),--planned-cells $(TARGETS_PLANNED)) \
+	  > $(CHECK_ROOT)/targets.txt 2>&1; \
 	  status=$$?; cat $(CHECK_ROOT)/targets.txt; exit $$status
 
 test_targets: signoff/targets.py tests/cases/targets_bad.def tests/cases/targets_bad.v

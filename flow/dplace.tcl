@@ -14,6 +14,7 @@ while {$removed} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match BUF* $master] && ![string match TIE* $master]} continue
+    if {[$inst isDoNotTouch]} continue
     set net NULL
     foreach pin [$inst getITerms] {
       if {[$pin isOutputSignal]} { set net [$pin getNet] }

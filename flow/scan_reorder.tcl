@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   set leaf [[[$inst findITerm CLK] getNet] getName]
   lappend flops [list $inst $x $y $leaf]
@@ -95,6 +96,7 @@ while {$removed} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match BUF* $master] && ![string match INV* $master]} continue
+    if {[$inst isDoNotTouch]} continue
     set net NULL
     foreach pin [$inst getITerms] {
       if {[$pin isOutputSignal]} { set net [$pin getNet] }

@@ -4,6 +4,7 @@
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDF* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]

@@ -176,6 +176,7 @@ def main():
     parser.add_argument("--reference", help="revision A's final DEF, for the revision B targets")
     parser.add_argument("--strip", type=float, help="width of the east strip that revision B gives up, um")
     parser.add_argument("--synth", help="the frozen synthesized netlist, for the floorplan utilization")
+    parser.add_argument("--planned-cells", type=int, default=SPEC_CELLS, help="planned placed cells, macros included")
     args = parser.parse_args()
     if args.reference and (args.strip is None or not args.synth):
         sys.exit("targets: --reference needs --strip and --synth")
@@ -200,8 +201,8 @@ def main():
     unplaced = [n for n, c in design["components"].items() if c["status"] is None]
     if unplaced:
         sys.exit(f"targets: {len(unplaced)} components are not placed, such as {unplaced[0]}")
-    ratio = len(cells) / SPEC_CELLS
-    target("cells", len(cells), int(CELL_CEILING * SPEC_CELLS), ratio <= CELL_CEILING)
+    ratio = len(cells) / args.planned_cells
+    target("cells", len(cells), int(CELL_CEILING * args.planned_cells), ratio <= CELL_CEILING)
     target("cells_ratio", ratio, CELL_CEILING, ratio <= CELL_CEILING, 2)
     in_netlist = netlist_cells(args.netlist)
     target("cells_in_netlist", in_netlist, len(cells), in_netlist == len(cells))
