@@ -4,7 +4,9 @@ include eco/eco.mk
 include grade/grade.mk
 include eco/m1/m1.mk
 include eco/m1/layout.mk
+include vsq48/vsq48.mk
 include tools/m1_bench.mk
+include tools/vsq48_bench.mk
 include tools/m1_fix.mk
 -include formal/model.mk
 
@@ -13,7 +15,7 @@ CONFIG ?= signoff/vsq.toml
 CI_DIR ?= build/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci_m1 function_m1 early_m1 function early early_1ghz own_checks own_tests signoff signoff_a signoff_b signoff_1ghz \
+.PHONY: ci ci_vsq48 function_vsq48 early_vsq48 ci_m1 function_m1 early_m1 function early early_1ghz own_checks own_tests signoff signoff_a signoff_b signoff_1ghz \
   signoff_a_m1 signoff_b_m1 signoff_1ghz_m1 checks_m1_a checks_m1_b checks_m1_1ghz release floorplan_picture floorplan_picture_revb unit_cells handoff test_pin_order
 
 # design, bench and mutants on the sources
@@ -33,9 +35,22 @@ own_checks: place check_place check_floorplan equiv equiv_rtl
 
 # each own check must fail on its planted bad case
 own_tests: test_check_floorplan test_check_place test_targets test_targets_revb test_pin_order \
-  test_scan_spares test_gating_share test_power_parts test_equiv_rtl test_equiv_rtl_leave
+  test_scan_spares test_gating_share test_power_parts test_equiv_rtl test_equiv_rtl_leave \
+  test_place_reading test_check_layouts
 
-ci: function bench_sim own_checks early early_1ghz own_tests ci_m1
+ci: function bench_sim own_checks early early_1ghz own_tests ci_m1 ci_vsq48
+
+# The 48-entry derivative: its bench runs on its RTL, the 32-entry bench failing on it,
+# the held-beat flush case, each with its planted bad case, its configuration through
+# the lock, design and bench checks, and the early sign-off on its placed layout.
+ci_vsq48: bench_vsq48 bench_vsq48_f1 bench_vsq48_flush test_bench_vsq48 test_bench_vsq48_netlist \
+  test_bench_vsq48_f1 test_bench_vsq48_flush function_vsq48 early_vsq48
+
+function_vsq48: vsq48_sources
+	$(SIGNOFF) run $(CONFIG_VSQ48) --only lock,design,bench --out $(CI_DIR)/function_vsq48
+
+early_vsq48: vsq48_place
+	$(SIGNOFF) run $(CONFIG_VSQ48) --early $(VSQ48_DIR)/6_place.def --out $(CI_DIR)/early_vsq48
 
 # The metal fix: the fourteen runs on the patched RTL, the two new runs failing on the
 # frozen RTL, the locked runs traced on both, the fix's proof, and the metal revisions'
@@ -66,9 +81,18 @@ FINAL_CHECKS := SCAN_NETLIST=$(BUILD_DIR)/$(FINAL_STAGE).v TARGETS_DEF=$(BUILD_D
   TARGETS_NETLIST=$(BUILD_DIR)/$(FINAL_STAGE).v TARGETS_SYNTH=$(BUILD_DIR)/synth/vsq.v
 CONFIG_REVB ?= signoff/vsq_revb.toml
 
+# The shipping layouts are built first. Where all six equal run s13's byte for byte, run
+# s13's sign-offs stand for them; otherwise all six are signed off again. The 48-entry
+# derivative is built and signed off in every case.
 signoff:
-	status=0; for target in signoff_a signoff_b signoff_1ghz signoff_a_m1 signoff_b_m1 signoff_1ghz_m1; do \
-	  $(MAKE) --no-print-directory $$target || status=1; done; \
+	status=0; $(MAKE) --no-print-directory layouts || status=1; \
+	if [ $$status -eq 0 ] && $(MAKE) --no-print-directory check_layouts; then \
+	  echo "make signoff: the six shipping layouts equal run s13's, whose sign-offs stand for them"; \
+	else \
+	  for target in signoff_a signoff_b signoff_1ghz signoff_a_m1 signoff_b_m1 signoff_1ghz_m1; do \
+	    $(MAKE) --no-print-directory $$target || status=1; done; \
+	fi; \
+	$(MAKE) --no-print-directory signoff_vsq48 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off failed"; fi; exit $$status
 
 signoff_a: $(BUILD_DIR)/$(FINAL_STAGE).gds views
@@ -132,6 +156,34 @@ signoff_1ghz_m1: m1_grade
 	$(SIGNOFF) run $(CONFIG_1GHZ_M1) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff_1ghz_m1: an own check or the sign-off failed"; fi; exit $$status
 
+# The six shipping layouts without their checks and sign-offs, and their final DEFs and
+# netlists compared with those of run s13, whose sign-offs they then keep.
+SHIP_LAYOUTS := vsq/14_spare vsq/15_m1 vsq_revb/14_spare vsq_revb/15_m1 vsq_1ghz/14_spare vsq_1ghz/15_m1
+LAYOUT_DIGESTS ?= runs/s13_layouts.sha256
+
+.PHONY: layouts layout_digests check_layouts test_check_layouts
+
+layouts:
+	$(MAKE) --no-print-directory spare m1_a
+	$(MAKE) --no-print-directory revb revb_spare m1_b
+	$(MAKE) --no-print-directory grade grade_spare m1_grade
+
+layout_digests:
+	@cd build && for layout in $(SHIP_LAYOUTS); do sha256sum $$layout.def $$layout.v; done
+
+check_layouts:
+	@test -f $(LAYOUT_DIGESTS) || { echo "check_layouts: FAIL, no $(LAYOUT_DIGESTS)"; exit 1; }
+	@test $$(grep -vc '^#' $(LAYOUT_DIGESTS)) -eq 12 || { echo "check_layouts: FAIL, $(LAYOUT_DIGESTS) lists no twelve files"; exit 1; }
+	@grep -v "^#" $(LAYOUT_DIGESTS) | (cd build && sha256sum -c) \
+	  || { echo "check_layouts: FAIL, a shipping layout differs from $(LAYOUT_DIGESTS)"; exit 1; }
+	@echo "check_layouts: PASS, the six shipping layouts equal $(LAYOUT_DIGESTS) byte for byte"
+
+test_check_layouts:
+	@if $(MAKE) --no-print-directory check_layouts LAYOUT_DIGESTS=tests/cases/layouts_changed.sha256 > build/check_layouts_bad.log 2>&1; then \
+	  cat build/check_layouts_bad.log; echo "check_layouts passed tests/cases/layouts_changed.sha256"; false; fi
+	@grep 'check_layouts: FAIL' build/check_layouts_bad.log
+	@echo "test_check_layouts: PASS"
+
 # the README's picture of a final layout: macros, reserved M7 stripes, pin edges, cell
 # density, spare clusters, and the spare cells that the metal fix took
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -157,6 +209,7 @@ unit_cells: $(BUILD_DIR)/synth/vsq.v $(BUILD_DIR)/$(FINAL_STAGE).v $(BUILD_DIR)/
 # hand-off views of the three metal revisions, each from its own final layout and
 # sign-off report, with its pin order compared against the committed one
 handoff:
+	$(MAKE) -f flow/handoff.mk handoff REVISION=vsq48
 	$(MAKE) -f flow/handoff.mk handoff REVISION=a METAL=m1
 	$(MAKE) -f flow/handoff.mk handoff REVISION=b METAL=m1
 	$(MAKE) -f flow/handoff.mk handoff REVISION=1ghz METAL=m1
@@ -164,12 +217,13 @@ handoff:
 test_pin_order:
 	$(MAKE) -f flow/handoff.mk test_pin_order
 
-# the release bars on the three metal revisions, which ship, then on their three bases,
-# after make signoff; each report goes to build/release
+# the release bars on the 48-entry derivative, the three bases and the three metal
+# revisions, after make signoff; each report goes to build/release
 release:
-	status=0; $(SIGNOFF) run $(CONFIG_M1) --release --out build/release/vsq-m1 || status=1; \
-	$(SIGNOFF) run $(CONFIG_REVB_M1) --release --out build/release/vsq-revb-m1 || status=1; \
-	$(SIGNOFF) run $(CONFIG_1GHZ_M1) --release --out build/release/vsq-1ghz-m1 || status=1; \
+	status=0; $(SIGNOFF) run $(CONFIG_VSQ48) --release --out build/release/vsq48 || status=1; \
 	$(SIGNOFF) run $(CONFIG) --release --out build/release/vsq || status=1; \
 	$(SIGNOFF) run $(CONFIG_REVB) --release --out build/release/vsq-revb || status=1; \
-	$(SIGNOFF) run $(CONFIG_1GHZ) --release --out build/release/vsq-1ghz || status=1; exit $$status
+	$(SIGNOFF) run $(CONFIG_1GHZ) --release --out build/release/vsq-1ghz || status=1; \
+	$(SIGNOFF) run $(CONFIG_M1) --release --out build/release/vsq-m1 || status=1; \
+	$(SIGNOFF) run $(CONFIG_REVB_M1) --release --out build/release/vsq-revb-m1 || status=1; \
+	$(SIGNOFF) run $(CONFIG_1GHZ_M1) --release --out build/release/vsq-1ghz-m1 || status=1; exit $$status
