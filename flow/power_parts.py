@@ -21,7 +21,7 @@ MACRO_GROUPS = [
 PARTS = [name for name, pattern in MACRO_GROUPS] + [
     "other macros", "macro adder", "flops behind a clock gate", "flops on the ungated clock", "clock gates",
     "clock tree, ungated root", "clock tree, ungated leaves", "clock tree, behind gates",
-    "hold buffers", "repair buffers", "port buffers", "inverters", "other logic", "taps and fillers"]
+    "hold buffers", "repair buffers", "port buffers", "inverters", "other logic", "spare cells", "taps and fillers"]
 
 
 def fail(message):
@@ -103,7 +103,9 @@ def classify(design, masters, trace, gate_of):
     parts = {}
     for index, cell in enumerate(design["cells"]):
         name, master = cell["name"], cell["master"]
-        if "BLOCK" in masters[master]["class"]:
+        if name.startswith("spare_"):
+            part = "spare cells"
+        elif "BLOCK" in masters[master]["class"]:
             part = next((part for part, pattern in MACRO_GROUPS if pattern.match(name)), "other macros")
         elif FLOP.match(master):
             part = "flops on the ungated clock" if gate_of[index] is None else "flops behind a clock gate"
@@ -149,7 +151,7 @@ def main():
     except NetlistError as error:
         fail(str(error))
     inputs = input_ports(args.netlist)
-    trace, flops, gates, macro_pins, faults = survey(design, masters, inputs)
+    trace, flops, gates, macro_pins, faults, spares = survey(design, masters, inputs)
     if faults:
         fail(f"the clock tracing of {args.netlist} found {len(faults)} faults, such as: {faults[0]}")
     gate_of = dict(flops)
