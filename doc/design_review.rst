@@ -32,6 +32,15 @@ the frozen RTL to a reviewer with no part in it, who worked the cases through th
 RTL, reran the fix's proof and trace comparison with narrower and wider exclusions,
 and found no fault.
 
+Before a derivative with the store queue at its planned 48 entries was laid
+out, the RTL, the bench and the flow were read for what changes at that size.
+``vsq``, ``vsq_stq`` and ``vsq_search`` were read in full and gave no fault at 48
+or 64 entries: indices are sized by ``$clog2``, pointers wrap by compare at the
+entry count, the blocking report's priority encoder has 64 inputs, and entry e
+sits in data bank e mod 2 at row e/2. The other units were read at their ports
+only, and the bench decides for them. Rows F1 and F2 lie in the bench and F3 in
+the flow.
+
 Each row names the bench run (``test=NAME``), protocol model or flow run that
 exercises the finding. The results are those of the twelve bench runs and the
 two models on the RTL at 32 entries, of the placement runs p1 to p3 and of the
@@ -583,3 +592,54 @@ files; the proof, the bench runs and the four-state runs can.
        meets the case at edge 15649 and passes on both, since its ROB retires
        X before its completion, in 31,876 cycles on release 1.3's RTL and
        22,325 on the patched RTL.
+   * - F1
+     - The bench sets its queue size to 32 as a constant of its own and
+       instantiates the block without an override. Against a 48-entry block,
+       ``test=loads`` holds three rounds of 16 unretired stores, the third in
+       entries 32 to 47, and a query replayed behind one of them names a
+       blocking entry that the bench takes for out of range.
+     - serious for the bench
+     - The derivative's bench is the locked bench with its queue size set by
+       the same rule and from the same make variable as the derivative's RTL
+       (``vsq48/vsq48.mk``), so the two cannot differ.
+     - ``make bench_vsq48_f1``, ``make bench_vsq48``
+     - The 32-entry bench fails ``test=loads`` on the 48-entry RTL with 20
+       errors, the first ``lq0 blocking entry source 0 id 32 out of range``
+       (run y3). The 48-entry copy passes all its runs on the derivative's
+       RTL and final netlist (runs y3 and y4).
+   * - F2
+     - The flush run builds a flush while a store-data beat is held because
+       the queue is full, and opens that case once the elements taken reach
+       the queue size. With the size at 32 against 48 entries the gate opens
+       before the queue is full, and the run's fallback timer (1,000 cycles)
+       can open it without the case, so the run can pass without building it.
+     - minor
+     - The queue size as in F1, and a count printed by the derivative's copy
+       of the bench of the held-beat flushes taken with the beat held before
+       the fallback, which ``make bench_vsq48_flush`` requires above zero.
+     - ``make bench_vsq48_flush``
+     - ``test=flush`` at 48 entries takes 3 of 3 held-beat flushes with the
+       beat held, 54 to 56 cycles after the wait began (run y3). With the
+       gate's threshold put out of reach the count is 0 and the target fails
+       (``tests/cases/vsq48_flush_gate_shut.patch``), while the locked bench's
+       own count of withdrawn beats still reads 9.
+   * - F3
+     - On the grade's placed database the placement stage's own session read
+       +205.0 ps and 18.3 fF on the search path from ``line_hit[4]`` to
+       ``blk_id[2]``, where the same path loaded as the later stages load it
+       read -258.2 ps and 38.7 fF. Placement loaded the SS views in one corner
+       and estimated with the platform's wire RC, without the extraction rules
+       that the later stages read, so timing-driven placement and its repair
+       sized the search's drivers for about half their load.
+     - serious for the flow
+     - Placement loads as the later stages do, both corners and the extraction
+       rules, before its first estimate (``place_timing_views stage``). The
+       shipping layouts keep the old setting by name so that they stay release
+       1.4's; the derivative places with the fix.
+     - ``make place_reading``, ``make test_place_reading``
+     - Run y0: the extraction rules alone make the difference (with them and
+       one corner -258.2 ps, with both corners and no rules +205.0 ps). On the
+       derivative's placed database the placement stage's reading equals the
+       later stages' in slack and in every net's capacitance; on revision A's
+       it differs by 14.8 ps and up to 24% of a net's capacitance, and the
+       comparison fails as it must.

@@ -2093,6 +2093,128 @@ and a few of its nets run between clusters, up to 61 um in revision A, twice the
 pitch's budget. The fixed paths keep over 90 ps of setup slack in every base
 (run v5), so the plan's pitch was not revisited.
 
+48-entry derivative
+===================
+
+``vsq48`` is the block with the store queue at its planned 48 entries, for a core
+with deeper store buffering. Its RTL is release 1.4's fixed RTL (the frozen RTL
+with ``eco/m1/rtl.patch``) with the default of ``SQ_ENTRIES`` in the top set to 48.
+It keeps the ports, the 11 register-file macros, the clocks and the targets of
+revision A, and is laid out in an outline of its own with spare cells from its
+first placement. Make builds its sources in ``build/vsq48/src`` from the
+committed files, and sets the block's and the bench's queue size from the one
+variable ``VSQ48_ENTRIES`` in ``vsq48/vsq48.mk``. Its settings are those of the
+flow with ``vsq48/settings.tcl`` read after them.
+
+Planned size
+------------
+
+The first synthesis gives 69,348 cells, macros included, with 12,598 registers
+(run y1). The 32-entry netlist of release 1.3's RTL has 62,316 cells (62,305
+without macros, as the sign-off counts them) and 11,651 registers, and the same
+fixed RTL at 32 entries synthesizes to 63,116 cells. The 16 further entries cost
+about 390 synthesized cells each, 6,172 of the 6,232 in the store queue and both
+searches. The planned placed size is the synthesized count grown
+by revision A's ratio of placed to synthesized cells (72,265 to 62,316), plus the
+1,368 spare and tie cells::
+
+   69,348 x 72,265 / 62,316 + 1,368 = 81,789 cells
+
+The project's target report holds the derivative's placed count to this figure
+within a tenth. The final layout has 80,011 (run y4).
+
+Floorplan
+---------
+
+The outline is solved from the synthesized netlist as revision A's was, 2:1 with
+the long edges north and south and the core 1.08 um inside the die: 244.08 um by
+122.04 um, 42.9% at the floorplan on the floorplan check's basis (cells, taps and
+macros, no spare cell), against revision A's 42.6%. The pins are revision A's on
+the same edges, in the same order within each interface, at the same shares of
+each edge. A third of the M7 tracks is reserved in 40 stripes, and the power grid
+is revision A's, with the queue banks' M8 pair found by the grid script.
+
+The queue and both searches hold 25,184 cells at placement, against 18,892 in
+revision A. In the first layout with revision A's macro shares (run y1) the
+placer put them east of the bank pair anyway, and the routed repair read +52.1 ps
+at SS. The derivative therefore moves the coalescer row and the bank pair west,
+so that the eastern third of the core holds no macro, and the queue and both
+searches take a band from the south edge to the north edge beside the query
+pins in the south-east and the TLB pins in the east. The sequencer stays under
+the dispatch pins in the north, the extractor and the store table in the west.
+The routed repair then read +73.1 ps (run y2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - macro placement
+     - revision A
+     - vsq48
+   * - coalescer row, centre
+     - 45% of the core width
+     - 38% of the core width
+   * - bank pair, centre of its channel
+     - 45% of the core width, 58% of the core height
+     - 36% of the core width, 60% of the core height
+
+The congestion was expected on M5 and M6 over the queue. Global routing put its
+final overflow, 248 tracks on 202 gcell edges with no edge short of tracks, in the
+pin channels of the western column macros (x 40 to 102 um, y 18 to 36 um), and
+none over the queue. Detailed routing left no violation.
+
+Spare cells
+-----------
+
+The plan of section "Spare cells and metal fixes" holds, with its pitch derived
+again for the derivative's core of 241.92 um by 119.88 um: 9 columns by 4 rows at
+26.88 um by 29.97 um, 36 clusters of the same 34 cells, 1,224 spare cells and 144
+tie cells, 1.7% of the placed cells. The clusters are laid in ahead of the
+netlist's cells (stage ``5_spare``): each cluster's cells are packed into free
+sites in rows of 5.4 um centred on its grid point, taken outward from the point's
+row, and fixed, so that global placement places the logic around them. Where a
+grid point falls on a macro the cluster moves to the nearest free rows, at most
+15.9 um from its point.
+
+Placement timing
+----------------
+
+The derivative places with the later stages' loading, both corners and the
+extraction rules (``place_timing_views stage``, review row F3), so that
+timing-driven placement and its repair see the search's wire load. The shipping
+layouts keep the setting of releases 1.0 to 1.4.
+
+The load-query search's worst setup path at SS, with the fan-out of its 404
+query registers (own nets, and the logic gates that each reaches through its
+buffer tree), from ``make search_path``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - stage
+     - revision A
+     - vsq48
+     - query registers, A and vsq48
+   * - placement
+     - +115.0 ps, 17 cells, depth 13
+     - +30.2 ps, 21 cells, depth 15
+     - fan-out 22 and 48 at most, gates reached 41 and 49 at most
+   * - clock tree
+     - +78.4 ps, 20 cells, depth 15
+     - +66.4 ps, 20 cells, depth 16
+     - the same
+   * - routed
+     - +107.5 ps, 20 cells, depth 16
+     - +90.4 ps, 20 cells, depth 16
+     - the same
+
+Depth counts the path's cells without its buffers and inverters. Revision A's
+figures are read with the later stages' loading on its layouts of release 1.4;
+its own placement stage read +100.2 ps on the path that the later loading reads
+at +115.0 ps.
+
+
 Protocol models
 ===============
 
