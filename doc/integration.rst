@@ -38,14 +38,20 @@ pins, pin orders, outline, supply pins, M7 stripes and scan chains are release
 picoseconds, given with the runs; the figures below that name earlier runs were
 not measured again.
 
+Release 1.5 adds ``vsq48``, a derivative with a 48-entry store queue in an
+outline of its own, for a core with deeper store buffering (section "48-entry
+derivative"). The three shipping layouts of release 1.4 are unchanged.
+
 
 Views
 =====
 
-``make handoff`` writes the views of the three metal revisions of release 1.4
-from their final layouts (stage ``15_m1``). It reads only the final files of each
-build folder and the report of each metal revision's sign-off configuration, and
-it fails when any of them is missing. ``make -f flow/handoff.mk handoff
+``make handoff`` writes the views of the derivative ``vsq48`` from its final layout
+(stage ``13_eco``) and those of the three metal revisions of release 1.4 from
+theirs (stage ``15_m1``). It reads only the final files of each
+build folder and the report of each configuration's sign-off, or of its release
+run where ``make signoff`` kept an earlier sign-off of an unchanged layout, and it
+fails when any of them is missing. ``make -f flow/handoff.mk handoff
 REVISION=a`` without ``METAL=m1`` writes a base's views (stage ``14_spare``) into
 ``handoff`` instead of ``handoff_m1``.
 
@@ -710,6 +716,81 @@ The grade draws 56.8 mW on the workload at TT and 1 GHz, 40.5 mW of it in
 the macros with 1.5 mW each, against 60.8 mW allowed. Its worst static drop is
 6.26 mV (0.89%) on ``VDD`` and 6.28 mV (0.90%) on ``VSS``, within the block's 12.6 mV, over
 the same M9 pins as revision B's.
+
+
+48-entry derivative
+===================
+
+``vsq48`` is the block with a store queue of 48 entries in place of 32, for a
+core with deeper store buffering. It has the same function at the ports, the
+same ports, clocks, port budgets, scan chains, supplies and M7 stripes rule as
+revision A, and its own outline, pins positions and layout. Its module and its
+views carry the name ``vsq``, as the 32-entry block's do, so the core's top level
+tells the two apart by the hand-off folder that it reads (``build/vsq48/handoff``),
+by the outline in the abstract (244.08 um by 122.04 um against revision A's
+235.44 um by 117.72 um) and by the name ``vsq48`` of the sign-off report in that
+folder. A library must hold only one of them. The core's RTL model of the block is
+the derivative's source (``SQ_ENTRIES`` defaults to 48 there) or ``vsq`` with
+``SQ_ENTRIES`` set to 48, and a core bench must size its queue to 48: a bench of
+32 entries fails against the derivative (review row F1).
+
+At the ports the derivative differs from the 32-entry block only in its depth.
+Its queue holds up to 48 elements before store-data beats wait for room, and a
+load query's blocking report from the store queue (``lqN_blk_src`` 0) names
+entries 0 to 47 on the six-bit ``lqN_blk_id``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * -
+     - vsq48
+   * - hand-off folder
+     - ``build/vsq48/handoff``
+   * - final layout
+     - ``build/vsq48/13_eco``
+   * - sign-off configuration
+     - ``signoff/vsq48.toml``
+   * - pin order, compared with
+     - ``doc/pin_order_vsq48.txt``
+   * - die
+     - 244.08 um by 122.04 um, long edges north and south
+
+The folder holds the files of section "Views" under the same names. The pins
+lie on revision A's edges and layers, in revision A's order within each
+interface, and every pin of the 1,324 stands in the same place of that order in
+both files. Their positions follow the derivative's edges at revision A's shares,
+and the ``l1_`` pins follow the column macros, which stand further west, so no
+position is revision A's. The 40 reserved M7 stripes keep the pitch of 6.144 um
+from the west edge.
+
+The views' clock tree paths and clock-to-output arcs, from ``make handoff`` on
+run y4's layout, read as in section "Views":
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure (ps)
+     - FF
+     - TT
+     - SS
+   * - clock tree path, shortest to longest
+     - 132.2 to 183.5
+     - 164.5 to 228.0
+     - 220.2 to 308.3
+   * - ``cmp_valid``
+     - 250.6
+     - 321.8
+     - 447.6
+   * - ``tlb_req_valid``
+     - 256.5
+     - 330.0
+     - 459.1
+
+The workload draws 53.33 mW at TT with the macros at 1.5 mW each, 0.74 mW over
+revision A's base, and the worst static drop is 7.82 mV on VSS with the supplies
+fed over the M9 pin shapes (run y5).
 
 
 Faults E1 and E2 of releases 1.0 to 1.3

@@ -47,9 +47,11 @@ $(error METAL is m1 or empty, not '$(METAL)')
 endif
 
 # The sign-off writes its report under the name given ahead of the configuration's first
-# table, or else under the file's name.
+# table, or else under the file's name. Where make signoff kept an earlier run's sign-off
+# for an unchanged layout, the report of make release stands in.
 SIGNOFF_NAME := $(or $(shell awk -F'"' '/^\[/ {exit} /^name *=/ {print $$2}' $(SIGNOFF_CONFIG) 2>/dev/null),$(basename $(notdir $(SIGNOFF_CONFIG))))
-SIGNOFF_REPORT := build/signoff/$(SIGNOFF_NAME)/report.json
+SIGNOFF_REPORT := $(firstword $(wildcard build/signoff/$(SIGNOFF_NAME)/report.json build/release/$(SIGNOFF_NAME)/report.json) \
+  build/signoff/$(SIGNOFF_NAME)/report.json)
 
 FINAL := $(BUILD_DIR)/$(FINAL_STAGE)
 PIN_ORDER := doc/pin_order_$(REVISION).txt
