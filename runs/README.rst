@@ -561,3 +561,67 @@ this one.
      - 0 (s)
      - as s13
      - as s13
+   * - y0
+     - the grade's placed database of release 1.4, read four ways
+     - placement reading only
+     - +205.0 and -258.2 on one search path (placement and later loading)
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - as s13
+     - as s13
+   * - y1
+     - vsq48, the working tree before 937087b, revision A's macro shares
+     - routed repair (13_eco)
+     - +52.1
+     - 0.0
+     - +8.3
+     - 82 tracks on 79 edges, none short
+     - 0
+     - 80,068
+     - 14,447 with macros (flow)
+   * - y2
+     - vsq48, the same tree, coalescer row and bank pair moved west
+     - routed repair (13_eco)
+     - +73.1
+     - 0.0
+     - +9.3
+     - 248 tracks on 202 edges, none short
+     - 0
+     - 80,011
+     - 14,459 with macros (flow)
+   * - y3
+     - vsq48's bench copy, working tree before ac32106
+     - bench, F1 and F2 targets, sign-off lock, design, bench, coverage and
+       mutants (--only)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - not placed
+   * - y4
+     - vsq48, y2's layout with the spare cells' supplies joined at 5_spare, the
+       flow of 27250b5
+     - own checks and whole sign-off; SIGNOFF FAIL on the record check alone
+       (no row without --record)
+     - +84.7 (s)
+     - 0.0 (s)
+     - +8.9 (s)
+     - as y2
+     - 0 (s)
+     - 80,011
+     - 11,761 (s)
+   * - y5
+     - clean checkout of e720bad, the locked folder beside the clone
+     - make signoff with --record: the six shipping layouts equal to s13's,
+       vsq48's own checks and whole sign-off, SIGNOFF PASS
+     - +84.7 (s)
+     - 0.0 (s)
+     - +8.9 (s)
+     - as y2
+     - 0 (s)
+     - 80,011
+     - 11,761 (s)

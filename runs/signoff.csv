@@ -125,3 +125,25 @@ vsq-revb-m1,setup_slack_ns,0.033542
 vsq-revb-m1,synth_cells,63105
 vsq-revb-m1,timed_endpoints,63024
 vsq-revb-m1,wire_length_um,516072
+vsq48,bench_cycles,1652
+vsq48,bench_elements_per_cycle,2
+vsq48,bench_held_beat_gated,3
+vsq48,bench_l1_lines_per_cycle,1
+vsq48,bench_seg3_elements_per_cycle,2
+vsq48,bench_seg4x8_cycles,16
+vsq48,bench_seg8_elements_per_cycle,2
+vsq48,bench_seg8_scattered_elements_per_cycle,2
+vsq48,bench_workload_end_ns,1799
+vsq48,bench_workload_start_ns,66
+vsq48,cell_area_um2,11761.2
+vsq48,core_area_um2,29001.4
+vsq48,die_area_um2,29787.5
+vsq48,excepted_endpoints,0
+vsq48,exceptions,1
+vsq48,hold_slack_ns,0.008883
+vsq48,period_ns,1.111
+vsq48,power_mw,53.3314
+vsq48,setup_slack_ns,0.084735
+vsq48,synth_cells,69337
+vsq48,timed_endpoints,67815
+vsq48,wire_length_um,611761
