@@ -15,6 +15,8 @@ buffered, sized and given SLVT cells where its paths need them, closed at
 Since release 1.4 every shipping layout carries spare cells in its base layers,
 and the three ship as metal revisions that fix two faults of releases 1.0 to 1.3
 (E1 and E2) on those spare cells, in metal only.
+Release 1.5 adds `vsq48`, a derivative with the store queue at 48 entries in an
+outline of its own, signed off at 900 MHz for a core with deeper store buffering.
 
 ![revision A, metal revision](doc/vsq_layout.png)
 
@@ -31,6 +33,75 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and cycle-level
 behaviour [doc/interface.rst](doc/interface.rst), the review of the plan
 [doc/design_review.rst](doc/design_review.rst), and the notes for the core's top
 level [doc/integration.rst](doc/integration.rst).
+
+## Release 1.5
+
+Release 1.5 adds `vsq48`, a derivative with the store queue at its planned 48
+entries for a core with deeper store buffering, laid out as a new tapeout in an
+outline of its own and signed off at 900 MHz. Revisions A and B, the 1 GHz grade,
+their bases and metal revisions stay release 1.4's layouts byte for byte.
+
+![vsq48](doc/vsq48_layout.png)
+
+The derivative's final layout (run y5): the coalescer row and the bank pair
+moved west, so that the eastern third holds the 48-entry queue and both searches
+from the south edge to the north, the 36 spare clusters in red, the reserved M7
+stripes hatched and the pins of each interface along the edges (`make
+floorplan_picture PICTURE_DEF=build/vsq48/13_eco.def PICTURE_FIX=`).
+
+- Sources. The derivative's RTL is release 1.4's fixed RTL with the top's
+  `SQ_ENTRIES` at 48, and its bench the locked bench with E1's and E2's runs and
+  its queue size at 48, both made by `vsq48/vsq48.mk` from one variable. The
+  32-entry bench fails `test=loads` on the 48-entry RTL (review row F1), and
+  `test=flush` builds its held-beat case at 48 entries, 3 times of 3 (row F2,
+  run y3). No RTL change was needed for 48 entries.
+- Placement timing. Placement read the search at about half its wire load,
+  because it estimated without the extraction rules that the later stages read
+  (review row F3, run y0: +205.0 ps against -258.2 ps on one path of the grade's
+  placed database). The derivative places with the later stages' loading; the
+  shipping layouts keep the old setting so as not to move.
+- Layout. 69,348 cells at the first synthesis against 62,316 at 32 entries
+  (run y1), a 244.08 by 122.04 um die at 42.9%, revision A's ports, pins and pin
+  order per interface, the M7 third for the core, power on M8 and M9, 16 scan
+  chains, 191 clock gates, and 36 spare clusters laid in ahead of placement on the
+  derivative's own 26.9 by 30.0 um grid. With revision A's macro shares the routed
+  repair read +52.1 ps (run y1); with the coalescer row and the bank pair moved
+  west, +73.1 ps (runs y2 and y4).
+- Sign-off. `make signoff` from a clean checkout of e720bad with `--record` (run
+  y5) rebuilt the six shipping layouts equal to run s13's, and built and signed
+  off the derivative: SIGNOFF PASS, 28 checks, every own check passed.
+
+| target | specification | vsq48 (y5) | revision A base (s13) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 28 checks (y5) | PASS, 29 checks |
+| core clock, setup at SS | at least +30 ps at 1,111 ps, 33 ps uncertainty, 5% OCV | +84.7 ps | +41.9 ps |
+| hold at FF | 8 ps uncertainty | +8.9 ps | +8.6 ps |
+| scan shift clock, setup at SS | 10 ns | +4.49 ns | +4.45 ns |
+| port budgets | every interface | met (sign-off slack and port skew) | met |
+| worst static drop per rail, macros at 1.5 mW | at most 12.6 mV, 1.8% of 0.7 V | 7.82 mV VSS (1.12%), 6.85 mV VDD | 9.58 mV VSS |
+| SLVT share (own) | at most 25% | 0% | 0% |
+| DRC, LVS | clean | clean | clean |
+| equivalence | final netlist equal to the derivative's RTL | equal (sign-off and own proof) | equal |
+| throughput, workload; four-field store | at least 1.95 elements a cycle; at most 16 cycles | 2.000; 16 | 2.000; 16 |
+| bench runs | the twelve locked runs at 48 entries, E1's and E2's | 12 of 12 (sign-off); 15 of 15 on the RTL and on the final netlist (own, with `test=loads_entries`) | 12 of 12 |
+| coverage, mutants | sign-off bars | lines 99.8%, branches 99.4%, mutants 28 of 30 (27 by the locked runs) | 27 of 30 |
+| die | 2:1 at 43% of this netlist | 244.08 x 122.04 um, 29,788 um2 (goal) | 235.44 x 117.72 um, 27,716 um2 |
+| utilization at floorplan; final (own) | 43% | 42.9%; 49.9% | 42.6%; 49.9% |
+| synthesized cells; placed cells (own) | planned 81,789 placed, within a tenth | 69,337 without macros; 80,011 | 62,305; 73,481 |
+| spare cells | 1 to 2% of the placed cells, on a grid | 1,224 in 36 clusters and 144 tie cells (1.7%) | 1,088 in 32 clusters and 128 tie cells |
+| power on the workload, typical corner | reported | 53.33 mW (macros 38.21) | 52.59 mW (macros 38.19) |
+| flops behind a clock gate (own) | | 10,425 of 12,598 (82.8%), 191 gates | 9,545 of 11,651 (81.9%), 175 gates |
+| hold buffers (own power split) | | 4,855 | 5,501 |
+| clock insertion delay over every sink, SS (own) | | 259.9 to 335.2 ps, mean 269.1 | 254.4 to 316.1 ps, mean 276.5 |
+| clock skew over every sink, SS and FF (own) | | 75.3 ps, 45.9 ps | 61.6 ps, 31.7 ps |
+| load-query search, routed (own) | | +90.4 ps, 20 cells, depth 16 | +107.5 ps, 20 cells, depth 16 |
+
+The power split by part (`make power_parts` on each sign-off report) puts the
+derivative's 0.74 mW rise over revision A's base in the logic and flops of the
+larger queue: other logic 3.13 against 2.79 mW, inverters 0.90 against 0.83,
+flops 5.67 against 5.54, clock tree 2.79 against 2.63; the macros draw the same.
+The worst setup path at SS is in the coalescer (`in_head_q[0]` to
+`slot_line_q[37]`), and the search keeps +90.4 ps.
 
 ## Release 1.4
 
@@ -270,6 +341,15 @@ A1).
 
 ## Status
 
+Release 1.5 adds the 48-entry derivative. `make signoff` ran from a clean
+checkout of e720bad with `--record` and the locked folder beside the clone (run
+y5): the six shipping layouts rebuilt equal to run s13's digests (`make
+check_layouts`), so run s13's sign-offs stand for them, and the derivative gave
+SIGNOFF PASS (28 checks) with every own check passed: the floorplan and
+placement checks, its final netlist proved equal to its RTL, the scan shift
+through all 16 chains, the reset X simulations, the target report, the gating
+share and its fifteen bench runs on the final netlist. `make release` follows in the same clone (run y6).
+
 Release 1.4 is commit a50ac76, tagged `v1.4`, which holds run s13's records. Run
 s13 built the three bases from a clean checkout of 1301813, and the three metal
 revisions in the same clone updated to 0c985f2, whose changes since 1301813 touch
@@ -347,6 +427,34 @@ masks (commit 3653770). Release 1.3 changes no RTL.
 
 Open items and known limits:
 
+- The shipping layouts keep the placement setting of releases 1.0 to 1.4, so
+  their placement stage estimated wires without the extraction rules and read
+  the search at about half its wire load (review row F3, run y0). Their later
+  stages and the sign-off read with the rules; placing them again would move
+  layouts that ship. `make test_place_reading` shows revision A's placed
+  database failing the comparison.
+- In the derivative six register-file clock pins arrive 25 to 35 ps after the
+  others, because their gates share one feed buffer 15 to 30 um away once the
+  tree script moves each gate up to its leaf buffer's feed. The skew over every
+  sink is 75.3 ps at SS against revision A's 61.6 ps; the sign-off's clock
+  checks pass (port skew 30.7 ps of 55.6 allowed, clock slew 43.4 of 60 ps).
+  This was not balanced further.
+- The derivative's final global-route overflow lies in the pin channels of the
+  western column macros, not over the queue where the plan expected it; it
+  routes clean.
+- tool: the derivative's further bench (E1's and E2's runs and
+  `test=loads_entries`) is not run by the sign-off's bench and gatesim checks,
+  and counts for coverage and mutants but not at a release, where the mutant
+  figure is 27 of 30 against the bar of 85%. The tool row in `signoff/pending`
+  covers it; `make bench_vsq48` and `make bench_vsq48_netlist` run all fifteen.
+- The locked `test=loads` run meets every tag index in every entry only at 32
+  entries (each entry meets 8 or 9 of the 16 at 48), which left a tag-compare
+  mutant alive on the derivative; `test=loads_entries` in the derivative's copy of
+  the bench covers it. F2's check rests on a count that only the derivative's
+  copy prints.
+- For 48 entries, `vsq`, `vsq_stq` and `vsq_search` were read in full; the other
+  units were read at their ports only, and the bench decides for them.
+
 - The release bars (`make release`) were run on the three metal revisions only
   (run s14, SIGNOFF PASS for each); the call was stopped before the bases, which
   passed their whole sign-offs in s13 but were not judged at the release bars
@@ -410,10 +518,10 @@ miter proof, and `rumur` (Debian package) for the protocol models. `FLOW_HOME` m
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the twelve bench runs in the team simulator's four-state mode (`make bench_sim`), the flow through global placement with its placement and floorplan checks, the equivalence proofs of the placed netlist against the RTL and of the RTL against release 1.1's, the early sign-off on the placed layout with the 900 MHz constraints and again with the 1 GHz grade's (lock, SDC, constrained endpoints, exceptions, taps), the own checks against their planted bad cases (`make test_checks` also plants bad cases for the equivalence, scan and reset X checks, outside CI), and the metal fix's checks (`make ci_m1`): the fourteen runs on the patched RTL, the two new runs failing on the frozen RTL, the locked runs traced on both RTLs, the fix's miter proof, each with its planted bad case, the lock and design checks of the three metal configurations, and the bench check and early sign-off of revision A's |
-| `make signoff` | revision A from synthesis to its spare-cell base, its GDS and views, its own checks and whole sign-off; revision B by its ECO on revision A's final database and its base, likewise; the 1 GHz grade likewise; then each metal revision's fix on its base, its own checks (its netlist against the patched RTL, the scan chains, the targets, the two new runs on its netlist, and on revision A the fix tool's planted cases) and whole sign-off |
-| `make release` | the sign-off's release bars on the three bases and the three metal revisions, after `make signoff` |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and sign-off report of each metal revision, whose pin order must equal the committed one of its outline |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the twelve bench runs in the team simulator's four-state mode (`make bench_sim`), the flow through global placement with its placement and floorplan checks, the equivalence proofs of the placed netlist against the RTL and of the RTL against release 1.1's, the early sign-off on the placed layout with the 900 MHz constraints and again with the 1 GHz grade's (lock, SDC, constrained endpoints, exceptions, taps), the own checks against their planted bad cases (`make test_checks` also plants bad cases for the equivalence, scan and reset X checks, outside CI), and the metal fix's checks (`make ci_m1`): the fourteen runs on the patched RTL, the two new runs failing on the frozen RTL, the locked runs traced on both RTLs, the fix's miter proof, each with its planted bad case, the lock and design checks of the three metal configurations, and the bench check and early sign-off of revision A's; and the derivative's checks (`make ci_vsq48`): its fifteen runs on its RTL, the 32-entry bench failing on it, its held-beat flush case, each with its planted bad case, its configuration through the lock, design and bench checks, and the early sign-off on its placed layout; with the placement reading's and the layout digests' planted cases among the own checks |
+| `make signoff` | the six shipping layouts from synthesis (`make layouts`), compared with run s13's digests (`make check_layouts`); where all six equal them, run s13's sign-offs stand, and otherwise each is signed off again: revision A, revision B by its ECO on revision A's final database, the grade likewise, each base's own checks and whole sign-off, then each metal revision's fix, own checks (its netlist against the patched RTL, the scan chains, the targets, the two new runs on its netlist, and on revision A the fix tool's planted cases) and whole sign-off; then the derivative `vsq48` from synthesis, its own checks (`make checks_vsq48`) and whole sign-off |
+| `make release` | the sign-off's release bars on the derivative, the three bases and the three metal revisions, in that order, after `make signoff` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and sign-off report of the derivative and of each metal revision, whose pin order must equal the committed one of its outline |
 | `make model` | the two protocol models (outside CI) |
 | `make -f flow/flow.mk <stage>` | one stage of revision A: synth, floorplan, pins, grid, scan, place, dplace, cts, groute, route, final, eco, views |
 | `make revb` | revision B's stages (`eco/eco.mk`) |
@@ -435,6 +543,12 @@ miter proof, and `rumur` (Debian package) for the protocol models. `FLOW_HOME` m
 | `make bench_m1`, `make bench_m1_frozen`, `make bench_m1_netlist NETLIST=V M1_EXPECT=pass\|fail` | the fourteen runs on the patched RTL; the two new runs on the frozen RTL, expected to fail; the two on a gate netlist |
 | `make m1_traces`, `make m1_fix_proof` | the twelve locked runs traced port by port on both RTLs; the miter proof of the two RTLs outside the two cases |
 | `make checks_m1_a`, `make checks_m1_b`, `make checks_m1_1ghz` | a metal revision's own checks |
+| `make vsq48_sources`, `make vsq48_layout` | the derivative's sources (`build/vsq48/src`), and its stages from synthesis to the routed repair (`vsq48/vsq48.mk`) |
+| `make checks_vsq48`, `make signoff_vsq48` | the derivative's own checks (floorplan, placement constraints, equivalence with its RTL, scan shift, reset X, targets, gating share, its fifteen runs on the final netlist), and those with its whole sign-off |
+| `make bench_vsq48`, `make bench_vsq48_netlist NETLIST=V`, `make bench_vsq48_f1`, `make bench_vsq48_flush` | the derivative's fifteen runs on its RTL or a netlist; the 32-entry bench failing on the 48-entry RTL (row F1); the held-beat flush case built at 48 entries (row F2) |
+| `make place_reading BUILD_DIR=D` | the placement stage's reading of the worst search path against the later stages' on one placed database (row F3) |
+| `make search_path PATHS_STAGE=S` | the search's worst path, its depth and the query registers' fan-out on stage S |
+| `make layouts`, `make check_layouts` | the six shipping layouts without their checks, and their DEFs and netlists against run s13's digests |
 
 `build/` is a local link to a cache folder and is never committed. Each stage
 saves its database there and reruns only when the content of an input changes.
@@ -450,8 +564,9 @@ saves its database there and reruns only when the content of an input changes.
 | `flow/` | revision A's flow stages and settings, the spare-cell stage and plan, floorplan and pin scripts, hand-off rules, the own checks |
 | `eco/` | revision B: the scripted ECO on revision A's final database; `eco/m1/`: the metal fix of release 1.4, its patches to copies of the RTL and bench, its mapping, route and comparison scripts |
 | `grade/` | the 1 GHz grade: its settings over the flow's and its make rules |
+| `vsq48/` | the 48-entry derivative: its settings over the flow's, make rules for its sources, layout and checks, its design file and the bench patch of its further runs |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | the locked limits, the sign-off configurations of the three bases and the three metal revisions, the target report |
+| `signoff/` | the locked limits, the sign-off configurations of the three bases, the three metal revisions and the derivative, the pending list, the target report |
 | `doc/` | specification, interface, design review, integration notes, pin orders, pictures |
-| `runs/` | the runs table and a record of each run that decided something |
+| `runs/` | the runs table, a record of each run that decided something, and the digests of run s13's shipping layouts |
 | `tests/cases/` | the planted bad inputs of the own checks |
