@@ -218,8 +218,10 @@ test_pin_order:
 	$(MAKE) -f flow/handoff.mk test_pin_order
 
 # the release bars on the 48-entry derivative, the three bases and the three metal
-# revisions, after make signoff; each report goes to build/release
-release:
+# revisions, after make signoff; each report goes to build/release. The metal
+# configurations read the patched sources and their synthesis, which make signoff
+# builds only when it signs the metal revisions off again.
+release: m1_sources m1_synth vsq48_sources
 	status=0; $(SIGNOFF) run $(CONFIG_VSQ48) --release --out build/release/vsq48 || status=1; \
 	$(SIGNOFF) run $(CONFIG) --release --out build/release/vsq || status=1; \
 	$(SIGNOFF) run $(CONFIG_REVB) --release --out build/release/vsq-revb || status=1; \
