@@ -625,3 +625,31 @@ this one.
      - 0 (s)
      - 80,011
      - 11,761 (s)
+   * - y6
+     - y5's clone updated to 7af8c29, then to bfc4cc9; the locked folder
+       beside it
+     - make release: SIGNOFF PASS for vsq48 (29) and the three bases (30
+       each); the metal revisions failed for want of the patched sources, then
+       after make m1_sources m1_synth at bfc4cc9 SIGNOFF PASS for the three (30
+       each)
+     - as y5 and s13 (s)
+     - 0.0 (s)
+     - as y5 and s13 (s)
+     - as y5 and s13
+     - 0 (s)
+     - as y5 and s13
+     - as y5 and s13
+   * - y7
+     - clean checkout of bfc4cc9 on an empty build folder, the locked folder
+       beside the clone
+     - make signoff without --record (six shipping layouts equal to s13's;
+       vsq48 SIGNOFF PASS, 29, the record check against y5's row), make
+       release (SIGNOFF PASS for all seven), make handoff (four pin orders
+       equal to the committed ones)
+     - as y5 and s13 (s)
+     - 0.0 (s)
+     - as y5 and s13 (s)
+     - as y5 and s13
+     - 0 (s)
+     - as y5 and s13
+     - as y5 and s13

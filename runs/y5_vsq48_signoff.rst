@@ -1,4 +1,4 @@
-Runs y4 to y6: sign-off and release of the 48-entry derivative
+Runs y4 to y7: sign-off and release of the 48-entry derivative
 ===============================================================
 
 Run y4 signed off the derivative in the working folder, with its own checks
@@ -108,3 +108,74 @@ Power by part
 The rise of 0.74 mW is the larger queue's logic, flops and tree; the macros draw
 the same. Revision A's split comes from run s13's report of its base, which the
 script now reads with the spare cells as a part of their own.
+
+Release bars (y6)
+-----------------
+
+``make release`` ran in y5's clone, updated to 7af8c29 (documents only since
+e720bad), with the locked folder beside it, the derivative first and then the
+three bases, whose release bars release 1.4 had not run::
+
+   SIGNOFF PASS vsq48: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vsq: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vsq-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vsq-1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At the release bars the derivative's mutants count by the locked runs alone, 27
+of 30 (90%, bar 85%), and its line and branch coverage 99.6% and 99.2%. The same
+call then failed the metal revisions of revisions A and B, and was stopped in the
+grade's, for want of the patched sources and their synthesis that their
+configurations read::
+
+   SIGNOFF FAIL vsq-m1 (not signed off): 17 passed; failed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, macros, power, ir, goals, record; ...
+     fail files: 11 named files do not exist: build/m1/src/rtl/vsq_clock_gate.sv, ...
+
+``make signoff`` builds those files only when it signs the metal revisions off
+again, and y5 kept run s13's sign-offs. ``make release`` now builds them first
+(commit bfc4cc9). In the same clone, updated to bfc4cc9, ``make m1_sources
+m1_synth`` and the release target's three sign-off commands for the metal
+revisions then gave SIGNOFF PASS for the metal revisions of revision A
+(``vsq-m1``), revision B (``vsq-revb-m1``) and the grade (``vsq-1ghz-m1``), 30
+checks passed each, and the call's exit status 0. That log was not kept, so
+its lines are not quoted here; run y7 repeats the whole release target in one
+call on a fresh build folder.
+
+Run y7: make signoff, make release and make handoff on a fresh build folder
+---------------------------------------------------------------------------
+
+Run y7 is a clean checkout of bfc4cc9 on an empty build folder, eight threads,
+the locked folder beside the clone, with ``make signoff`` (without
+``--record``, so that the record check compares the derivative's figures with
+run y5's row), then ``make release`` and ``make handoff`` in the same clone.
+``make signoff`` took 30 minutes, ``make release`` 2 hours 8 minutes and
+``make handoff`` under a minute, each with exit status 0::
+
+   check_layouts: PASS, the six shipping layouts equal runs/s13_layouts.sha256 byte for byte
+   make signoff: the six shipping layouts equal run s13's, whose sign-offs stand for them
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS vsq48: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   SIGNOFF PASS vsq48: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vsq: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vsq-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vsq-1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vsq-m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vsq-revb-m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vsq-1ghz-m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   pin order: equal to doc/pin_order_vsq48.txt
+   pin order: equal to doc/pin_order_a.txt
+   pin order: equal to doc/pin_order_b.txt
+   pin order: equal to doc/pin_order_b.txt
+
+The first four lines are ``make signoff``'s, the next seven ``make release``'s
+in its order, the last four ``make handoff``'s (the derivative, then the metal
+revisions of revision A, revision B and the grade). The derivative's own checks
+passed as in y5 (placement, equivalence, scan shift of 12,874 bits through 16
+chains, reset X simulations, targets, gating share, the fifteen runs on its
+final netlist), and its figures equal y5's: setup +84.7 ps, hold +8.9 ps,
+53.331 mW, 69,337 synthesized cells. The release bars judge the derivative's
+mutants by the locked runs alone (27 of 30 in y6) and pass. The tool row of
+``signoff/pending`` was tried again with the sign-off command of this machine
+(version 1.6d): its bench check still takes twelve runs at most and runs no
+further bench, so the row stays.

@@ -69,7 +69,9 @@ floorplan_picture PICTURE_DEF=build/vsq48/13_eco.def PICTURE_FIX=`).
   west, +73.1 ps (runs y2 and y4).
 - Sign-off. `make signoff` from a clean checkout of e720bad with `--record` (run
   y5) rebuilt the six shipping layouts equal to run s13's, and built and signed
-  off the derivative: SIGNOFF PASS, 28 checks, every own check passed.
+  off the derivative: SIGNOFF PASS, 28 checks, every own check passed. Its
+  release bars passed with 29 checks (runs y6 and y7), and so did those of the
+  three bases and the three metal revisions (30 each, run y7).
 
 | target | specification | vsq48 (y5, e720bad) | revision A base (s13) |
 |---|---|---|---|
@@ -348,7 +350,23 @@ check_layouts`), so run s13's sign-offs stand for them, and the derivative gave
 SIGNOFF PASS (28 checks) with every own check passed: the floorplan and
 placement checks, its final netlist proved equal to its RTL, the scan shift
 through all 16 chains, the reset X simulations, the target report, the gating
-share and its fifteen bench runs on the final netlist. `make release` follows in the same clone (run y6).
+share and its fifteen bench runs on the final netlist. `make release` then ran
+in the same clone (run y6): SIGNOFF PASS for the derivative (29 checks, the lock
+and record checks included) and for the three bases (30 each), whose release
+bars release 1.4 had not run. The same call failed the metal revisions, whose
+configurations read the patched sources and their synthesis, which `make
+signoff` builds only when it signs them off again; `make release` now builds
+them first (commit bfc4cc9), and the three metal revisions then gave SIGNOFF PASS
+(30 checks each). Run y7 repeated it all on a clean checkout of bfc4cc9 with an
+empty build folder: `make signoff` (30 minutes; the six shipping layouts equal
+to run s13's, the derivative SIGNOFF PASS with 29 checks, its record check
+against run y5's row), `make release` in one call (2 hours 8 minutes; SIGNOFF
+PASS for all seven configurations: the derivative 29 checks, the others 30) and
+`make handoff`, whose four pin orders equal the committed files
+(`doc/pin_order_vsq48.txt`, `doc/pin_order_a.txt`, and `doc/pin_order_b.txt`
+for revision B and the grade). CI (`.ci/run`) passed on clean clones of 7af8c29
+and bfc4cc9 in 20 minutes each; it runs the derivative's fifteen runs on its
+RTL and its configuration through the lock check and an early sign-off.
 
 Release 1.4 is commit a50ac76, tagged `v1.4`, which holds run s13's records. Run
 s13 built the three bases from a clean checkout of 1301813, and the three metal
