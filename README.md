@@ -343,7 +343,11 @@ A1).
 
 ## Status
 
-Release 1.5 adds the 48-entry derivative. `make signoff` ran from a clean
+Release 1.5 is commit 158337a, tagged `v1.5`, which holds the records of runs y0
+to y7; its layouts and figures come from commit e720bad (run y5), and the
+commits after it change documents, run records and the release target's order of
+building (bfc4cc9), which no layout stage reads. Release 1.5 adds the 48-entry
+derivative. `make signoff` ran from a clean
 checkout of e720bad with `--record` and the locked folder beside the clone (run
 y5): the six shipping layouts rebuilt equal to run s13's digests (`make
 check_layouts`), so run s13's sign-offs stand for them, and the derivative gave
