@@ -369,7 +369,8 @@ PASS for all seven configurations: the derivative 29 checks, the others 30) and
 `make handoff`, whose four pin orders equal the committed files
 (`doc/pin_order_vsq48.txt`, `doc/pin_order_a.txt`, and `doc/pin_order_b.txt`
 for revision B and the grade). CI (`.ci/run`) passed on clean clones of 7af8c29
-and bfc4cc9 in 20 minutes each; it runs the derivative's fifteen runs on its
+and bfc4cc9 in 20 minutes each, and of 6c65e0b in 16 minutes with no locked
+folder beside it; it runs the derivative's fifteen runs on its
 RTL and its configuration through the lock check and an early sign-off.
 
 Release 1.4 is commit a50ac76, tagged `v1.4`, which holds run s13's records. Run
