@@ -174,8 +174,9 @@ revisions of revision A, revision B and the grade). The derivative's own checks
 passed as in y5 (placement, equivalence, scan shift of 12,874 bits through 16
 chains, reset X simulations, targets, gating share, the fifteen runs on its
 final netlist), and its figures equal y5's: setup +84.7 ps, hold +8.9 ps,
-53.331 mW, 69,337 synthesized cells. The release bars judge the derivative's
-mutants by the locked runs alone (27 of 30 in y6) and pass. The tool row of
+53.331 mW, 69,337 synthesized cells. At the release bars the derivative's
+mutants count by the locked runs alone: 27 of 30 (90%, bar 85%) and 20 of 20 in
+control logic, lines 99.6% and branches 99.2%, as in y6. The tool row of
 ``signoff/pending`` was tried again with the sign-off command of this machine
 (version 1.6d): its bench check still takes twelve runs at most and runs no
 further bench, so the row stays.
