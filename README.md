@@ -371,8 +371,9 @@ PASS for all seven configurations: the derivative 29 checks, the others 30) and
 for revision B and the grade). CI (`.ci/run`) passed on clean clones of 7af8c29
 and bfc4cc9 in 20 minutes each, and of 6c65e0b in 16 minutes with no locked
 folder beside it; it runs the derivative's fifteen runs on its
-RTL and its configuration through the design, bench, coverage and mutant checks
-and an early sign-off. Without the locked folder the lock check has nothing to
+RTL and its configuration through the lock, design and bench checks and an
+early sign-off on its placed layout (coverage and mutants of the derivative run
+only in the whole sign-off). Without the locked folder the lock check has nothing to
 compare in CI (N/A); it compared in runs y5 to y7.
 
 Release 1.4 is commit a50ac76, tagged `v1.4`, which holds run s13's records. Run
