@@ -12,6 +12,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+if {$eco_power_recovery} {
+  repair_timing -recover_power 100 -setup_margin $recovery_margin
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 keep_port_buffers
 detailed_placement

@@ -99,7 +99,7 @@ $(BUILD_DIR)/place.png: $(call hashes,$(BUILD_DIR)/6_place.odb flow/picture.tcl)
 $(BUILD_DIR)/7_dplace.odb: $(call hashes,$(BUILD_DIR)/6_place.odb flow/dplace.tcl $(STAGE_COMMON))
 	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/dplace.tcl,dplace)
 
-$(BUILD_DIR)/8_cts.odb: $(call hashes,$(BUILD_DIR)/7_dplace.odb flow/cts.tcl flow/scan_reorder.tcl $(STAGE_COMMON))
+$(BUILD_DIR)/8_cts.odb: $(call hashes,$(BUILD_DIR)/7_dplace.odb flow/cts.tcl flow/gate_feeds.tcl flow/scan_reorder.tcl $(STAGE_COMMON))
 	$(call timed,$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/cts.tcl,cts)
 
 $(BUILD_DIR)/9_groute.odb: $(call hashes,$(BUILD_DIR)/8_cts.odb flow/groute.tcl $(STAGE_COMMON))

@@ -62,6 +62,10 @@ set place_setup_margin 20
 # clock tree
 set macro_clock_pins {rclk wclk}
 set macro_gate_cell ICGx5_ASAP7_75t_L
+# where the macro clock gates sit before the tree (placed or pin), and how the gates are
+# hung on the tree after it (leaf, on the feed of their own leaf, or arrival)
+set macro_gate_site placed
+set gate_feeds leaf
 set clock_max_skew 30
 set clock_max_slew 50
 set clock_cluster_size 24
@@ -70,6 +74,7 @@ set hold_margin 0
 
 # global and detailed route
 set route_setup_margin 5
+set route_hold_margin 0
 set route_calls 3
 set macro_route_layers {M5 M6}
 set macro_route_adjustment 0.3
@@ -85,4 +90,5 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # kept is the target itself, with no allowance either way.
 set recovery_margin 30
 set eco_setup_margin 0
+set eco_power_recovery 0
 set eco_hold_margin 2

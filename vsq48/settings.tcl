@@ -10,3 +10,32 @@ set bank_channel_centre {0.36 0.60}
 
 # placement
 set place_timing_views stage
+
+# clock tree
+# Each macro's clock gates sit beside its clock pins and hang on the tree buffer whose
+# arrival brings the macro pins 5 ps ahead of the registers' mean, within 30 um and two
+# gates a buffer. A gate that misses by over 6 ps tries the 16 best-ranked buffers in
+# place.
+set macro_gate_site pin
+set gate_feeds arrival
+set macro_gate_reach 30
+set macro_gate_wire_cost 0.5
+set macro_gates_per_feed 2
+set macro_clock_advance 5
+set macro_clock_tolerance 6
+set macro_feed_trials 16
+set macro_trial_reach 30
+
+# global route
+# The repair on global routes pads no end that meets hold (a margin just under zero);
+# the routed repair sets the final margin on extracted wires.
+set route_hold_margin -0.5
+# The write data of the coalescer's columns crosses the macro row on M6 at the height
+# of the data pins, so M6 keeps its full capacity over the macros.
+set macro_route_layers {M5}
+
+# routed repair
+# Setup slack above the target and a 5 ps allowance for sign-off's extraction goes back
+# to power before the hold repair.
+set eco_power_recovery 1
+set recovery_margin 35
