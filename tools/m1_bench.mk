@@ -16,21 +16,25 @@ verdict=$$(grep -h '^BENCH ' $$dir/sim.log | tail -1); \
 figure=$$(grep -h '^FIGURE cycles' $$dir/sim.log | tail -1)
 endef
 
-# the fourteen runs on the patched copy: the twelve of the metal configurations'
-# design.json, which the sign-off's bench check takes, and the two of their further bench
+# the sixteen runs on the patched RTL: the twelve of the metal configurations'
+# design.json, which the sign-off's bench check takes, and the two of their further
+# bench, on the patched copy, then the long-vector and field-overlap runs on a bench copy
+# of their own, since the metal configurations' sign-off reads the patched copy as it stands
 
 M1_DESIGN_JSON := eco/m1/design.json
 M1_EXTRA_RUNS := $(M1_NEW_RUNS)
+M1_LONG_RUNS := +test=long_vector +test=field_overlap
 
-bench_m1: $(M1_SRC)/patched.txt $(CELL_DIR)/cells.f $(M1_DESIGN_JSON)
+bench_m1: $(M1_SRC)/patched.txt $(M1_BENCH_ROOT)/long/patched.txt $(CELL_DIR)/cells.f $(M1_DESIGN_JSON)
 	@rm -rf $(M1_BENCH_ROOT)/m1 && mkdir -p $(M1_BENCH_ROOT)/m1
 	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"] + sys.argv[2:]))' \
-	  $(M1_DESIGN_JSON) $(M1_EXTRA_RUNS) > $(M1_BENCH_ROOT)/m1/runs.txt
-	@test $$(sort -u $(M1_BENCH_ROOT)/m1/runs.txt | wc -l) -eq 14 \
-	  || { echo "bench_m1: FAIL, $(M1_DESIGN_JSON) and the two new runs give no fourteen distinct runs"; exit 1; }
+	  $(M1_DESIGN_JSON) $(M1_EXTRA_RUNS) $(M1_LONG_RUNS) > $(M1_BENCH_ROOT)/m1/runs.txt
+	@test $$(sort -u $(M1_BENCH_ROOT)/m1/runs.txt | wc -l) -eq 16 \
+	  || { echo "bench_m1: FAIL, $(M1_DESIGN_JSON), the two new runs and the two long-vector runs give no sixteen distinct runs"; exit 1; }
 	@status=0; count=0; while read -r args; do \
-	  count=$$((count + 1)); dir=$(M1_BENCH_ROOT)/m1/run$$count; \
-	  $(call m1_sim,$(abspath $(M1_RTL_FILES) $(M1_BENCH_FILES)),$(M1_RTL_SECONDS)); \
+	  count=$$((count + 1)); dir=$(M1_BENCH_ROOT)/m1/run$$count; bench="$(abspath $(M1_BENCH_FILES))"; \
+	  case " $(M1_LONG_RUNS) " in *" $$args "*) bench="$(M1_LONG_COPY)";; esac; \
+	  $(call m1_sim,$(abspath $(M1_RTL_FILES)) $$bench,$(M1_RTL_SECONDS)); \
 	  if [ $$code -ne 0 ] || ! echo "$$verdict" | grep -q '^BENCH PASS'; then status=1; fi; \
 	  echo "bench_m1: $$args: $${verdict:-no verdict, exit $$code} ($${figure:-no cycle count}, $$seconds s)"; \
 	done < $(M1_BENCH_ROOT)/m1/runs.txt; \
@@ -51,6 +55,19 @@ $(M1_BENCH_ROOT)/src/patched.txt: $(BENCH_FILES) $(M1_BENCH_PATCHES) tools/m1_be
 	  patch -d $(M1_BENCH_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
 	done
 	printf '%s\n' $(M1_BENCH_PATCHES) > $@
+
+# the same with the long-vector patch on top
+M1_LONG_PATCHES := $(M1_BENCH_PATCHES) bench/long_vector.patch
+M1_LONG_SRC = $(M1_BENCH_ROOT)/long
+M1_LONG_COPY = $(addprefix $(M1_LONG_SRC)/,model/vsq_ref_pkg.sv tb/vsq_tb_pkg.sv tb/vsq_tb.sv)
+
+$(M1_BENCH_ROOT)/long/patched.txt: $(BENCH_FILES) $(M1_LONG_PATCHES) tools/m1_bench.mk
+	rm -rf $(M1_LONG_SRC) && mkdir -p $(M1_LONG_SRC)
+	cp -r tb model $(M1_LONG_SRC)/
+	for patch in $(M1_LONG_PATCHES); do \
+	  patch -d $(M1_LONG_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	printf '%s\n' $(M1_LONG_PATCHES) > $@
 
 # The first error that each new run must stop at on release 1.3. The configuration run fails
 # at the L1 port, and the invalidate run at the TLB request or, failing that, the completion.
@@ -74,6 +91,20 @@ if [ $$status -ne 0 ]; then echo "$(1): FAIL, expected both runs to $(5)"; exit 
 echo "$(1): PASS, both runs $(5) as expected"
 endef
 
+# The long-vector and field-overlap runs hold no retire at a dispatch edge, no flush and no
+# invalidate, so they meet neither fault E1 nor E2 and must pass on every netlist, release
+# 1.3's included.
+define m1_long_runs
+status=0; for args in $(M1_LONG_RUNS); do \
+  dir=$(2)/$${args#+test=}; \
+  $(call m1_sim,$(3) $(M1_LONG_COPY),$(4)); \
+  echo "$(1): $$args: $${verdict:-no verdict, exit $$code} ($${figure:-no cycle count}, $$seconds s)"; \
+  if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || [ -z "$$figure" ]; then status=1; fi; \
+done; \
+if [ $$status -ne 0 ]; then echo "$(1): FAIL, expected both long-vector runs to pass"; exit 1; fi; \
+echo "$(1): PASS, both long-vector runs pass"
+endef
+
 M1_FROZEN_RUN ?= $(M1_BENCH_DIR)/frozen
 
 bench_m1_frozen: $(M1_BENCH_ROOT)/src/patched.txt $(CELL_DIR)/cells.f $(RTL_FILES)
@@ -85,13 +116,16 @@ NETLIST ?=
 M1_EXPECT ?= pass
 M1_NETLIST_RUN ?= $(M1_BENCH_DIR)/netlist/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 
-bench_m1_netlist: $(M1_BENCH_ROOT)/src/patched.txt $(CELL_DIR)/cells.f
+bench_m1_netlist: $(M1_BENCH_ROOT)/src/patched.txt $(M1_BENCH_ROOT)/long/patched.txt $(CELL_DIR)/cells.f
 	@test -n "$(NETLIST)" || { echo "bench_m1_netlist: FAIL, no NETLIST given"; exit 1; }
 	@test -f "$(NETLIST)" || { echo "bench_m1_netlist: FAIL, $(NETLIST) is missing"; exit 1; }
 	@case "$(M1_EXPECT)" in pass|fail) ;; *) echo "bench_m1_netlist: FAIL, M1_EXPECT is pass or fail"; exit 1;; esac
 	@rm -rf $(abspath $(M1_NETLIST_RUN)) && mkdir -p $(abspath $(M1_NETLIST_RUN))
 	@echo "bench_m1_netlist: $(NETLIST)"
-	@$(call m1_new_runs,bench_m1_netlist,$(abspath $(M1_NETLIST_RUN)),$(abspath $(NETLIST)),$(M1_GATE_SECONDS),$(M1_EXPECT))
+	@status=0; \
+	( $(call m1_new_runs,bench_m1_netlist,$(abspath $(M1_NETLIST_RUN)),$(abspath $(NETLIST)),$(M1_GATE_SECONDS),$(M1_EXPECT)) ) || status=1; \
+	( $(call m1_long_runs,bench_m1_netlist,$(abspath $(M1_NETLIST_RUN)),$(abspath $(NETLIST)),$(M1_GATE_SECONDS)) ) || status=1; \
+	exit $$status
 
 # each target must fail on a bad input
 
@@ -122,7 +156,7 @@ test_bench_m1_frozen: $(CELL_DIR)/cells.f
 	  || { echo "bench_m1_frozen failed, but not on both expected errors"; false; }
 	@echo "test_bench_m1_frozen: PASS, the swapped expectations were refused"
 
-# a netlist whose top lacks the bench's ports, so that no run reaches a verdict
+# a netlist whose top lacks the bench's ports, so that none of the four runs reaches a verdict
 M1_NETLIST_CASE ?= tests/cases/m1_netlist_no_ports.v
 
 test_bench_m1_netlist: $(CELL_DIR)/cells.f $(M1_NETLIST_CASE)
@@ -132,6 +166,6 @@ test_bench_m1_netlist: $(CELL_DIR)/cells.f $(M1_NETLIST_CASE)
 	  cat $(M1_BENCH_ROOT)/no_ports.log; echo "bench_m1_netlist passed $(M1_NETLIST_CASE)"; false; \
 	fi
 	@grep -h '^bench_m1_netlist: ' $(M1_BENCH_ROOT)/no_ports.log
-	@test $$(grep -c 'no verdict' $(M1_BENCH_ROOT)/no_ports.log) -eq 2 \
+	@test $$(grep -c 'no verdict' $(M1_BENCH_ROOT)/no_ports.log) -eq 4 \
 	  || { echo "bench_m1_netlist failed $(M1_NETLIST_CASE), but not for want of a verdict"; false; }
 	@echo "test_bench_m1_netlist: PASS, the runs without a verdict failed the target"

@@ -6,7 +6,7 @@ VSQ48_RTL_SECONDS ?= 300
 VSQ48_GATE_SECONDS ?= 900
 
 .PHONY: bench_vsq48 bench_vsq48_netlist bench_vsq48_f1 bench_vsq48_flush \
-        test_bench_vsq48 test_bench_vsq48_netlist test_bench_vsq48_f1 test_bench_vsq48_flush
+        test_bench_vsq48 test_bench_vsq48_netlist test_bench_vsq48_f1 test_bench_vsq48_flush test_bench_long_vector
 
 # one run in $$dir with $$args, which leaves code, verdict, figure and seconds
 define vsq48_sim
@@ -197,3 +197,25 @@ test_bench_vsq48_flush: $(CELL_DIR)/cells.f $(VSQ48_FLUSH_CASE)
 	@grep -q '^bench_vsq48_flush: FAIL, the run printed no count' $(VSQ48_BENCH_ROOT)/no_count.log \
 	  || { echo "bench_vsq48_flush failed the bench without its count, but not for want of the count"; false; }
 	@echo "test_bench_vsq48_flush: PASS, the shut gate and the missing count failed the target"
+
+# The fault case compares the element index with vstart on eight bits, which only a store
+# longer than 256 elements with a vstart above 0 can show. The long-vector run must fail
+# on it with an error of its own, not a crash, a time-out or its watchdog. The copy is
+# remade on every call, because a case may come without a newer file.
+VSQ48_LONG_CASE ?= tests/cases/long_vector_fault.patch
+VSQ48_LONG_RUN ?= $(VSQ48_BENCH_DIR)/long_fault
+VSQ48_LONG_ERROR := first: (memory byte|fence ROB [0-9]+ completed|lq[01] (answered clear|blocking report)|L1 write of line)
+VSQ48_LONG_SRC = $(abspath $(VSQ48_LONG_RUN))/src
+
+test_bench_long_vector: $(CELL_DIR)/cells.f $(VSQ48_LONG_CASE)
+	@mkdir -p $(VSQ48_BENCH_ROOT) && rm -f $(VSQ48_LONG_SRC)/made.txt
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory vsq48_sources VSQ48_SRC=$(VSQ48_LONG_RUN)/src \
+	    VSQ48_PATCHES="$(VSQ48_PATCHES) $(VSQ48_LONG_CASE)" > $(VSQ48_BENCH_ROOT)/long_fault.log 2>&1 \
+	  || { cat $(VSQ48_BENCH_ROOT)/long_fault.log; echo "test_bench_long_vector: FAIL, no copy with $(VSQ48_LONG_CASE)"; false; }
+	@args=+test=long_vector; dir=$(abspath $(VSQ48_LONG_RUN))/run; rm -rf $$dir; \
+	$(call vsq48_sim,$(addprefix $(VSQ48_LONG_SRC)/,$(sort $(wildcard rtl/*.sv)) model/vsq_ref_pkg.sv tb/vsq_tb_pkg.sv tb/vsq_tb.sv),$(VSQ48_RTL_SECONDS)); \
+	echo "test_bench_long_vector: $$args with $(VSQ48_LONG_CASE): $${verdict:-no verdict, exit $$code} ($${figure:-no cycle count}, $$seconds s)"; \
+	grep -m1 '^ERROR' $$dir/sim.log; \
+	if [ $$code -ne 0 ] || ! echo "$$verdict" | grep -qE '^BENCH FAIL [0-9]+ errors, $(VSQ48_LONG_ERROR)'; then \
+	  echo "test_bench_long_vector: FAIL, the long-vector run did not fail on a check of its stores"; exit 1; fi; \
+	echo "test_bench_long_vector: PASS, the long-vector run failed on $(notdir $(VSQ48_LONG_CASE))"
