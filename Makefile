@@ -41,10 +41,11 @@ own_tests: test_check_floorplan test_check_place test_targets test_targets_revb 
 ci: function bench_sim own_checks early early_1ghz own_tests ci_m1 ci_vsq48
 
 # The 48-entry derivative: its bench runs on its RTL, the 32-entry bench failing on it,
-# the held-beat flush case, each with its planted bad case, its configuration through
-# the lock, design and bench checks, and the early sign-off on its placed layout.
+# the held-beat flush case, each with its planted bad case, the long-vector run failing
+# on its planted RTL fault, its configuration through the lock, design and bench checks,
+# and the early sign-off on its placed layout.
 ci_vsq48: bench_vsq48 bench_vsq48_f1 bench_vsq48_flush test_bench_vsq48 test_bench_vsq48_netlist \
-  test_bench_vsq48_f1 test_bench_vsq48_flush function_vsq48 early_vsq48
+  test_bench_vsq48_f1 test_bench_vsq48_flush test_bench_long_vector function_vsq48 early_vsq48
 
 function_vsq48: vsq48_sources
 	$(SIGNOFF) run $(CONFIG_VSQ48) --only lock,design,bench --out $(CI_DIR)/function_vsq48
@@ -52,7 +53,7 @@ function_vsq48: vsq48_sources
 early_vsq48: vsq48_place
 	$(SIGNOFF) run $(CONFIG_VSQ48) --early $(VSQ48_DIR)/6_place.def --out $(CI_DIR)/early_vsq48
 
-# The metal fix: the fourteen runs on the patched RTL, the two new runs failing on the
+# The metal fix: the sixteen runs on the patched RTL, the two new runs failing on the
 # frozen RTL, the locked runs traced on both, the fix's proof, and the metal revisions'
 # configurations through the lock and design checks. The bench check and the early
 # sign-off run on revision A's metal configuration only: the three share the patched RTL
@@ -115,8 +116,8 @@ signoff_1ghz: grade grade_spare
 	if [ $$status -ne 0 ]; then echo "make signoff_1ghz: an own check or the sign-off failed"; fi; exit $$status
 
 # The metal revisions: faults E1 and E2 fixed on each base's spare cells in metal only,
-# the own checks of the final netlist against the patched RTL, the two new bench runs on
-# that netlist, then the whole sign-off.
+# the own checks of the final netlist against the patched RTL, the two new bench runs and
+# the long-vector and field-overlap runs on that netlist, then the whole sign-off.
 CONFIG_REVB_M1 ?= signoff/vsq_revb_m1.toml
 CONFIG_1GHZ_M1 ?= signoff/vsq_1ghz_m1.toml
 M1_CHECKS = RTL_FILES="$(M1_RTL_FILES)" SYNTH_STAGES=$(M1_SYNTH_DIR)/stages
@@ -221,11 +222,14 @@ test_pin_order:
 # revisions, after make signoff; each report goes to build/release. The metal
 # configurations read the patched sources and their synthesis, which make signoff
 # builds only when it signs the metal revisions off again.
+# RELEASE_NAMES narrows the call to some of the seven, in this order.
+RELEASE_NAMES ?= vsq48 vsq vsq-revb vsq-1ghz vsq-m1 vsq-revb-m1 vsq-1ghz-m1
+RELEASE_CONFIGS = vsq48=$(CONFIG_VSQ48) vsq=$(CONFIG) vsq-revb=$(CONFIG_REVB) vsq-1ghz=$(CONFIG_1GHZ) \
+  vsq-m1=$(CONFIG_M1) vsq-revb-m1=$(CONFIG_REVB_M1) vsq-1ghz-m1=$(CONFIG_1GHZ_M1)
+
 release: m1_sources m1_synth vsq48_sources
-	status=0; $(SIGNOFF) run $(CONFIG_VSQ48) --release --out build/release/vsq48 || status=1; \
-	$(SIGNOFF) run $(CONFIG) --release --out build/release/vsq || status=1; \
-	$(SIGNOFF) run $(CONFIG_REVB) --release --out build/release/vsq-revb || status=1; \
-	$(SIGNOFF) run $(CONFIG_1GHZ) --release --out build/release/vsq-1ghz || status=1; \
-	$(SIGNOFF) run $(CONFIG_M1) --release --out build/release/vsq-m1 || status=1; \
-	$(SIGNOFF) run $(CONFIG_REVB_M1) --release --out build/release/vsq-revb-m1 || status=1; \
-	$(SIGNOFF) run $(CONFIG_1GHZ_M1) --release --out build/release/vsq-1ghz-m1 || status=1; exit $$status
+	status=0; for name in $(RELEASE_NAMES); do \
+	  config=$$(printf '%s\n' $(RELEASE_CONFIGS) | sed -n "s/^$$name=//p"); \
+	  if [ -z "$$config" ]; then echo "make release: no configuration $$name"; status=1; continue; fi; \
+	  $(SIGNOFF) run $$config --release --out build/release/$$name || status=1; \
+	done; exit $$status

@@ -32,7 +32,7 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 FINAL_STAGE ?= 14_spare
 
 .PHONY: synth floorplan pins grid scan place picture check_floorplan test_check_floorplan \
-        dplace cts groute route final gds eco spare views clock_report named_paths path_classes \
+        dplace cts groute route final gds eco spare views clock_report named_paths path_classes hold_buffers \
         clean_synth clean_floorplan clean_place clean_route FORCE
 
 synth: $(BUILD_DIR)/synth/vsq.v
@@ -205,6 +205,13 @@ search_path: flow/search_path.tcl
 	@test -f $(BUILD_DIR)/$(PATHS_STAGE).odb || { echo "search_path: FAIL, no $(BUILD_DIR)/$(PATHS_STAGE).odb"; exit 1; }
 	$(call logged,$(FUNC_SDC) PATHS_STAGE=$(PATHS_STAGE) $(PNR) $(PNR_FLAGS) flow/search_path.tcl,$(BUILD_DIR)/search_path.log)
 	cat $(BUILD_DIR)/search_path_$(PATHS_STAGE).rpt
+
+# hold buffers of one stage by the pins that they serve
+HOLD_STAGE ?= $(FINAL_STAGE)
+hold_buffers: flow/hold_buffers.tcl
+	@test -f $(BUILD_DIR)/$(HOLD_STAGE).odb || { echo "hold_buffers: FAIL, no $(BUILD_DIR)/$(HOLD_STAGE).odb"; exit 1; }
+	$(call logged,HOLD_STAGE=$(HOLD_STAGE) $(PNR) $(PNR_FLAGS) flow/hold_buffers.tcl,$(BUILD_DIR)/hold_buffers.log)
+	cat $(BUILD_DIR)/hold_buffers_$(HOLD_STAGE).rpt
 
 # The placement stage's reading of the worst search path against the later stages' on the
 # same placed database (review row F3): the path is found with the later stages' loading,

@@ -27,12 +27,14 @@ name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # The bench check takes twelve runs at most, which the locked runs fill, so the runs of
-# faults E1 and E2, and the loads run over every entry and tag index at 48 entries, stand
-# as a further bench of the same top, counted for coverage and mutants.
+# faults E1 and E2, the loads run over every entry and tag index at 48 entries, and the
+# long-vector and field-overlap runs stand as a further bench of the same top, counted
+# for coverage and mutants.
 [[extra_bench]]
 top = "vsq_tb"
 files = ["build/vsq48/src/model/vsq_ref_pkg.sv", "build/vsq48/src/tb/vsq_tb_pkg.sv", "build/vsq48/src/tb/vsq_tb.sv"]
-plusargs = ["+test=config_reuse", "+test=inval_flush", "+test=loads_entries"]
+plusargs = ["+test=config_reuse", "+test=inval_flush", "+test=loads_entries", "+test=long_vector",
+  "+test=field_overlap"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -7,7 +7,7 @@ VSQ48_ENTRIES := 48
 VSQ48_DIR ?= build/vsq48
 VSQ48_SETTINGS ?= vsq48/settings.tcl
 VSQ48_SRC ?= $(VSQ48_DIR)/src
-VSQ48_PATCHES := $(sort $(wildcard eco/m1/*.patch)) vsq48/bench.patch
+VSQ48_PATCHES := $(sort $(wildcard eco/m1/*.patch)) vsq48/bench.patch bench/long_vector.patch
 VSQ48_RTL_FILES = $(addprefix $(VSQ48_SRC)/,$(sort $(wildcard rtl/*.sv)))
 VSQ48_BENCH_FILES = $(VSQ48_SRC)/model/vsq_ref_pkg.sv $(VSQ48_SRC)/tb/vsq_tb_pkg.sv $(VSQ48_SRC)/tb/vsq_tb.sv
 
@@ -65,7 +65,7 @@ vsq48_layout: vsq48_groute
 
 # own checks of the final layout: floorplan, placement constraints, equivalence with
 # the derivative's RTL, scan shift, X propagation, targets, clock gating, and the
-# fifteen bench runs on the final netlist
+# seventeen bench runs on the final netlist
 VSQ48_CHECK_DIR ?= build/checks_vsq48
 # the synthesized cells grown by revision A's ratio of placed to synthesized cells
 # (72,265 to 62,316), and the 1,368 spare cells
