@@ -2,35 +2,30 @@
 Malolos-VSQ design review
 =========================
 
-Before any design work, the plan was given, together with the requirements, to
-reviewers who had no part in it. They worked concrete cases through it step by
-step (area and pin counts against the floorplan, timing budgets across
-boundaries and corners, clock and power plans, and the design's own hazards),
-recomputed its budgets, and reported only faults that they could show with a
-failing case. The plan was fixed for R1 to R9. The fixed plan was then reviewed
-again in the same way, which found S1 to S6, and the plan was fixed once more.
-Every fix is part of the specification. Later work that changes the
-architecture is reviewed the same way: the changes made for timing and size
-after the first placements (the 32-entry queue, the virtual-address queue of
-the sequencer, the coalescer's ring, pairing rules, idle timer and read-back
-rule) were given with the requirements and the specification to a reviewer
-who had no part in them, which found A1 to A5. The plan of revision B (outline,
-macro moves, pins, grid, stripes, the ECO stages and what each may change) was
-given with the requirements and revision A's layout to one more reviewer with
-no part in it, which found B1 to B7. The clock-gating plan of release 1.1 (the
-groups, their load conditions and gate enables, the registers left on the free
-clock and the expected saving) was given with the requirements and release
-1.0's RTL and power report to a reviewer with no part in it, before the RTL
-changed, which found C1 to C8. The line masks of release 1.2, rewritten for
-timing as ORs of decoded slot lines, were given with the requirements, the
-specification and release 1.1's RTL to a reviewer with no part in the change,
-which found D1 to D8. After release 1.3, the RTL, the specification, the
-interface and the bench were read once more against the interface's text at its
-rare interleavings, which found E1 and E2 in the RTL. Their fix, a patch to a copy
-of the frozen RTL made in metal on spare cells, was given with the review's rows and
-the frozen RTL to a reviewer with no part in it, who worked the cases through the
-RTL, reran the fix's proof and trace comparison with narrower and wider exclusions,
-and found no fault.
+Before any design work, the plan was read against the requirements by working
+concrete cases through it step by step (area and pin counts against the
+floorplan, timing budgets across boundaries and corners, clock and power plans,
+and the design's own hazards) and recomputing its budgets. Only faults that could
+be shown with a failing case were recorded. The plan was fixed for R1 to R9. A
+second reading of the fixed plan in the same way found S1 to S6, and the plan was
+fixed once more. Every fix is part of the specification. Later changes to the
+architecture were read the same way against the requirements and the
+specification: the changes made for timing and size after the first placements
+(the 32-entry queue, the virtual-address queue of the sequencer, the coalescer's
+ring, pairing rules, idle timer and read-back rule) gave A1 to A5. The plan of
+revision B (outline, macro moves, pins, grid, stripes, the ECO stages and what
+each may change), read against revision A's layout, gave B1 to B7. The
+clock-gating plan of release 1.1 (the groups, their load conditions and gate
+enables, the registers left on the free clock and the expected saving), read
+against release 1.0's RTL and power report before the RTL changed, gave C1 to C8.
+The line masks of release 1.2, rewritten for timing as ORs of decoded slot lines,
+read against release 1.1's RTL, gave D1 to D8. After release 1.3, the RTL, the
+specification, the interface and the bench were read once more against the
+interface's text at its rare interleavings, which found E1 and E2 in the RTL.
+Their fix, a patch to a copy of the frozen RTL made in metal on spare cells, was
+then read against the review's rows and the frozen RTL: the cases were worked
+through the patched RTL, the fix's proof and trace comparison were rerun with
+narrower and wider exclusions, and no fault was found.
 
 Before a derivative with the store queue at its planned 48 entries was laid
 out, the RTL, the bench and the flow were read for what changes at that size.

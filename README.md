@@ -133,7 +133,7 @@ found after the base masks were released would be made.
   ports, pins, pin order and outline (frozen table), and met release 1.3's targets
   in runs v1, v3 and v4.
 - The fix. The RTL fix is a patch to a copy of the frozen RTL (`eco/m1/rtl.patch`,
-  2 gates for E1, 17 for E2, no flop), reviewed by a reviewer with no part in it.
+  2 gates for E1, 17 for E2, no flop), read case by case against the review's rows.
   Outside the two cases it is proved equal to the frozen RTL by a Yosys miter
   with both cases assumed away; the equivalence checker takes no such
   assumption. The twelve locked runs give the same port traces and cycle counts on
