@@ -11,3 +11,10 @@ set extraction_options {-allow_connection_faults}
 proc read_extraction_rules {} {
   set_extraction_rules_file $::platform/rcx_patterns.rules
 }
+
+# The hold repair pads ends that already meet its margin, for coupling that sign-off
+# does not time. Without padding it repairs only the ends under the margin.
+proc hold_padding_options {padding} {
+  if {$padding} { return {} }
+  return {-hold_missed_only}
+}
