@@ -15,7 +15,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 if {$eco_power_recovery} {
   repair_timing -recover_power 100 -setup_margin $recovery_margin
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_padding_options $eco_hold_padding]
 keep_port_buffers
 detailed_placement
 global_route -end_incremental

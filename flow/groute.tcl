@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     set_global_routing_region_adjustment $region -layer $layer -adjustment $macro_route_adjustment
   }
 }
-global_route -congestion_report_file $build/groute_congestion.rpt -verbose
+global_route -congestion_report_file $build/groute_congestion.rpt -verbose {*}$global_route_options
 
 # The kit's technology LEF has no antenna rules, so on ASAP7 both find nothing.
 repair_antennas -ratio_margin $antenna_margin

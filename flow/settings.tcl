@@ -75,6 +75,7 @@ set hold_margin 0
 # global and detailed route
 set route_setup_margin 5
 set route_hold_margin 0
+set global_route_options {}
 set route_calls 3
 set macro_route_layers {M5 M6}
 set macro_route_adjustment 0.3
@@ -92,3 +93,4 @@ set recovery_margin 30
 set eco_setup_margin 0
 set eco_power_recovery 0
 set eco_hold_margin 2
+set eco_hold_padding 1
