@@ -36,6 +36,24 @@ sits in data bank e mod 2 at row e/2. The other units were read at their ports
 only, and the bench decides for them. Rows F1 and F2 lie in the bench and F3 in
 the flow.
 
+After release 1.5 the element and line data path (sequencer, extractor, stores,
+coalescer and L1 output) was read line by line against the interface, with the
+fix of E1 and E2 applied, and the store queue, the search and the top for their
+connections. The cases traced were element addresses for unit and strided
+stores (negative, zero, large and page-crossing strides), every element width,
+field offsets up to eight fields, ``vl`` of 0, 1, 3 and 512, ``vstart`` at or
+past ``vl``, misalignment and the fault cut, the page table with four
+translations in flight, byte placement and rotation, the extractor's chunk
+selection for elements that straddle chunks, the coalescer's lookup of its own
+same-edge allocation, two elements merged in one word, the column buffers, the
+mask macro's eviction and read-back order, the write-out's address and mask, the
+load query's byte-range overlap and age window, and completion. No width or
+constant outside the store queue and the search assumes the entry count, and no
+fault was found. The mask buffer's, read-back's and write-out's multi-cycle
+interleavings beyond the cases named, and the write-out time bound, were not
+traced. Rows G1 and G2 are the two observations of that reading, neither a
+fault by the interface.
+
 Each row names the bench run (``test=NAME``), protocol model or flow run that
 exercises the finding. The results are those of the twelve bench runs and the
 two models on the RTL at 32 entries, of the placement runs p1 to p3 and of the
@@ -638,3 +656,40 @@ files; the proof, the bench runs and the four-state runs can.
        later stages' in slack and in every net's capacitance; on revision A's
        it differs by 14.8 ps and up to 24% of a net's capacitance, and the
        comparison fails as it must.
+   * - G1
+     - A segment store whose fields overlap in memory (two fields, stride equal
+       to the element size, or a zero stride) writes field by field, so where
+       two of its elements write one byte the later field's element wins, not
+       the later segment's. The interface ordered bytes only between stores,
+       and RISC-V leaves the order of one store's element accesses free.
+     - minor
+     - The interface states the order: the element that the store writes
+       last is left in the L1, field by field and by rising index within a
+       field (sections "L1 write" and "Meeting requests" of the interface).
+     - ``test=field_overlap``
+     - The run writes 2,072 bytes more than once within one store at 48
+       entries, 1,475 of them where segment order and field order name
+       different winners, and checks each at the L1 write. It passes on the
+       derivative's RTL and on the patched 32-entry RTL; with its expectation
+       switched to segment order it fails at once (``L1 write of line
+       17f2ceb52d sets byte 40 to field 1 element 4 after field 0 element
+       5``). Runs z0 and z1 give the RTL and netlist verdicts.
+   * - G2
+     - The bench's random stores take ``vl`` up to 40, and up to 16 with more
+       than four fields, so 16- and 32-bit elements at ``vl`` 41 to 512, with
+       many beats a field, many page crossings and the queue full for long
+       stretches, were exercised only lightly.
+     - minor for the bench
+     - A further run, ``test=long_vector``, in a patch of its own applied
+       after the locked bench patches (``bench/long_vector.patch``): random
+       stores up to ``vl`` 512 at every width and one to eight fields, random
+       strides (unit, zero, negative, page-crossing and large), masks and
+       ``vstart``, and a retire slow enough to hold the queue full, checked
+       against the reference model as the other runs are.
+     - ``test=long_vector``, ``make test_bench_long_vector``
+     - Passes on the derivative's RTL and on the patched 32-entry RTL (run
+       z0), and on the final netlists of the derivative and the three metal
+       revisions (run z1). It fails on a planted fault that compares the
+       element index with ``vstart`` on eight bits
+       (``tests/cases/long_vector_fault.patch``), where the locked runs pass.
+       No RTL fault was found.

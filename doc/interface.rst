@@ -768,7 +768,13 @@ Masks are exact. Every byte written by an active element of a retired store
 reaches the L1 with its mask bit set, and every byte that was not written has
 mask 0. When two stores write one byte, the younger store's value is the one
 left in the L1: writes of one line address leave in the order of their bytes'
-age.
+age. When one store writes a byte more than once (fields that overlap through a
+stride smaller than a segment, or a zero stride), the element that the store
+writes last is left in the L1. A store is written field by field, and within a
+field by rising element index, so an element of a later field wins over one of an
+earlier field even where its segment is lower. RISC-V leaves the order of one
+store's element accesses free, so a core's verification must expect this order
+and not segment order.
 
 The unit assumes this L1 timing. The L1 writes a line accepted at edge ``a``
 into its array during cycle ``a``. A load that reads the L1 in cycle ``a+1`` or
@@ -899,6 +905,9 @@ Where requests can meet on one address or resource, the outcome is as follows.
        the combined mask
    * - two stores writing one byte
      - the younger store's value is left in the L1
+   * - one store writing one byte twice
+     - the element of the later field is left in the L1, and within one field
+       the element of the higher index
    * - a query and an entry allocated at edge ``e``
      - an overlapping query replays whether it is searched before or after
        edge ``e``, because the store stays busy until its last element is
