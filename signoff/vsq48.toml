@@ -50,3 +50,8 @@ workload = "test=workload"
 [[goal]]
 figure = "die_area_um2"
 max = 29788
+
+# workload power at the typical corner within the 32-entry block's budget in the core
+[[goal]]
+figure = "power_mw"
+max = 53.0
