@@ -673,7 +673,7 @@ files; the proof, the bench runs and the four-state runs can.
        derivative's RTL and on the patched 32-entry RTL; with its expectation
        switched to segment order it fails at once (``L1 write of line
        17f2ceb52d sets byte 40 to field 1 element 4 after field 0 element
-       5``). Runs z0 and z1 give the RTL and netlist verdicts.
+       5``). Run z1 gives its verdicts on the RTL and the final netlists.
    * - G2
      - The bench's random stores take ``vl`` up to 40, and up to 16 with more
        than four fields, so 16- and 32-bit elements at ``vl`` 41 to 512, with
@@ -687,9 +687,9 @@ files; the proof, the bench runs and the four-state runs can.
        ``vstart``, and a retire slow enough to hold the queue full, checked
        against the reference model as the other runs are.
      - ``test=long_vector``, ``make test_bench_long_vector``
-     - Passes on the derivative's RTL and on the patched 32-entry RTL (run
-       z0), and on the final netlists of the derivative and the three metal
-       revisions (run z1). It fails on a planted fault that compares the
+     - Passes on the derivative's RTL and on the patched 32-entry RTL, and on
+       the final netlists of the derivative and the three metal revisions (run
+       z1). It fails on a planted fault that compares the
        element index with ``vstart`` on eight bits
        (``tests/cases/long_vector_fault.patch``), where the locked runs pass.
        No RTL fault was found.

@@ -765,7 +765,9 @@ position is revision A's. The 40 reserved M7 stripes keep the pitch of 6.144 um
 from the west edge.
 
 The views' clock tree paths and clock-to-output arcs, from ``make handoff`` on
-run y4's layout, read as in section "Views":
+release 1.6's layout (run z1; ``make view_figures``), read as in section "Views".
+Release 1.6 balanced the derivative's tree, so its longest path is 40 ps shorter
+at SS than release 1.5's (308.3 ps):
 
 .. list-table::
    :header-rows: 1
@@ -776,21 +778,30 @@ run y4's layout, read as in section "Views":
      - TT
      - SS
    * - clock tree path, shortest to longest
-     - 132.2 to 183.5
-     - 164.5 to 228.0
-     - 220.2 to 308.3
+     - 133.2 to 161.1
+     - 164.7 to 196.8
+     - 220.4 to 268.1
    * - ``cmp_valid``
-     - 250.6
-     - 321.8
-     - 447.6
+     - 249.6
+     - 320.5
+     - 444.9
    * - ``tlb_req_valid``
-     - 256.5
-     - 330.0
-     - 459.1
+     - 255.6
+     - 327.3
+     - 453.4
 
-The workload draws 53.33 mW at TT with the macros at 1.5 mW each, 0.74 mW over
-revision A's base, and the worst static drop is 7.82 mV on VSS with the supplies
-fed over the M9 pin shapes (run y5).
+The workload draws 52.98 mW at TT with the macros at 1.5 mW each (53.33 mW in
+release 1.5), within the 53.0 mW that the core gives this unit, and the worst
+static drop is 8.10 mV on VSS with the supplies fed over the M9 pin shapes (run
+z1).
+
+A store whose fields overlap in memory writes a byte more than once. The block
+leaves the element that it writes last, field by field and by rising index within
+a field (interface, section "L1 write"; review row G1), and not the element of
+the highest segment. RISC-V leaves that order free, so the core's verification
+must expect field order. The patched 32-entry RTL of the metal revisions and
+their final netlists keep the same order (``make bench_m1``, ``make
+bench_m1_netlist``, run z1).
 
 
 Faults E1 and E2 of releases 1.0 to 1.3

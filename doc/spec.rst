@@ -2121,7 +2121,7 @@ by revision A's ratio of placed to synthesized cells (72,265 to 62,316), plus th
    69,348 x 72,265 / 62,316 + 1,368 = 81,789 cells
 
 The project's target report holds the derivative's placed count to this figure
-within a tenth. The final layout has 80,011 (run y4).
+within a tenth. The final layout has 77,882 (run z1; release 1.5's had 80,011).
 
 Floorplan
 ---------
@@ -2158,10 +2158,123 @@ The routed repair then read +73.1 ps (run y2).
      - 45% of the core width, 58% of the core height
      - 36% of the core width, 60% of the core height
 
-The congestion was expected on M5 and M6 over the queue. Global routing put its
-final overflow, 248 tracks on 202 gcell edges with no edge short of tracks, in the
-pin channels of the western column macros (x 40 to 102 um, y 18 to 36 um), and
-none over the queue. Detailed routing left no violation.
+The congestion was expected on M5 and M6 over the queue, and none arose there.
+The write data of the coalescer's columns runs from the multiplexers beside its
+sources, at the west end of the macro row, over up to five macros on M6 at the
+height of the data pins. Global routing therefore keeps M6's full capacity over the
+macros, where the macro grid has only its via landings, and derates M5 alone by
+0.3 for the macro grid's straps. The final overflow fell from 248 tracks on 202
+gcell edges (release 1.5) to 2 tracks on 2 edges, none short of tracks, on the
+gcells along the south edge of column 3 at its south-west corner, where the L1
+port nets pass the macro (run x24). Detailed routing leaves no violation.
+
+Clock tree
+----------
+
+The tree is built over the registers with the macros' clock pins taken off their
+gates, as in revision A. Each register file has two clock gates, one for ``rclk``
+and one for ``wclk``, in its wrapper (``vsq_ram_2p``). In the derivative both
+gates are placed beside the macro's clock pins, 1.08 um off its pin edge, before
+the tree is built, so that the gated wire to the macro is a few micrometres long.
+After the tree, each gate is fed from the input of a nearby buffer of the ungated
+tree, not from its own leaf, because the gate's own delay (ICGx5) would otherwise
+put the macro 25 to 35 ps after the registers and add that to the 50 ps hold of
+every macro input. The buffer is chosen so that the macro pin lands nearest the
+registers' mean arrival and inside their spread: the gates are first placed by
+estimated arrival, and a gate that misses by more than 6 ps is timed in place on
+the 16 best buffers within 30 um, directly and through one or two clock buffers
+(BUFx4f) beside it. A feed takes at most two gates, one macro's pair, so that no
+feed is loaded far from its leaves, which was the cause of release 1.5's six late
+pins. Leaves whose registers sit more than 15 ps after the mean have their feed
+buffer made BUFx6f.
+
+.. list-table:: Final layout, SS 0.63 V 100 C, late arrival at the pin (run x24)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - sinks
+     - min
+     - max
+     - spread
+   * - 12,598 registers
+     - 256.1 ps
+     - 293.1 ps
+     - 37.0 ps
+   * - 22 register-file clock pins
+     - 257.3 ps
+     - 278.2 ps
+     - 20.9 ps
+   * - every sink, SS and FF
+     - 
+     - 
+     - 36.9 ps and 22.3 ps
+
+The gates of the final layout are fed as follows (run x24; a gate with buffers
+has a chain of its own):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - macro
+     - feed net of both gates
+     - clock buffers between
+   * - column 0
+     - ``clknet_leaf_3_clk``
+     - two
+   * - column 1
+     - ``clknet_leaf_12_clk``
+     - none
+   * - column 2
+     - ``clknet_4_3_0_clk`` (rclk), ``clknet_leaf_23_clk`` (wclk)
+     - none
+   * - column 3
+     - ``clknet_leaf_4_clk``
+     - two
+   * - column 4
+     - ``clknet_4_6_0_clk``
+     - none
+   * - column 5
+     - ``clknet_3_1__f_clk``
+     - two
+   * - column 6
+     - ``clknet_4_7_0_clk``
+     - none
+   * - column 7
+     - ``clknet_leaf_8_clk``
+     - two
+   * - mask
+     - ``clknet_4_4_0_clk`` (rclk), ``clknet_4_3_0_clk`` (wclk)
+     - one (rclk), none (wclk)
+   * - bank 0
+     - ``clknet_4_5_0_clk``
+     - one
+   * - bank 1
+     - ``clknet_leaf_25_clk``
+     - one
+
+``make clock_report`` gives each pin's arrival, and the cts log names each gate's
+feed.
+
+Hold buffers and power
+----------------------
+
+The hold buffers follow from three causes. The register files' 50 ps hold needs
+buffers only where their clock pins come after the launching registers. The outside
+hold budget of the input ports counts from the registers' mean clock arrival, with
+5% derates on both clock paths and 8 ps of uncertainty, so a port path through its
+port buffer alone misses by about 15 ps at FF. Shift paths between clock leaves
+miss by the skew between the leaves. The repair on global routes takes a margin of
+-0.5 ps, so that it pads no end that already meets hold, and the routed repair
+brings every end to 2 ps without padding the ends above it. The final layout has
+2,592 hold buffers (release 1.5: 4,855): 127 on macro inputs, 1,625 on input
+ports, 323 on register paths and 517 on scan inputs.
+
+The routed repair gives setup slack above +32 ps back to power by resizing, the
++30 ps target with 2 ps for the difference between the flow's extraction and
+sign-off's. Workload power at TT is 52.98 mW against the core's budget of 53.0 mW
+for this unit, held as a goal in ``signoff/vsq48.toml``. The gains by lever are
+given in run x1's record.
 
 Spare cells
 -----------
@@ -2202,11 +2315,12 @@ buffer tree), from ``make search_path``:
      - fan-out 22 and 48 at most, gates reached 41 and 49 at most
    * - clock tree
      - +78.4 ps, 20 cells, depth 15
-     - +66.4 ps, 20 cells, depth 16
+     - +66.4 ps, 20 cells, depth 16 (release 1.5); +60.1 ps, 22 cells, depth 18
      - the same
    * - routed
      - +107.5 ps, 20 cells, depth 16
-     - +90.4 ps, 20 cells, depth 16
+     - +90.4 ps, 20 cells, depth 16 (release 1.5); +58.1 ps, 22 cells, depth 18,
+       after the power recovery
      - the same
 
 Depth counts the path's cells without its buffers and inverters. Revision A's

@@ -653,3 +653,53 @@ this one.
      - 0 (s)
      - as y5 and s13
      - as y5 and s13
+   * - x6
+     - derivative's RTL (release 1.4's fixed RTL, 48 entries); flow between 28a36d7 and 39e071a, settings of run x1's record
+     - routed repair; power 52.93 mW (s)
+     - +39.5
+     - 0.0
+     - +8.5
+     - 1 track on 1 edge, none short
+     - 0
+     - 78,098
+     - not read
+   * - x13
+     - as x6
+     - routed repair; power 53.12 mW (s)
+     - +47.5
+     - 0.0
+     - +7.9
+     - 2 tracks on 2 edges, none short
+     - 0
+     - 78,722
+     - not read
+   * - x22
+     - as x6
+     - routed repair; power 53.03 mW (s)
+     - +47.5
+     - 0.0
+     - +2.2
+     - 2 tracks on 2 edges, none short
+     - 0
+     - 77,884
+     - not read
+   * - x24
+     - as x6, with the settings committed in 39e071a
+     - routed repair; power 52.98 mW (s)
+     - +31.6; +42.7 (s)
+     - 0.0
+     - +2.5; +3.4 (s)
+     - 2 tracks on 2 edges, none short
+     - 0
+     - 77,882
+     - not read
+   * - z1
+     - clean checkout of bc47293 on an empty build folder, the locked folder beside the clone
+     - make signoff with --record (six shipping layouts equal to s13's; vsq48 SIGNOFF PASS, 28), make release for vsq48 (SIGNOFF PASS, 29), the long-vector runs, make handoff (vsq48's pin order equal to the committed one)
+     - +42.7 (s)
+     - 0.0 (s)
+     - +3.4 (s)
+     - 2 tracks on 2 edges, none short
+     - 0 (s)
+     - 77,882
+     - 11,515 (s)

@@ -135,15 +135,15 @@ vsq48,bench_seg8_elements_per_cycle,2
 vsq48,bench_seg8_scattered_elements_per_cycle,2
 vsq48,bench_workload_end_ns,1799
 vsq48,bench_workload_start_ns,66
-vsq48,cell_area_um2,11761.2
+vsq48,cell_area_um2,11514.6
 vsq48,core_area_um2,29001.4
 vsq48,die_area_um2,29787.5
 vsq48,excepted_endpoints,0
 vsq48,exceptions,1
-vsq48,hold_slack_ns,0.008883
+vsq48,hold_slack_ns,0.003386
 vsq48,period_ns,1.111
-vsq48,power_mw,53.3314
-vsq48,setup_slack_ns,0.084735
+vsq48,power_mw,52.9821
+vsq48,setup_slack_ns,0.042682
 vsq48,synth_cells,69337
 vsq48,timed_endpoints,67815
-vsq48,wire_length_um,611761
+vsq48,wire_length_um,610293

@@ -17,6 +17,8 @@ and the three ship as metal revisions that fix two faults of releases 1.0 to 1.3
 (E1 and E2) on those spare cells, in metal only.
 Release 1.5 adds `vsq48`, a derivative with the store queue at 48 entries in an
 outline of its own, signed off at 900 MHz for a core with deeper store buffering.
+Release 1.6 lays the derivative out again for its masks, with its clock tree
+balanced, half its hold buffers and its power within the core's budget.
 
 ![revision A, metal revision](doc/vsq_layout.png)
 
@@ -34,6 +36,80 @@ behaviour [doc/interface.rst](doc/interface.rst), the review of the plan
 [doc/design_review.rst](doc/design_review.rst), and the notes for the core's top
 level [doc/integration.rst](doc/integration.rst).
 
+## Release 1.6
+
+Release 1.6 is a new layout of `vsq48` from the same RTL, outline, pins, macros,
+grid, scan chains and spare plan, made before its base masks are ordered. The six
+shipping layouts stay release 1.4's byte for byte, and release 1.5's layout of the
+derivative stays buildable from its tag.
+
+![vsq48](doc/vsq48_layout.png)
+
+The derivative's final layout of release 1.6 (run z1): the coalescer row and the
+bank pair west, the queue and both searches in the eastern third, the 36 spare
+clusters in red, the reserved M7 stripes hatched and the pins of each interface
+along the edges (`make floorplan_picture PICTURE_DEF=build/vsq48/13_eco.def
+PICTURE_FIX= PICTURE=doc/vsq48_layout.png`).
+
+- Clock tree. Release 1.5's six late register-file clock pins shared one feed
+  buffer 15 to 30 um from their gates, whose load also delayed three register
+  leaves by 30 to 45 ps. Each macro's clock gates now sit beside its clock pins
+  and hang on the tree buffer, within 30 um, that brings the pin nearest the
+  registers' mean, timed in place and through one or two clock buffers where the
+  tree's levels lie far on either side; weak feeds of late leaves are upsized.
+  Every register-file clock pin lies inside the registers' spread, and the skew
+  over every sink is 36.9 ps at SS and 22.3 ps at FF (75.3 and 45.9 in release
+  1.5). The specification gives each gate's place and feed.
+- Hold buffers. 2,592 against 4,855: 127 on macro inputs (1,315), 1,625 on input
+  ports (1,910), 323 on register paths (489) and 517 on scan inputs (1,105). The
+  macro inputs fell with the macro clocks; the repair on global routes and the
+  routed repair no longer pad ends that already meet hold, which had added about
+  1,100 buffers. Hold at FF is +3.4 ps.
+- Power. 52.98 mW on the workload at TT against the goal of 53.0 mW, now in
+  `signoff/vsq48.toml` (53.33 mW in release 1.5): hold buffers -0.40 mW, repair
+  and port buffers -0.06 mW, the clock tree -0.01 mW, and setup slack above
+  +32 ps given back by resizing -0.05 mW (run x1's record gives each lever).
+- Global route. Release 1.5's 248 tracks of overflow lay at the west edges of the
+  column macros, where the coalescer's write data crosses the macro row on M6
+  and global routing derated M6 over the macros that the macro grid leaves free.
+  M6 now keeps its capacity there: 2 tracks on 2 gcell edges remain at column
+  3's south-west corner, a miss listed below.
+- Long vectors (review rows G1 and G2). `test=long_vector` (random stores up to
+  `vl` 512 at every width, one to eight fields, random strides, masks and
+  `vstart`, the queue held full by a slow retire) and `test=field_overlap` (one
+  store writing a byte twice) stand in `bench/long_vector.patch`, after the
+  locked bench patches. They pass on the derivative's and the patched 32-entry
+  RTL and on the final netlists of the derivative and the three metal
+  revisions, and the long-vector run fails on a planted RTL fault. No RTL fault
+  was found. The interface now states that the element a store writes last wins a
+  byte that it writes twice: field by field, by rising index within a field.
+
+| target | specification | vsq48, release 1.6 (z1, bc47293) | vsq48, release 1.5 (y5, e720bad) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 28 checks (z1) | PASS, 28 checks |
+| workload power, TT | at most 53.0 mW (goal) | 52.98 mW (z1) | 53.33 mW |
+| register-file clock pins | inside the registers' spread | 257.3 to 278.2 ps within 256.1 to 293.1 ps (x24, own) | 291.9 to 335.2 ps, registers to 313.6 |
+| clock skew over every sink, own report | at most 40 ps at SS; FF reported | 36.9 ps; 22.3 ps (x24) | 75.3 ps; 45.9 ps |
+| hold buffers (own) | cut at their cause, split | 2,592: 517 scan, 2,075 functional (x24) | 4,855: 1,105 scan, 3,750 functional |
+| global-route overflow before detailed routing | none | 2 tracks on 2 edges, none short (x24): missed | 248 tracks on 202 edges |
+| core clock, setup at SS | at least +30 ps at 1,111 ps | +42.7 ps (z1) | +84.7 ps |
+| hold at FF | 8 ps uncertainty | +3.4 ps (z1) | +8.9 ps |
+| scan shift clock, setup at SS | 10 ns | +4.44 ns (z1) | +4.49 ns |
+| port budgets | every interface | met; worst output +128.6 ps `l1_addr[17]`, port skew 21.2 of 55.6 ps (z1) | met |
+| worst static drop per rail, macros at 1.5 mW | at most 12.6 mV | 8.10 mV VSS (1.16%), 6.85 mV VDD (z1) | 7.82 mV VSS |
+| SLVT share (own) | at most 25% | 0% (z1) | 0% |
+| DRC, LVS | clean | clean (z1) | clean |
+| equivalence | final netlist equal to the RTL | equal, sign-off and own proof (z1) | equal |
+| throughput; four-field store | at least 1.95 elements a cycle; 16 cycles | 2.000; 16 (z1) | 2.000; 16 |
+| bench runs | locked runs and the further bench | 12 of 12 (sign-off); 17 of 17 on the RTL and on the final netlist (own, z1) | 12; 15 and 15 |
+| coverage, mutants | sign-off bars | 99.8% lines, 99.4% branches, 28 of 30 (z1) | 99.8%, 99.4%, 28 of 30 |
+| placed cells (own) | within a tenth of 81,789 | 77,882 (z1) | 80,011 |
+| load-query search, routed (own) | | +58.1 ps, 22 cells, depth 18 (z1) | +90.4 ps, 20 cells, depth 16 |
+
+Figures marked x24 come from the flow's own reports of run x24, whose final DEF
+and netlist z1 rebuilt byte for byte from bc47293; the others from z1's sign-off
+and own checks.
+
 ## Release 1.5
 
 Release 1.5 adds `vsq48`, a derivative with the store queue at its planned 48
@@ -41,13 +117,9 @@ entries for a core with deeper store buffering, laid out as a new tapeout in an
 outline of its own and signed off at 900 MHz. Revisions A and B, the 1 GHz grade,
 their bases and metal revisions stay release 1.4's layouts byte for byte.
 
-![vsq48](doc/vsq48_layout.png)
-
-The derivative's final layout (run y5): the coalescer row and the bank pair
-moved west, so that the eastern third holds the 48-entry queue and both searches
-from the south edge to the north, the 36 spare clusters in red, the reserved M7
-stripes hatched and the pins of each interface along the edges (`make
-floorplan_picture PICTURE_DEF=build/vsq48/13_eco.def PICTURE_FIX=`).
+Release 1.5's layout of the derivative is drawn in `doc/vsq48_layout.png` at its
+tag: the coalescer row and the bank pair moved west, so that the eastern third
+holds the 48-entry queue and both searches from the south edge to the north.
 
 - Sources. The derivative's RTL is release 1.4's fixed RTL with the top's
   `SQ_ENTRIES` at 48, and its bench the locked bench with E1's and E2's runs and
@@ -343,6 +415,28 @@ A1).
 
 ## Status
 
+Release 1.6 is tagged `v1.6`. Its layout and figures come from commit bc47293
+(run z1); the commits after it change only documents, run records and the
+pending list. It lays the derivative out again. `make signoff` ran from a clean
+checkout of bc47293 with `--record` and the locked folder beside the clone (run
+z1, 28 minutes): the six shipping layouts rebuilt equal to run s13's digests, so
+run s13's sign-offs stand for them, and the derivative gave SIGNOFF PASS (28
+checks, its power goal of 53.0 mW included) with every own check passed, its
+seventeen bench runs on the final netlist among them. `make release
+RELEASE_NAMES=vsq48` then gave SIGNOFF PASS for the derivative (29 checks, the
+lock and record checks included), `make bench_vsq48`, `make bench_m1` and `make
+bench_m1_netlist` on the three metal revisions' final netlists passed with the
+long-vector and field-overlap runs, the long-vector run failed on its planted
+fault (`make test_bench_long_vector`), and `make handoff` wrote the derivative's
+views with its pin order equal to `doc/pin_order_vsq48.txt`. The release bars of
+the three bases and three metal revisions were not run again for release 1.6;
+their layouts and configurations are release 1.5's, which passed them in run y7.
+Closed in release 1.6: the derivative's power (52.98 mW), its clock tree (every
+register-file clock pin inside the registers' spread, skew 36.9 ps at SS), its
+hold buffers cut at their causes (2,592), rows G1 and G2. Open: 2 tracks of
+global-route overflow (`vsq48_route_overflow` in `signoff/pending`) and the tool
+row, with the known limits listed below.
+
 Release 1.5 is commit 158337a, tagged `v1.5`, which holds the records of runs y0
 to y7; its layouts and figures come from commit e720bad (run y5), and the
 commits after it change documents, run records and the release target's order of
@@ -459,20 +553,27 @@ Open items and known limits:
   stages and the sign-off read with the rules; placing them again would move
   layouts that ship. `make test_place_reading` shows revision A's placed
   database failing the comparison.
-- In the derivative six register-file clock pins arrive 25 to 35 ps after the
-  others, because their gates share one feed buffer 15 to 30 um away once the
-  tree script moves each gate up to its leaf buffer's feed. The skew over every
-  sink is 75.3 ps at SS against revision A's 61.6 ps; the sign-off's clock
-  checks pass (port skew 30.7 ps of 55.6 allowed, clock slew 43.4 of 60 ps).
-  This was not balanced further.
-- The derivative's final global-route overflow lies in the pin channels of the
-  western column macros, not over the queue where the plan expected it; it
-  routes clean.
-- tool: the derivative's further bench (E1's and E2's runs and
-  `test=loads_entries`) is not run by the sign-off's bench and gatesim checks,
-  and counts for coverage and mutants but not at a release, where the mutant
-  figure is 27 of 30 against the bar of 85%. The tool row in `signoff/pending`
-  covers it; `make bench_vsq48` and `make bench_vsq48_netlist` run all fifteen.
+- The derivative's global route ends with 2 tracks of overflow on 2 gcell
+  edges (release 1.5: 248 on 202), where release 1.6's target is none. They lie
+  on the gcells along column 3's south edge at its south-west corner, where the
+  L1 port nets pass the macro and M5 is derated for the macro grid's straps.
+  Four attempts did not remove them (runs x10, x11, x14 and x15); detailed
+  routing leaves no violation. The row `vsq48_route_overflow` in
+  `signoff/pending` holds it.
+- The derivative's hold buffers on input ports (1,625 of 2,592) stand: the
+  outside hold budget counts from the registers' mean clock arrival with 5%
+  derates on both clock paths, so a port path through its port buffer alone
+  misses by about 15 ps at FF. Clocking the port registers earlier cut them but
+  spread the registers beyond the 40 ps skew target (run x3).
+- The derivative's workload power, 52.98 mW, lies 0.02 mW under its 53.0 mW
+  goal, and its setup slack at the routed repair is held near +32 ps in the
+  flow's own reading (+42.7 ps at sign-off); a later change to the derivative
+  must recover power to keep both.
+- tool: the derivative's further bench (E1's and E2's runs,
+  `test=loads_entries`, `test=long_vector` and `test=field_overlap`) is not run
+  by the sign-off's bench and gatesim checks, and counts for coverage and
+  mutants but not at a release. The tool row in `signoff/pending` covers it;
+  `make bench_vsq48` and `make bench_vsq48_netlist` run all seventeen.
 - The locked `test=loads` run meets every tag index in every entry only at 32
   entries (each entry meets 8 or 9 of the 16 at 48), which left a tag-compare
   mutant alive on the derivative; `test=loads_entries` in the derivative's copy of
@@ -540,7 +641,7 @@ miter proof, and `rumur` (Debian package) for the protocol models. `FLOW_HOME` m
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the twelve bench runs in the team simulator's four-state mode (`make bench_sim`), the flow through global placement with its placement and floorplan checks, the equivalence proofs of the placed netlist against the RTL and of the RTL against release 1.1's, the early sign-off on the placed layout with the 900 MHz constraints and again with the 1 GHz grade's (lock, SDC, constrained endpoints, exceptions, taps), the own checks against their planted bad cases (`make test_checks` also plants bad cases for the equivalence, scan and reset X checks, outside CI), and the metal fix's checks (`make ci_m1`): the fourteen runs on the patched RTL, the two new runs failing on the frozen RTL, the locked runs traced on both RTLs, the fix's miter proof, each with its planted bad case, the lock and design checks of the three metal configurations, and the bench check and early sign-off of revision A's; and the derivative's checks (`make ci_vsq48`): its fifteen runs on its RTL, the 32-entry bench failing on it, its held-beat flush case, each with its planted bad case, its configuration through the lock, design and bench checks, and the early sign-off on its placed layout; with the placement reading's and the layout digests' planted cases among the own checks |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the twelve bench runs in the team simulator's four-state mode (`make bench_sim`), the flow through global placement with its placement and floorplan checks, the equivalence proofs of the placed netlist against the RTL and of the RTL against release 1.1's, the early sign-off on the placed layout with the 900 MHz constraints and again with the 1 GHz grade's (lock, SDC, constrained endpoints, exceptions, taps), the own checks against their planted bad cases (`make test_checks` also plants bad cases for the equivalence, scan and reset X checks, outside CI), and the metal fix's checks (`make ci_m1`): the sixteen runs on the patched RTL (the long-vector and field-overlap runs among them), the two new runs failing on the frozen RTL, the locked runs traced on both RTLs, the fix's miter proof, each with its planted bad case, the lock and design checks of the three metal configurations, and the bench check and early sign-off of revision A's; and the derivative's checks (`make ci_vsq48`): its seventeen runs on its RTL, the 32-entry bench failing on it, its held-beat flush case, the long-vector run failing on its planted RTL fault, each with its planted bad case, its configuration through the lock, design and bench checks, and the early sign-off on its placed layout; with the placement reading's and the layout digests' planted cases among the own checks |
 | `make signoff` | the six shipping layouts from synthesis (`make layouts`), compared with run s13's digests (`make check_layouts`); where all six equal them, run s13's sign-offs stand, and otherwise each is signed off again: revision A, revision B by its ECO on revision A's final database, the grade likewise, each base's own checks and whole sign-off, then each metal revision's fix, own checks (its netlist against the patched RTL, the scan chains, the targets, the two new runs on its netlist, and on revision A the fix tool's planted cases) and whole sign-off; then the derivative `vsq48` from synthesis, its own checks (`make checks_vsq48`) and whole sign-off |
 | `make release` | the sign-off's release bars on the derivative, the three bases and the three metal revisions, in that order, after `make signoff` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and sign-off report of the derivative and of each metal revision, whose pin order must equal the committed one of its outline |
@@ -562,14 +663,15 @@ miter proof, and `rumur` (Debian package) for the protocol models. `FLOW_HOME` m
 | `make spare`, `make revb_spare`, `make grade_spare` | the spare-cell base of revision A, B or the grade (stage `14_spare`) |
 | `make m1_a`, `make m1_b`, `make m1_grade` | the metal revision of each base (stage `15_m1`) |
 | `make m1_sources`, `make m1_synth` | the patched copy of the sources, and its synthesis |
-| `make bench_m1`, `make bench_m1_frozen`, `make bench_m1_netlist NETLIST=V M1_EXPECT=pass\|fail` | the fourteen runs on the patched RTL; the two new runs on the frozen RTL, expected to fail; the two on a gate netlist |
+| `make bench_m1`, `make bench_m1_frozen`, `make bench_m1_netlist NETLIST=V M1_EXPECT=pass\|fail` | the sixteen runs on the patched RTL; the two new runs on the frozen RTL, expected to fail; the two and the long-vector and field-overlap runs on a gate netlist |
 | `make m1_traces`, `make m1_fix_proof` | the twelve locked runs traced port by port on both RTLs; the miter proof of the two RTLs outside the two cases |
 | `make checks_m1_a`, `make checks_m1_b`, `make checks_m1_1ghz` | a metal revision's own checks |
 | `make vsq48_sources`, `make vsq48_layout` | the derivative's sources (`build/vsq48/src`), and its stages from synthesis to the routed repair (`vsq48/vsq48.mk`) |
-| `make checks_vsq48`, `make signoff_vsq48` | the derivative's own checks (floorplan, placement constraints, equivalence with its RTL, scan shift, reset X, targets, gating share, its fifteen runs on the final netlist), and those with its whole sign-off |
-| `make bench_vsq48`, `make bench_vsq48_netlist NETLIST=V`, `make bench_vsq48_f1`, `make bench_vsq48_flush` | the derivative's fifteen runs on its RTL or a netlist; the 32-entry bench failing on the 48-entry RTL (row F1); the held-beat flush case built at 48 entries (row F2) |
+| `make checks_vsq48`, `make signoff_vsq48` | the derivative's own checks (floorplan, placement constraints, equivalence with its RTL, scan shift, reset X, targets, gating share, its seventeen runs on the final netlist), and those with its whole sign-off |
+| `make bench_vsq48`, `make bench_vsq48_netlist NETLIST=V`, `make bench_vsq48_f1`, `make bench_vsq48_flush` | the derivative's seventeen runs on its RTL or a netlist; the 32-entry bench failing on the 48-entry RTL (row F1); the held-beat flush case built at 48 entries (row F2) |
 | `make place_reading BUILD_DIR=D` | the placement stage's reading of the worst search path against the later stages' on one placed database (row F3) |
 | `make search_path PATHS_STAGE=S` | the search's worst path, its depth and the query registers' fan-out on stage S |
+| `make hold_buffers HOLD_STAGE=S`, `make test_bench_long_vector`, `make release RELEASE_NAMES=...` | the hold buffers of stage S by the pins they serve; the long-vector run on its planted RTL fault, which must fail; the release bars of the named configurations |
 | `make layouts`, `make check_layouts` | the six shipping layouts without their checks, and their DEFs and netlists against run s13's digests |
 
 `build/` is a local link to a cache folder and is never committed. Each stage
