@@ -415,9 +415,9 @@ A1).
 
 ## Status
 
-Release 1.6 is tagged `v1.6`. Its layout and figures come from commit bc47293
-(run z1); the commits after it change only documents, run records and the
-pending list. It lays the derivative out again. `make signoff` ran from a clean
+Release 1.6 is commit 569732d, tagged `v1.6`. Its layout and figures come from
+commit bc47293 (run z1); the commits after it change only documents, run records
+and the pending list. It lays the derivative out again. `make signoff` ran from a clean
 checkout of bc47293 with `--record` and the locked folder beside the clone (run
 z1, 28 minutes): the six shipping layouts rebuilt equal to run s13's digests, so
 run s13's sign-offs stand for them, and the derivative gave SIGNOFF PASS (28
@@ -435,7 +435,11 @@ Closed in release 1.6: the derivative's power (52.98 mW), its clock tree (every
 register-file clock pin inside the registers' spread, skew 36.9 ps at SS), its
 hold buffers cut at their causes (2,592), rows G1 and G2. Open: 2 tracks of
 global-route overflow (`vsq48_route_overflow` in `signoff/pending`) and the tool
-row, with the known limits listed below.
+row, with the known limits listed below. CI (`.ci/run`) passed on a clean clone
+of 569732d in 18 minutes with no locked folder beside it (there the lock check is
+N/A); for the derivative it runs its seventeen runs on its RTL, the long-vector
+run on its planted fault, its configuration through the lock, design and bench
+checks and an early sign-off on its placed layout.
 
 Release 1.5 is commit 158337a, tagged `v1.5`, which holds the records of runs y0
 to y7; its layouts and figures come from commit e720bad (run y5), and the
