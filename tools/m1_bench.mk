@@ -48,13 +48,18 @@ M1_BENCH_PATCHES := $(wildcard eco/m1/tb.patch eco/m1/model.patch)
 M1_BENCH_SRC = $(M1_BENCH_ROOT)/src
 M1_BENCH_COPY = $(addprefix $(M1_BENCH_SRC)/,model/vsq_ref_pkg.sv tb/vsq_tb_pkg.sv tb/vsq_tb.sv)
 
+# a copy of the bench in $(1) with the patches $(2), listed in the target
+define bench_copy
+rm -rf $(1) && mkdir -p $(1)
+cp -r tb model $(1)/
+for patch in $(2); do \
+  patch -d $(1) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+done
+printf '%s\n' $(2) > $@
+endef
+
 $(M1_BENCH_ROOT)/src/patched.txt: $(BENCH_FILES) $(M1_BENCH_PATCHES) tools/m1_bench.mk
-	rm -rf $(M1_BENCH_SRC) && mkdir -p $(M1_BENCH_SRC)
-	cp -r tb model $(M1_BENCH_SRC)/
-	for patch in $(M1_BENCH_PATCHES); do \
-	  patch -d $(M1_BENCH_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
-	done
-	printf '%s\n' $(M1_BENCH_PATCHES) > $@
+	$(call bench_copy,$(M1_BENCH_SRC),$(M1_BENCH_PATCHES))
 
 # the same with the long-vector patch on top
 M1_LONG_PATCHES := $(M1_BENCH_PATCHES) bench/long_vector.patch
@@ -62,12 +67,7 @@ M1_LONG_SRC = $(M1_BENCH_ROOT)/long
 M1_LONG_COPY = $(addprefix $(M1_LONG_SRC)/,model/vsq_ref_pkg.sv tb/vsq_tb_pkg.sv tb/vsq_tb.sv)
 
 $(M1_BENCH_ROOT)/long/patched.txt: $(BENCH_FILES) $(M1_LONG_PATCHES) tools/m1_bench.mk
-	rm -rf $(M1_LONG_SRC) && mkdir -p $(M1_LONG_SRC)
-	cp -r tb model $(M1_LONG_SRC)/
-	for patch in $(M1_LONG_PATCHES); do \
-	  patch -d $(M1_LONG_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
-	done
-	printf '%s\n' $(M1_LONG_PATCHES) > $@
+	$(call bench_copy,$(M1_LONG_SRC),$(M1_LONG_PATCHES))
 
 # The first error that each new run must stop at on release 1.3. The configuration run fails
 # at the L1 port, and the invalidate run at the TLB request or, failing that, the completion.
