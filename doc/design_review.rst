@@ -670,8 +670,9 @@ files; the proof, the bench runs and the four-state runs can.
      - The run writes 2,072 bytes more than once within one store at 48
        entries, 1,475 of them where segment order and field order name
        different winners, and checks each at the L1 write. It passes on the
-       derivative's RTL and on the patched 32-entry RTL; with its expectation
-       switched to segment order it fails at once (``L1 write of line
+       derivative's RTL and on the patched 32-entry RTL; a scratch copy of the
+       run with its expectation switched to segment order, not kept, failed at
+       once (``L1 write of line
        17f2ceb52d sets byte 40 to field 1 element 4 after field 0 element
        5``). Run z1 gives its verdicts on the RTL and the final netlists.
    * - G2

@@ -653,6 +653,76 @@ this one.
      - 0 (s)
      - as y5 and s13
      - as y5 and s13
+   * - x3
+     - as x6, gate feeds by estimated arrival, four port-register gates one level up
+     - routed repair; register skew 72.7 ps at CTS, rejected
+     - +35.1
+     - 0.0
+     - +8.4
+     - 1 track on 1 edge, none short
+     - 0
+     - 78,639
+     - not read
+   * - x10
+     - as x6, trials through up to two clock buffers, limit of 100 router rounds
+     - routed repair; skew 37.0 ps, macro pins 4 ps before the registers
+     - +34.0
+     - 0.0
+     - +8.4
+     - 1 track on 1 edge, none short
+     - 0
+     - 78,381
+     - not read
+   * - x11
+     - as x10, no M5 derating over the macros
+     - routed repair; rejected
+     - +35.1
+     - 0.0
+     - +8.2
+     - 2 tracks on 2 edges, 2 short
+     - 0
+     - 78,724
+     - not read
+   * - x14
+     - as x13, pin channels of 18.9 um
+     - routed repair; skew 49.8 ps, rejected
+     - +33.6
+     - 0.0
+     - +7.2
+     - 1 track on 1 edge, none short
+     - 0
+     - 78,812
+     - not read
+   * - x15
+     - as x13, macro row lifted to 14.31 um
+     - routed repair; skew 52.1 ps, rejected
+     - +35.1
+     - 0.0
+     - +8.9
+     - 3 tracks on 3 edges, none short
+     - 0
+     - 78,737
+     - not read
+   * - x16
+     - as x13, macro pins aimed 5 ps early, repair margins 10 and 5 ps
+     - routed repair; power 53.14 mW (s), one macro pin 3 ps after the registers
+     - +34.4
+     - 0.0
+     - +7.8
+     - 1 track on 1 edge, none short
+     - 0
+     - 78,512
+     - not read
+   * - x19
+     - as x16 with default margins, aimed 10 ps early, no routed hold padding
+     - routed repair; power 52.90 mW (s), macro pins 2.8 ps before the registers
+     - +35.4
+     - 0.0
+     - +4.8
+     - 1 track on 1 edge, none short
+     - 0
+     - 77,909
+     - not read
    * - x6
      - derivative's RTL (release 1.4's fixed RTL, 48 entries); flow between 28a36d7 and 39e071a, settings of run x1's record
      - routed repair; power 52.93 mW (s)

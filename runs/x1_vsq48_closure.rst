@@ -10,7 +10,8 @@ Runs x1 to x25 each built the derivative from synthesis to the routed repair
 copy of ``vsq48/settings.tcl`` changed in the lines named below. The copies were
 scratch files and are not kept; x24's settings are the committed ones (commit
 39e071a, with the power goal added in bc47293), and ``make vsq48_layout`` on them
-gave x24's final DEF and netlist byte for byte. Figures are the flow's own
+gave x24's final DEF and netlist byte for byte, as it did again after a comment of
+the settings was corrected. Figures are the flow's own
 reports (``make clock_report``, ``make hold_buffers``, the stage summaries) unless
 marked (s), which are the sign-off's ``--only power`` or ``--only power,slack`` on
 that run's layout.
@@ -137,9 +138,10 @@ them registers capturing input ports):
 * Macro inputs. The register files need 50 ps of hold, and their clock pins came
   25 to 35 ps after the launching registers. With the pins at the registers' mean
   the count fell from 1,315 to 127.
-* Padding. In y5 the repair on global routes found 1,434 ends that met hold "too
-  narrowly for coupling and variation" and padded them with 1,004 buffers, 529 of
-  them on scan inputs, and the routed repair padded 138 more ends with 85. With the
+* Padding. In y5 the repair on global routes padded 1,434 ends that already met
+  hold, against coupling that sign-off does not time, with 1,004 buffers, 529 of
+  them on scan inputs, and the routed repair padded 138 more ends with 85 (the
+  log lines stand in ``tools/log_excerpts.rst``). With the
   earlier macro clocks the routed repair added 508 buffers in x6 and 842 in x13. The repair
   on global routes now takes a margin of -0.5 ps, and the routed repair brings
   every end to its 2 ps margin without padding the ends above it (13 and 2 buffers
@@ -149,8 +151,10 @@ them registers capturing input ports):
   path through its port buffer alone misses by about 15 ps at FF even with its
   register at the mean; ``u_extract.port_data`` (288 registers, two buffer levels
   behind their gate) missed by 31.7 ps. Hanging the four gates of port registers
-  one level higher (x3) cut these buffers, but spread the registers over 72.7 ps,
-  beyond the 40 ps target, so it was taken out. These 1,625 buffers stand.
+  one level higher (x3) cut these buffers to 775 at global route, but raised those
+  on register paths to 1,245 and spread the registers over 72.7 ps, beyond the
+  40 ps target, so it was taken out. These 1,625 buffers stand, as a row of
+  ``signoff/pending``.
 * Scan inputs. Chains run by clock leaf, and the 517 left are on shift paths
   between leaves (1,793 of the chains' links cross leaves), by the skew between
   them.
@@ -216,7 +220,9 @@ Power by lever
      - 52.982 (s)
      - -0.349
 
-The levers, each by a pair of runs that differ in it alone:
+The levers, each by a pair of runs. x13 and x22 differ also in the spread guard
+(5 and 6 ps) and the miss rule's form outside it, but their clock reports are
+the same to 0.1 ps; the others differ in the lever alone:
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +288,10 @@ macros (x2 onward); M5 keeps the derating, which matches its straps.
 
 The two tracks left are on the gcells that straddle column 3's south edge, where
 the L1 port nets from the pins under the row pass the macro's corner and M5 is
-derated. Four attempts did not remove them: all 100 rounds of the router (x10, 1
-track; the router ends its rounds early otherwise, and the setting is kept), no M5
+derated. Four attempts did not remove them: a limit of 100 overflow rounds for the
+router in place of 50 (x10, 1 track; the router still ended after 16 to 24 rounds,
+so the limit changed nothing that was measured, and it stays in the settings only
+because the signed-off layout was built with it), no M5
 derating (x11, 2 tracks on edges short of tracks), 18.9 um pin channels (x14, 1
 track, skew 49.8 ps) and the macro row lifted to 14.31 um so that its south edge
 lies on the gcell grid (x15, 3 tracks, skew 52.1 ps). The target of no overflow is

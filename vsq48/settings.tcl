@@ -41,8 +41,8 @@ set route_hold_margin -0.5
 # of the data pins, and the macro grid leaves M6 over the macros free but for its
 # landings, so only M5 is derated there.
 set macro_route_layers {M5}
-# The router's rounds against overflow end early once two gain next to nothing; it
-# takes all 100.
+# A limit of 100 overflow rounds, tried against the last tracks of overflow; the router
+# still ends after 16 to 24 rounds (run x10).
 set global_route_options {-congestion_iterations 100}
 
 # routed repair

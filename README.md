@@ -58,30 +58,37 @@ PICTURE_FIX= PICTURE=doc/vsq48_layout.png`).
   registers' mean, timed in place and through one or two clock buffers where the
   tree's levels lie far on either side; weak feeds of late leaves are upsized.
   Every register-file clock pin lies inside the registers' spread, and the skew
-  over every sink is 36.9 ps at SS and 22.3 ps at FF (75.3 and 45.9 in release
-  1.5). The specification gives each gate's place and feed.
-- Hold buffers. 2,592 against 4,855: 127 on macro inputs (1,315), 1,625 on input
-  ports (1,910), 323 on register paths (489) and 517 on scan inputs (1,105). The
-  macro inputs fell with the macro clocks; the repair on global routes and the
-  routed repair no longer pad ends that already meet hold, which had added about
-  1,100 buffers. Hold at FF is +3.4 ps.
+  over every sink is 36.9 ps at SS and 22.3 ps at FF by the project's clock
+  report (run x24, whose layout z1 rebuilt from bc47293; 75.3 and 45.9 ps in run
+  y5). The specification gives each gate's place and feed.
+- Hold buffers. 2,592 against 4,855 (`make hold_buffers` on runs x24 and y5):
+  127 on macro inputs (1,315), 1,625 on input ports (1,910), 323 on register
+  paths (489) and 517 on scan inputs (1,105). The macro inputs fell with the
+  macro clocks; the repair on global routes and the routed repair no longer pad
+  ends that already meet hold, which had added about 1,100 buffers in y5. The
+  input-port buffers stand, a row of `signoff/pending`. Hold at FF is +3.4 ps
+  (sign-off, run z1).
 - Power. 52.98 mW on the workload at TT against the goal of 53.0 mW, now in
-  `signoff/vsq48.toml` (53.33 mW in release 1.5): hold buffers -0.40 mW, repair
-  and port buffers -0.06 mW, the clock tree -0.01 mW, and setup slack above
-  +32 ps given back by resizing -0.05 mW (run x1's record gives each lever).
+  `signoff/vsq48.toml` (sign-off, run z1; 53.33 mW in run y5). By part, the hold
+  buffers drew 0.40 mW less, the repair and port buffers 0.06 mW less and the
+  clock tree 0.01 mW less, while inverters and other logic drew 0.11 mW more. By
+  lever, in pairs of runs: the clock, global-route and hold-margin changes of x13
+  -0.21 mW (y5 to x13), no hold padding in the routed repair -0.09 mW (x13 to
+  x22) and setup slack above +32 ps given back by resizing -0.05 mW (x22 to
+  x24), each from the sign-off's power check (run x1's record).
 - Global route. Release 1.5's 248 tracks of overflow lay at the west edges of the
   column macros, where the coalescer's write data crosses the macro row on M6
   and global routing derated M6 over the macros that the macro grid leaves free.
   M6 now keeps its capacity there: 2 tracks on 2 gcell edges remain at column
-  3's south-west corner, a miss listed below.
+  3's south-west corner (run z1), a miss listed below.
 - Long vectors (review rows G1 and G2). `test=long_vector` (random stores up to
   `vl` 512 at every width, one to eight fields, random strides, masks and
   `vstart`, the queue held full by a slow retire) and `test=field_overlap` (one
   store writing a byte twice) stand in `bench/long_vector.patch`, after the
   locked bench patches. They pass on the derivative's and the patched 32-entry
   RTL and on the final netlists of the derivative and the three metal
-  revisions, and the long-vector run fails on a planted RTL fault. No RTL fault
-  was found. The interface now states that the element a store writes last wins a
+  revisions, and the long-vector run fails on a planted RTL fault (run z1). No
+  RTL fault was found. The interface now states that the element a store writes last wins a
   byte that it writes twice: field by field, by rising index within a field.
 
 | target | specification | vsq48, release 1.6 (z1, bc47293) | vsq48, release 1.5 (y5, e720bad) |
@@ -104,7 +111,7 @@ PICTURE_FIX= PICTURE=doc/vsq48_layout.png`).
 | bench runs | locked runs and the further bench | 12 of 12 (sign-off); 17 of 17 on the RTL and on the final netlist (own, z1) | 12; 15 and 15 |
 | coverage, mutants | sign-off bars | 99.8% lines, 99.4% branches, 28 of 30 (z1) | 99.8%, 99.4%, 28 of 30 |
 | placed cells (own) | within a tenth of 81,789 | 77,882 (z1) | 80,011 |
-| load-query search, routed (own) | | +58.1 ps, 22 cells, depth 18 (z1) | +90.4 ps, 20 cells, depth 16 |
+| load-query search, routed (own) | | +58.1 ps, 22 cells, depth 18 (x24) | +90.4 ps, 20 cells, depth 16 |
 
 Figures marked x24 come from the flow's own reports of run x24, whose final DEF
 and netlist z1 rebuilt byte for byte from bc47293; the others from z1's sign-off
@@ -433,9 +440,11 @@ the three bases and three metal revisions were not run again for release 1.6;
 their layouts and configurations are release 1.5's, which passed them in run y7.
 Closed in release 1.6: the derivative's power (52.98 mW), its clock tree (every
 register-file clock pin inside the registers' spread, skew 36.9 ps at SS), its
-hold buffers cut at their causes (2,592), rows G1 and G2. Open: 2 tracks of
-global-route overflow (`vsq48_route_overflow` in `signoff/pending`) and the tool
-row, with the known limits listed below. CI (`.ci/run`) passed on a clean clone
+hold buffers cut at their causes but one (2,592), rows G1 and G2. Open: 2 tracks
+of global-route overflow (`vsq48_route_overflow` in `signoff/pending`), the 1,625
+hold buffers on input ports, whose cause is the locked port budget
+(`vsq48_port_hold_buffers`), and the tool row, with the known limits listed
+below. CI (`.ci/run`) passed on a clean clone
 of 569732d in 18 minutes with no locked folder beside it (there the lock check is
 N/A); for the derivative it runs its seventeen runs on its RTL, the long-vector
 run on its planted fault, its configuration through the lock, design and bench
@@ -568,7 +577,8 @@ Open items and known limits:
   outside hold budget counts from the registers' mean clock arrival with 5%
   derates on both clock paths, so a port path through its port buffer alone
   misses by about 15 ps at FF. Clocking the port registers earlier cut them but
-  spread the registers beyond the 40 ps skew target (run x3).
+  spread the registers beyond the 40 ps skew target (run x3). The row
+  `vsq48_port_hold_buffers` in `signoff/pending` holds it.
 - The derivative's workload power, 52.98 mW, lies 0.02 mW under its 53.0 mW
   goal, and its setup slack at the routed repair is held near +32 ps in the
   flow's own reading (+42.7 ps at sign-off); a later change to the derivative
