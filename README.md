@@ -422,9 +422,10 @@ A1).
 
 ## Status
 
-Release 1.6 is commit 569732d, tagged `v1.6`. Its layout and figures come from
-commit bc47293 (run z1); the commits after it change only documents, run records
-and the pending list. It lays the derivative out again. `make signoff` ran from a clean
+Release 1.6 is commit 3747f1e, tagged `v1.6`. Its layout and figures come from
+commit bc47293 (run z1); the commits after it change documents, run records, the
+pending list, a comment of the derivative's settings (its layout rebuilt equal to
+z1's) and the make rule of the metal fix's bench copies, which no layout reads. It lays the derivative out again. `make signoff` ran from a clean
 checkout of bc47293 with `--record` and the locked folder beside the clone (run
 z1, 28 minutes): the six shipping layouts rebuilt equal to run s13's digests, so
 run s13's sign-offs stand for them, and the derivative gave SIGNOFF PASS (28
@@ -444,9 +445,9 @@ hold buffers cut at their causes but one (2,592), rows G1 and G2. Open: 2 tracks
 of global-route overflow (`vsq48_route_overflow` in `signoff/pending`), the 1,625
 hold buffers on input ports, whose cause is the locked port budget
 (`vsq48_port_hold_buffers`), and the tool row, with the known limits listed
-below. CI (`.ci/run`) passed on a clean clone
-of 569732d in 18 minutes with no locked folder beside it (there the lock check is
-N/A); for the derivative it runs its seventeen runs on its RTL, the long-vector
+below. CI (`.ci/run`) passed on clean clones of
+569732d and 3747f1e in 18 minutes each with no locked folder beside them (there the
+lock check is N/A); for the derivative it runs its seventeen runs on its RTL, the long-vector
 run on its planted fault, its configuration through the lock, design and bench
 checks and an early sign-off on its placed layout.
 
