@@ -34,7 +34,7 @@ early_1ghz: $(BUILD_DIR)/6_place.def
 own_checks: place check_place check_floorplan equiv equiv_rtl
 
 # each own check must fail on its planted bad case
-own_tests: test_check_floorplan test_check_place test_targets test_targets_revb test_pin_order \
+own_tests: test_check_floorplan test_check_place test_targets test_targets_pending test_targets_revb test_pin_order \
   test_scan_spares test_gating_share test_power_parts test_equiv_rtl test_equiv_rtl_leave \
   test_place_reading test_check_layouts
 

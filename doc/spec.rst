@@ -1288,8 +1288,10 @@ counts by unit show where the estimate was short:
 
 The planned size of the block is therefore the measured one: 65,160
 synthesized and 75,145 placed cells, macros included and taps and fill left
-out. The project's target report holds the placed count to it within a tenth,
-at most 82,659 cells. The sign-off's size check is a ceiling, not the plan: it
+out. It is an estimate, not the target. The project's target report holds the
+placed count to about 50,000 within a tenth, at most 55,000 cells, which every
+configuration misses, so the count is an open item. The sign-off's size check
+is a ceiling, not the plan: it
 allows 1.5 times the limits' cell figure of 100,000, which is set at twice the
 first estimate so that a change of synthesis settings alone cannot fail it.
 
@@ -2120,8 +2122,9 @@ by revision A's ratio of placed to synthesized cells (72,265 to 62,316), plus th
 
    69,348 x 72,265 / 62,316 + 1,368 = 81,789 cells
 
-The project's target report holds the derivative's placed count to this figure
-within a tenth. The final layout has 77,882 (run z1; release 1.5's had 80,011).
+The project's target report holds the derivative's placed count, as the block's,
+to about 50,000 within a tenth. The final layout has 77,882 (run z1; release
+1.5's had 80,011), so the count is an open item.
 
 Floorplan
 ---------

@@ -4,18 +4,18 @@ TARGETS_DEF ?= $(BUILD_DIR)/6_place.def
 TARGETS_NETLIST ?= $(BUILD_DIR)/6_place.v
 # the synthesized netlist, for the utilization at the floorplan; left out when empty
 TARGETS_SYNTH ?=
-# planned placed cells, macros included; the script's own figure when empty
-TARGETS_PLANNED ?=
+# the pending list whose targets- rows the report reads; signoff/pending when empty
+TARGETS_PENDING ?=
 TARGETS_LEF ?= $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
                  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
 
-.PHONY: targets test_targets targets_revb test_targets_revb checks test_checks checks_revb test_checks_revb checks_grade test_checks_grade \
+.PHONY: targets test_targets test_targets_pending targets_revb test_targets_revb checks test_checks checks_revb test_checks_revb checks_grade test_checks_grade \
         gating_share test_gating_share power_parts test_power_parts channel_power view_figures
 
 targets: $(TARGETS_DEF) $(TARGETS_NETLIST) signoff/targets.py
 	@mkdir -p $(CHECK_ROOT)
 	$(PYTHON) signoff/targets.py --def $(TARGETS_DEF) --netlist $(TARGETS_NETLIST) --lef $(TARGETS_LEF) \
-	  $(if $(TARGETS_SYNTH),--synth $(TARGETS_SYNTH)) $(if $(TARGETS_PLANNED),--planned-cells $(TARGETS_PLANNED)) \
+	  $(if $(TARGETS_SYNTH),--synth $(TARGETS_SYNTH)) $(if $(TARGETS_PENDING),--pending $(TARGETS_PENDING)) \
 	  > $(CHECK_ROOT)/targets.txt 2>&1; \
 	  status=$$?; cat $(CHECK_ROOT)/targets.txt; exit $$status
 
@@ -29,6 +29,41 @@ test_targets: signoff/targets.py tests/cases/targets_bad.def tests/cases/targets
 	@for name in slvt_share m7_reserved_tracks pins_dp_off_north pins_north_south_in_east_tenth macros_in_east_tenth; do \
 	  grep -q "^TARGET $$name .* FAIL$$" $(CHECK_ROOT)/targets_bad.log || { echo "targets did not fail $$name"; exit 1; }; done
 	@echo "test_targets: PASS, every planted miss was reported"
+
+# The over case's one inverter is copied 55,000 times, so 55,001 cells are placed, one
+# over the tenth, and every other target passes. With its row listed the count must be
+# open and the report pass; without the row the count must fail, and nothing else.
+TARGETS_OVER_DIR = $(CHECK_ROOT)/targets_over
+TARGETS_OVER := TARGETS_DEF=$(TARGETS_OVER_DIR)/targets_over.def TARGETS_NETLIST=$(TARGETS_OVER_DIR)/targets_over.v
+
+test_targets_pending: signoff/targets.py tests/cases/targets_over.def tests/cases/targets_over.v tests/cases/targets_pending
+	@mkdir -p $(TARGETS_OVER_DIR)
+	@for file in targets_over.def targets_over.v; do \
+	  awk -v copies=55000 '/^COMPONENTS / { $$2 += copies - 1 } \
+	    / u_cell / { at = index($$0, "u_cell") + 5; for (i = 0; i < copies; i++) print substr($$0, 1, at) "_" i substr($$0, at + 1); next } \
+	    { print }' tests/cases/$$file > $(TARGETS_OVER_DIR)/$$file || exit 1; done
+	@grep -v '^targets-cells ' tests/cases/targets_pending > $(TARGETS_OVER_DIR)/pending_without_cells
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory targets $(TARGETS_OVER) \
+	    TARGETS_PENDING=tests/cases/targets_pending CHECK_DIR=$(TARGETS_OVER_DIR)/listed \
+	    > $(TARGETS_OVER_DIR)/listed.log 2>&1 || \
+	  { cat $(TARGETS_OVER_DIR)/listed.log; echo "targets failed the over count with its row listed"; exit 1; }
+	@grep -x 'TARGET cells 55001 55000 OPEN targets-cells' $(TARGETS_OVER_DIR)/listed.log || \
+	  { cat $(TARGETS_OVER_DIR)/listed.log; echo "targets did not give the listed count as open"; exit 1; }
+	@if grep '^TARGET .* FAIL$$' $(TARGETS_OVER_DIR)/listed.log; then echo "targets failed an item of the over case"; exit 1; fi
+	@grep '^note: targets-slvt_share is listed' $(TARGETS_OVER_DIR)/listed.log || \
+	  { echo "targets did not name the listed row under which nothing fails"; exit 1; }
+	@grep '^targets: 2 of .* open' $(TARGETS_OVER_DIR)/listed.log || { echo "targets ended without its own verdict"; exit 1; }
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory targets $(TARGETS_OVER) \
+	    TARGETS_PENDING=$(TARGETS_OVER_DIR)/pending_without_cells CHECK_DIR=$(TARGETS_OVER_DIR)/absent \
+	    > $(TARGETS_OVER_DIR)/absent.log 2>&1; then \
+	  cat $(TARGETS_OVER_DIR)/absent.log; echo "targets passed the over count without its row"; false; \
+	fi
+	@grep -x 'TARGET cells 55001 55000 FAIL' $(TARGETS_OVER_DIR)/absent.log || \
+	  { cat $(TARGETS_OVER_DIR)/absent.log; echo "targets did not fail the count"; exit 1; }
+	@grep '^targets: 2 of .* failed' $(TARGETS_OVER_DIR)/absent.log || { echo "targets ended without its own verdict"; exit 1; }
+	@failed=$$(grep '^TARGET .* FAIL$$' $(TARGETS_OVER_DIR)/absent.log | cut -d' ' -f2 | tr '\n' ' '); \
+	  [ "$$failed" = "cells cells_ratio " ] || { echo "targets failed: $$failed"; echo "planted miss: cells cells_ratio"; exit 1; }
+	@echo "test_targets_pending: PASS, the count over 55,000 was open with its row listed and failed without it"
 
 # clock gating of the final netlist
 
@@ -187,5 +222,5 @@ test_checks_grade:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(GRADE_CHECKS) test_equiv test_equiv_revb
 
 checks: check_place equiv equiv_rtl scan_sim xcheck xcheck_netlist targets gating_share
-test_checks: test_check_place test_equiv test_scan_sim test_xcheck test_targets test_targets_revb \
+test_checks: test_check_place test_equiv test_scan_sim test_xcheck test_targets test_targets_pending test_targets_revb \
   test_gating_share test_power_parts test_equiv_rtl

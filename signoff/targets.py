@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from defread import read_def  # noqa: E402
 
-# the planned placed size, measured by unit on the frozen netlist, held within a tenth
-SPEC_CELLS = 75145
+# "about 50,000 cells" is read as within a tenth
+SPEC_CELLS = 50000
 CELL_CEILING = 1.1
 SLVT_SHARE = 0.25
 RESERVED_SHARE = 1 / 3
@@ -18,12 +18,23 @@ EDGES = {"dp_": "north", "sd_": "north", "lq0_": "south", "lq1_": "south", "l1_"
          "rt_": "west", "cmp_": "west", "tlb_": "east", "clk": "west", "rst_n": "west", "scan_": "west"}
 
 results = []
+pending = set()
 
 
-def target(name, value, limit, passed, digits=3):
+# a failed item with a row in the pending list is OPEN and fails nothing
+def target(name, value, limit, passed, digits=3, key=None):
     text = f"{value:.{digits}f}" if isinstance(value, float) else str(value)
-    print(f"TARGET {name} {text} {limit} {'PASS' if passed else 'FAIL'}")
-    results.append(passed)
+    key = key or f"targets-{name}"
+    verdict = "PASS" if passed else f"OPEN {key}" if key in pending else "FAIL"
+    print(f"TARGET {name} {text} {limit} {verdict}")
+    results.append((key, passed))
+
+
+def read_pending(path):
+    if not os.path.exists(path):
+        return set()
+    keys = (line.split(None, 1)[0] for line in open(path) if line.strip())
+    return {key for key in keys if key.startswith("targets-")}
 
 
 def read_lef(paths):
@@ -176,10 +187,12 @@ def main():
     parser.add_argument("--reference", help="revision A's final DEF, for the revision B targets")
     parser.add_argument("--strip", type=float, help="width of the east strip that revision B gives up, um")
     parser.add_argument("--synth", help="the frozen synthesized netlist, for the floorplan utilization")
-    parser.add_argument("--planned-cells", type=int, default=SPEC_CELLS, help="planned placed cells, macros included")
+    parser.add_argument("--pending", default=os.path.relpath(os.path.join(os.path.dirname(__file__), "pending")),
+                        help="the pending list, whose targets- rows are read")
     args = parser.parse_args()
     if args.reference and (args.strip is None or not args.synth):
         sys.exit("targets: --reference needs --strip and --synth")
+    pending.update(read_pending(args.pending))
 
     sizes, directions = read_lef(args.lef)
     design = read_def(args.layout)
@@ -201,9 +214,9 @@ def main():
     unplaced = [n for n, c in design["components"].items() if c["status"] is None]
     if unplaced:
         sys.exit(f"targets: {len(unplaced)} components are not placed, such as {unplaced[0]}")
-    ratio = len(cells) / args.planned_cells
-    target("cells", len(cells), int(CELL_CEILING * args.planned_cells), ratio <= CELL_CEILING)
-    target("cells_ratio", ratio, CELL_CEILING, ratio <= CELL_CEILING, 2)
+    ratio = len(cells) / SPEC_CELLS
+    target("cells", len(cells), int(CELL_CEILING * SPEC_CELLS), ratio <= CELL_CEILING)
+    target("cells_ratio", ratio, CELL_CEILING, ratio <= CELL_CEILING, 2, key="targets-cells")
     in_netlist = netlist_cells(args.netlist)
     target("cells_in_netlist", in_netlist, len(cells), in_netlist == len(cells))
 
@@ -286,9 +299,19 @@ def main():
         intruding = sum(1 for c in macros.values() if c["x"] + sizes[c["master"]][0] > east_limit)
         target("macros_in_east_tenth", intruding, 0, intruding == 0 and len(macros) > 0)
 
-    failed = results.count(False)
+    # a row under which nothing fails is reported, since it must be removed
+    for key in sorted(pending):
+        if all(passed for item, passed in results if item == key):
+            print(f"note: {key} is listed in {args.pending}, but no target under it fails")
+
+    failed = sum(1 for key, passed in results if not passed and key not in pending)
+    opened = sum(1 for key, passed in results if not passed and key in pending)
+    keys = " ".join(sorted({key for key, passed in results if not passed and key in pending}))
     if failed:
-        sys.exit(f"targets: {failed} of {len(results)} failed")
+        sys.exit(f"targets: {failed} of {len(results)} failed" + (f", {opened} more open ({keys})" if opened else ""))
+    if opened:
+        print(f"targets: {opened} of {len(results)} open, listed in {args.pending} ({keys}); the others passed")
+        return
     print(f"targets: all {len(results)} passed")
 
 

@@ -67,13 +67,10 @@ vsq48_layout: vsq48_groute
 # the derivative's RTL, scan shift, X propagation, targets, clock gating, and the
 # seventeen bench runs on the final netlist
 VSQ48_CHECK_DIR ?= build/checks_vsq48
-# the synthesized cells grown by revision A's ratio of placed to synthesized cells
-# (72,265 to 62,316), and the 1,368 spare cells
-VSQ48_PLANNED_CELLS := 81789
 VSQ48_FINAL := $(VSQ48_DIR)/13_eco
 VSQ48_CHECKS := CHECK_DIR=$(VSQ48_CHECK_DIR) PLACED_NETLIST=$(VSQ48_FINAL).v SCAN_NETLIST=$(VSQ48_FINAL).v \
   SYNTH_NETLIST=$(VSQ48_FINAL).v TARGETS_DEF=$(VSQ48_FINAL).def TARGETS_NETLIST=$(VSQ48_FINAL).v \
-  TARGETS_SYNTH=$(VSQ48_DIR)/synth/vsq.v TARGETS_PLANNED=$(VSQ48_PLANNED_CELLS) GATING_NETLIST=$(VSQ48_FINAL).v \
+  TARGETS_SYNTH=$(VSQ48_DIR)/synth/vsq.v GATING_NETLIST=$(VSQ48_FINAL).v \
   GATING_DIR=$(VSQ48_CHECK_DIR)/gating
 
 .PHONY: checks_vsq48 signoff_vsq48

@@ -110,7 +110,7 @@ PICTURE_FIX= PICTURE=doc/vsq48_layout.png`).
 | throughput; four-field store | at least 1.95 elements a cycle; 16 cycles | 2.000; 16 (z1) | 2.000; 16 |
 | bench runs | locked runs and the further bench | 12 of 12 (sign-off); 17 of 17 on the RTL and on the final netlist (own, z1) | 12; 15 and 15 |
 | coverage, mutants | sign-off bars | 99.8% lines, 99.4% branches, 28 of 30 (z1) | 99.8%, 99.4%, 28 of 30 |
-| placed cells (own) | within a tenth of 81,789 | 77,882 (z1) | 80,011 |
+| placed cells (own) | about 50,000, within a tenth (at most 55,000) | 77,882 (z1): missed | 80,011 (y5): missed |
 | load-query search, routed (own) | | +58.1 ps, 22 cells, depth 18 (x24) | +90.4 ps, 20 cells, depth 16 |
 
 Figures marked x24 come from the flow's own reports of run x24, whose final DEF
@@ -168,7 +168,7 @@ holds the 48-entry queue and both searches from the south edge to the north.
 | coverage, mutants | sign-off bars | lines 99.8%, branches 99.4%, mutants 28 of 30 (27 by the locked runs, which bind at a release) | 28 of 30 |
 | die | 2:1 at 43% of this netlist | 244.08 x 122.04 um, 29,788 um2 (goal) | 235.44 x 117.72 um, 27,716 um2 |
 | utilization at floorplan; final (own) | 43% | 42.9%; 49.9% | 42.6%; 49.9% |
-| synthesized cells; placed cells (own) | planned 81,789 placed, within a tenth | 69,337 without macros; 80,011 | 62,305; 73,481 |
+| synthesized cells; placed cells (own) | about 50,000 placed, within a tenth (at most 55,000) | 69,337 without macros; 80,011 (y5): missed | 62,305; 73,481 (s13): missed |
 | spare cells | 1 to 2% of the placed cells, on a grid | 1,224 in 36 clusters and 144 tie cells (1.7%) | 1,088 in 32 clusters and 128 tie cells |
 | power on the workload, typical corner | reported | 53.33 mW (macros 38.21) | 52.59 mW (macros 38.19) |
 | flops behind a clock gate (own) | | 10,425 of 12,598 (82.8%), 191 gates | 9,545 of 11,651 (81.9%), 175 gates |
@@ -376,7 +376,7 @@ records are in [runs/](runs/).
 | three-field, eight-field, eight-field across scattered pages | at least 1.95 elements a cycle | 2.000, 2.000, 2.000 | 2.000, 2.000, 2.000 | 2.000, 2.000, 2.000 |
 | L1 lines a cycle | 1 | 1 | 1 | 1 |
 | flops behind a clock gate (own) | | 9,545 of 11,651 (81.9%), 175 gates | the same netlist | the same netlist |
-| placed cells, macros included (own) | planned 75,145, within a tenth | 72,265 | 71,893 | 71,493 |
+| placed cells, macros included (own) | about 50,000, within a tenth (at most 55,000) | 72,265 (s11): missed | 71,893 (s11): missed | 71,493 (s11): missed |
 | synthesized cells | | 62,305 without macros | the same netlist | the same netlist |
 | die | A frozen at RTL freeze; B and the grade 92% of A | 235.44 x 117.72 um, 27,716 um2 | 216.594 x 117.72 um, 25,497 um2 | revision B's |
 | utilization at floorplan, basis of the 43% start (own) | 43%; B near 48% | 42.6% | 46.4% | 46.4% |
@@ -561,6 +561,12 @@ masks (commit 3653770). Release 1.3 changes no RTL.
 
 Open items and known limits:
 
+- The placed cell count misses about 50,000 within a tenth (at most 55,000) in
+  every configuration: 73,481 in revision A, 73,109 in revision B and 72,709 in
+  the 1 GHz grade, each base and its metal revision alike (run s13), and 77,882
+  in the derivative (run z1). The specification derives the cause by unit under
+  "Cells and area". The row `targets-cells` in `signoff/pending` holds it, and the
+  target report gives the count as open.
 - The shipping layouts keep the placement setting of releases 1.0 to 1.4, so
   their placement stage estimated wires without the extraction rules and read
   the search at about half its wire load (review row F3, run y0). Their later
