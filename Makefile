@@ -4,6 +4,7 @@ include eco/eco.mk
 include grade/grade.mk
 include eco/m1/m1.mk
 include eco/m1/layout.mk
+include eco/m2/m2.mk
 include vsq48/vsq48.mk
 include tools/m1_bench.mk
 include tools/vsq48_bench.mk
