@@ -7,6 +7,7 @@ include eco/m1/layout.mk
 include eco/m2/m2.mk
 include vsq48/vsq48.mk
 include tools/m1_bench.mk
+include tools/m2_bench.mk
 include tools/vsq48_bench.mk
 include tools/m1_fix.mk
 -include formal/model.mk
