@@ -549,9 +549,10 @@ from element 0. Element ``k`` of beat ``b`` of a field is element ``i = b * (32
 enable is ``sd_en[k]``. Enable bits beyond the elements of a beat are ignored.
 
 The first beat of a store can be accepted at the edge of its dispatch, never
-before. An element is active when it is enabled, ``i >= vstart`` and its segment
-lies below the store's cut. An inactive element is not written and cannot
-fault.
+before. The first beat of a store dispatched at a flush edge ``f`` transfers at
+edge ``f+1`` or later while a flushed store still owes beats. An element is
+active when it is enabled, ``i >= vstart`` and its segment lies below the
+store's cut. An inactive element is not written and cannot fault.
 
 A beat accepted at edge ``t``, whose addresses are translated, into an idle
 extractor and a queue with room, has its first two elements allocated in the
@@ -570,8 +571,9 @@ may request pages of inactive elements, including pages past a later cut,
 because addresses run ahead of the enables. The number of requests therefore
 depends on the page table's replacement and is not fixed, and so is the delay
 from a dispatch to its first request. A request, once valid, stays valid until
-it transfers, also across a flush. ``tlb_req_ready`` enables the request
-register directly.
+it transfers, also across a flush. Pages already allocated in the page table
+when a flush removes their store are still requested, and their answers fill the
+table. ``tlb_req_ready`` enables the request register directly.
 
 The TLB answers each request once, in request order. The answer to
 a request transferred at edge ``q`` can transfer at edge ``q+1`` at the
@@ -689,8 +691,9 @@ overlaps it, and clear otherwise:
 
 * a queue entry whose word address lies in the load's range and whose byte mask
   shares a byte with the load (an empty mask matches nothing);
-* a busy store, that is one dispatched whose elements have not all entered the
-  queue, at any address;
+* a busy store, at any address. A store dispatched at edge ``t`` is busy from
+  cycle ``t`` through the cycle before its completion can be presented, which
+  is cycle ``u`` when its last element is allocated at edge ``u``;
 * a coalescer item of the load's line: an open line, or an element in the
   coalescer's input queue (an element in the column buffer belongs to an open
   line);
@@ -714,7 +717,9 @@ Blocking report
      - ``blk_id``
    * - 0
      - queue entry
-     - entry index
+     - entry index. Entries are allocated in rising index order from 0 after
+       reset, wrapping at ``SQ_ENTRIES`` (32). A flush moves the next index
+       back to the oldest removed entry.
    * - 1
      - busy store
      - ``tag[3:0]``
@@ -746,7 +751,8 @@ cycle and no line is presented twice for one write-out. The data of bytes whose
 mask bit is 0 is undefined. A line is written out:
 
 * when all 64 of its bytes are valid;
-* when more than 28 lines are open, the line allocated earliest, one a cycle;
+* when more than 28 lines are open, the line allocated earliest, one a cycle,
+  until 27 or 28 lines that are not closing remain;
 * when its idle time has run out (never when the idle time is 0);
 * when a load query matches it, as stated above;
 * right after its element write when merge is disabled;
@@ -760,6 +766,8 @@ a new line, which is written out after the closing one.
 With an idle time ``T``, a line's idle time runs out from ``T`` to ``1.5 T``
 cycles after its last element write, and 3 cycles after it when ``T`` is 1 or 2.
 The line is then written out with the same delay as a line that a query matched.
+A line whose idle time has run out stays due until it is written out, and an
+element that joins it before it is closing leaves with it.
 With merge disabled, an element whose line is open waits until that line is
 closing and then goes into a new line, so each element is written in its own
 line write.
@@ -889,7 +897,7 @@ Where requests can meet on one address or resource, the outcome is as follows.
    * - two elements looked up in one cycle that both need new lines
      - both are allocated when one line comes from lines 0 to 15 and the
        other from lines 16 to 31, otherwise the second waits a cycle
-   * - two drained elements in one word of one line
+   * - two drained elements in one word of one line, with merge enabled
      - one write, and where their bytes overlap the younger element's bytes are
        written
    * - two drained elements of one line that is not open
@@ -945,7 +953,8 @@ Where requests can meet on one address or resource, the outcome is as follows.
    * - a retire at the dispatch edge of its micro-op
      - it is taken
    * - a store's first beat at its dispatch edge
-     - it is taken
+     - it is taken, except at a flush edge while a flushed store still owes
+       beats, where it counts as that store's beat and is discarded
    * - a held beat at a flush
      - the sender withdraws it from cycle ``f``, and a beat of a flushed store
        transferred at edge ``f`` is discarded
@@ -954,7 +963,8 @@ Where requests can meet on one address or resource, the outcome is as follows.
        flushed, held on otherwise, and one transferred at edge ``f`` counts as
        sent
    * - a held TLB request of a flushed store
-     - it still transfers, and its answer fills the page table
+     - it and the requests queued behind it still transfer, and their answers
+       fill the page table
    * - a ready of the unit that drops
      - no transfer, and the sender may keep, change or withdraw its request
    * - ``l1_ready``, ``cmp_ready`` or ``tlb_req_ready`` that drops

@@ -465,8 +465,9 @@ lines, at most one open line holds a given line address.
 
 When more than 28 lines are open, the open line allocated earliest is written
 out, one a cycle. New lines join the write-out order one cycle after their
-allocation, so up to 30 lines can be open when this rule acts. An element that
-finds no free line waits.
+allocation, so up to 30 lines can be open when this rule acts. A chosen line
+leaves the order a cycle later, so the rule stops with 27 or 28 lines open that
+are not closing. An element that finds no free line waits.
 
 Line data and masks
 -------------------
@@ -560,7 +561,8 @@ last element write. A line therefore expires from ``T`` to ``1.5 T`` cycles
 after its last element write, and after 3 cycles when ``T`` is 1 or 2. A new
 idle time applies from the next reload of the timer, which comes at most half
 the previous idle time after cycle ``r+2`` for a configuration retired at edge
-``r``.
+``r``. A line whose idle time has run out stays due until it is written out, and
+an element that joins it before it is closing leaves with it.
 
 With merge disabled every open line wants out at once. An element whose line is
 open waits until that line is closing and then opens a new line, so each element
@@ -595,8 +597,8 @@ history. The clear-or-replay answer is registered at the end of that cycle and
 leaves in the following one. The blocking entry follows one cycle later.
 
 The answer is replay when an older store byte that the L1 cannot serve yet may
-overlap the load. Queue entries match by byte, busy stores (dispatched, not all
-elements entered) at any address, and coalescer and L1 items by line. Queue
+overlap the load. Queue entries match by byte, busy stores (dispatched and not
+yet complete) at any address, and coalescer and L1 items by line. Queue
 entries and busy stores are older when their tag is older than the load's tag.
 Coalescer and L1 items are always older, because they are retired and the load
 is not. The exact rule, the timing and the blocking report are given in the
@@ -619,7 +621,8 @@ holders below, and each hand-over leaves no cycle uncovered.
      - until
    * - busy store
      - cycle ``t`` after the dispatch edge ``t``
-     - at least the cycle in which its last element is searchable in the queue
+     - the cycle given by the busy-store rule of the interface specification
+       (section "Replay rule")
    * - queue entry
      - its allocation edge
      - the edge at which the coalescer takes it
@@ -1339,7 +1342,9 @@ The coalescer needs its two buffers to keep that rate:
 
 A stream whose elements all fall in one column (one field with a stride that is
 a multiple of 64 bytes) is held to the column macro's write rate of one element
-a cycle. It is outside the throughput target.
+a cycle. It is outside the throughput target. The target covers stores within
+the ISA's limit ``EMUL * nf <= 8`` whose beats are full, other than single-column
+streams.
 
 The workload run reports two figures. ``elements_per_cycle`` is the number of
 elements entered divided by the cycles from the first entry to the last, and
