@@ -840,6 +840,55 @@ dispatch stage, within the rules of the interface specification:
 Both rules cost at most one cycle at a retire or a flush. The metal revisions of
 release 1.4 need neither.
 
+
+Faults E3 to E5 of releases 1.0 to 1.6
+======================================
+
+Every part of releases 1.0 to 1.6 carries three further faults: the bases,
+release 1.4's metal revisions and the 48-entry derivative ``vsq48`` of releases
+1.5 and 1.6. Release 1.7's metal revisions of revision A, revision B and the
+1 GHz grade (configurations ``vsq-m2``, ``vsq-revb-m2`` and ``vsq-1ghz-m2``,
+stage ``16_m2``) and release 1.7's ``vsq48`` (stage ``14_m2``) fix them (design
+review, rows E3 to E5). The core's top level avoids all three at the ROB and the
+dispatch stage, within the rules of the interface specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - fault
+     - what the part does
+     - rule for the core's top level
+   * - E3
+     - A second translation invalidate can start while the first is still
+       unretired, and the hold on translation then follows the second. A
+       flush that removes the second and not the first ends the hold, so
+       stores younger than the first send TLB requests before it retires.
+     - Dispatch no translation invalidate while an older one is unretired. A
+       dispatch at the edge of the older one's retire is taken correctly.
+   * - E4
+     - The completion of a store without a fault can carry
+       ``cmp_misaligned`` 1 with ``cmp_fault`` 0. The flag repeats the kind of
+       the last fault found in an earlier store, and after a reset, until the
+       first fault, its value from before the reset (unknown after power-up).
+       Completions of faulting stores are correct.
+     - Read ``cmp_misaligned`` only when ``cmp_fault`` is 1.
+   * - E5
+     - Retired stores younger than a fence drain only once the fence's
+       completion has transferred, not once the fence completes. While
+       ``cmp_ready`` holds that completion, or one ahead of it, their entries
+       wait in the queue, and a full queue stops the store-data port.
+     - Hold ``cmp_ready`` high from a fence's retire until its completion has
+       transferred.
+
+The rule for E3 stops dispatch at a second invalidate until the first retires.
+Invalidates come from SFENCE.VMA and from changes of address space or
+privilege, so two in flight are rare. The rule for E4 costs nothing. The rule
+for E5 costs nothing for a ROB that keeps ``cmp_ready`` high, and otherwise
+makes the ROB take every completion while a retired fence's completion is
+outstanding. Release 1.7's metal revisions and its ``vsq48`` need none of the
+three rules.
+
 Assumptions at the boundary
 ===========================
 

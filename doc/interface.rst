@@ -649,7 +649,8 @@ completion register directly.
    * - translation invalidate
      - when the addresses of older stores have all met their data, the
        answers to all requests sent before it have arrived and the page table
-       is empty
+       is empty. A second translation invalidate completes only after the
+       first one retires or is removed by a flush.
 
 ``cmp_fault`` is 1 when an active element of the store faulted, and
 ``cmp_segment`` is then the lowest faulting segment over all fields. The first

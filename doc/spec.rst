@@ -428,12 +428,12 @@ completes. A flush that removes an unretired fence drops the request in the
 next cycle.
 
 The sequencer reaches a translation invalidate in order. It waits until the
-address generator is idle, both its virtual-address queue and its translated
-address queue are empty, and the answers to all requests already sent, which
-serve the older stores, have arrived. It then empties the page table and
-completes. It sends no request for a younger store until the invalidate is
-retired or flushed. Every page that a younger store touches is therefore
-translated after the invalidate.
+hold of the previous invalidate has ended, the address generator is idle, both
+its virtual-address queue and its translated address queue are empty, and the
+answers to all requests already sent, which serve the older stores, have
+arrived. It then empties the page table and completes. It sends no request for a
+younger store until the invalidate is retired or flushed. Every page that a
+younger store touches is therefore translated after the invalidate.
 
 
 Coalescer
