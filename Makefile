@@ -5,6 +5,8 @@ include grade/grade.mk
 include eco/m1/m1.mk
 include eco/m1/layout.mk
 include eco/m2/m2.mk
+include tools/m2_route.mk
+include eco/m2/layout.mk
 include vsq48/vsq48.mk
 include tools/m1_bench.mk
 include tools/m2_bench.mk
@@ -17,7 +19,7 @@ CONFIG ?= signoff/vsq.toml
 CI_DIR ?= build/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci_vsq48 function_vsq48 early_vsq48 ci_m1 function_m1 early_m1 function early early_1ghz own_checks own_tests signoff signoff_a signoff_b signoff_1ghz \
+.PHONY: ci ci_m2 function_m2 ci_vsq48 function_vsq48 early_vsq48 ci_m1 function_m1 early_m1 function early early_1ghz own_checks own_tests signoff signoff_a signoff_b signoff_1ghz \
   signoff_a_m1 signoff_b_m1 signoff_1ghz_m1 checks_m1_a checks_m1_b checks_m1_1ghz release floorplan_picture floorplan_picture_revb unit_cells handoff test_pin_order
 
 # design, bench and mutants on the sources
@@ -40,7 +42,7 @@ own_tests: test_check_floorplan test_check_place test_targets test_targets_pendi
   test_scan_spares test_gating_share test_power_parts test_equiv_rtl test_equiv_rtl_leave \
   test_place_reading test_check_layouts
 
-ci: function bench_sim own_checks early early_1ghz own_tests ci_m1 ci_vsq48
+ci: function bench_sim own_checks early early_1ghz own_tests ci_m1 ci_vsq48 ci_m2
 
 # The 48-entry derivative: its bench runs on its RTL, the 32-entry bench failing on it,
 # the held-beat flush case, each with its planted bad case, the long-vector run failing
@@ -76,6 +78,20 @@ early_m1: $(BUILD_DIR)/6_place.def m1_sources
 ci_m1: bench_m1 bench_m1_frozen m1_traces m1_fix_proof function_m1 early_m1 \
   test_bench_m1 test_bench_m1_frozen test_bench_m1_netlist test_m1_traces test_m1_fix_proof
 
+# Release 1.7's fix: the runs on the mended RTL, the four new runs failing on the frozen
+# and on release 1.4's RTL, each target with its planted bad case, the derivative's runs
+# on its mended RTL, and the four configurations through the lock and design checks,
+# with the bench check on revision A's and the derivative's.
+M2_CONFIGS := signoff/vsq_m2.toml signoff/vsq_revb_m2.toml signoff/vsq_1ghz_m2.toml signoff/vsq48_m2.toml
+
+function_m2: m2_sources vsq48_m2_sources
+	status=0; for config in $(M2_CONFIGS); do \
+	  checks=lock,design; case $$config in $(CONFIG_M2)|$(CONFIG_VSQ48_M2)) checks=lock,design,bench;; esac; \
+	  $(SIGNOFF) run $$config --only $$checks --out $(CI_DIR)/function_$$(basename $$config .toml) || status=1; \
+	done; exit $$status
+
+ci_m2: bench_m2 bench_m2_frozen bench_vsq48_m2 function_m2 test_bench_m2 test_bench_m2_frozen test_bench_m2_netlist
+
 # Revision A: every stage to GDS and the hand-off views, the project's own scripts on
 # the final layout, then the whole sign-off. Revision B: the ECO on revision A's final
 # database, its own scripts, then its sign-off. A failing own check does not stop the
@@ -84,18 +100,21 @@ FINAL_CHECKS := SCAN_NETLIST=$(BUILD_DIR)/$(FINAL_STAGE).v TARGETS_DEF=$(BUILD_D
   TARGETS_NETLIST=$(BUILD_DIR)/$(FINAL_STAGE).v TARGETS_SYNTH=$(BUILD_DIR)/synth/vsq.v
 CONFIG_REVB ?= signoff/vsq_revb.toml
 
-# The shipping layouts are built first. Where all six equal run s13's byte for byte, run
-# s13's sign-offs stand for them; otherwise all six are signed off again. The 48-entry
-# derivative is built and signed off in every case.
+# The shipping layouts are built first. Where release 1.4's six equal run s13's byte for
+# byte, run s13's sign-offs stand for them; otherwise all six are signed off again. The
+# derivative's release 1.6 layout is the start of its metal fix and is not shipped, so it
+# is built and not signed off again. Release 1.7's four metal revisions are built and
+# signed off in every case.
 signoff:
-	status=0; $(MAKE) --no-print-directory layouts || status=1; \
+	status=0; $(MAKE) --no-print-directory layouts_m2 || status=1; \
 	if [ $$status -eq 0 ] && $(MAKE) --no-print-directory check_layouts; then \
 	  echo "make signoff: the six shipping layouts equal run s13's, whose sign-offs stand for them"; \
 	else \
 	  for target in signoff_a signoff_b signoff_1ghz signoff_a_m1 signoff_b_m1 signoff_1ghz_m1; do \
 	    $(MAKE) --no-print-directory $$target || status=1; done; \
 	fi; \
-	$(MAKE) --no-print-directory signoff_vsq48 || status=1; \
+	for target in signoff_a_m2 signoff_b_m2 signoff_1ghz_m2 signoff_vsq48_m2; do \
+	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off failed"; fi; exit $$status
 
 signoff_a: $(BUILD_DIR)/$(FINAL_STAGE).gds views
@@ -159,6 +178,49 @@ signoff_1ghz_m1: m1_grade
 	$(SIGNOFF) run $(CONFIG_1GHZ_M1) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff_1ghz_m1: an own check or the sign-off failed"; fi; exit $$status
 
+# Release 1.7's metal revisions: faults E3, E4 and E5 fixed on further spare cells of each
+# metal revision of release 1.4, the own checks of the final netlist against the mended
+# RTL, the fault and long-vector runs on that netlist, then the whole sign-off.
+CONFIG_M2 ?= signoff/vsq_m2.toml
+CONFIG_REVB_M2 ?= signoff/vsq_revb_m2.toml
+CONFIG_1GHZ_M2 ?= signoff/vsq_1ghz_m2.toml
+M2_CHECKS = RTL_FILES="$(M2_RTL_FILES)" SYNTH_STAGES=$(M2_SYNTH_DIR)/stages
+
+checks_m2_a: m2_sources m2_synth
+	status=0; $(MAKE) --no-print-directory -k $(M2_CHECKS) CHECK_DIR=build/checks_m2 \
+	  PLACED_NETLIST=$(BUILD_DIR)/16_m2.v SCAN_NETLIST=$(BUILD_DIR)/16_m2.v TARGETS_DEF=$(BUILD_DIR)/16_m2.def \
+	  TARGETS_NETLIST=$(BUILD_DIR)/16_m2.v TARGETS_SYNTH=$(BUILD_DIR)/synth/vsq.v equiv scan_sim xcheck targets || status=1; \
+	$(MAKE) --no-print-directory bench_m2_netlist NETLIST=$(BUILD_DIR)/16_m2.v M2_EXPECT=pass || status=1; \
+	$(MAKE) --no-print-directory -k test_m2_fix || status=1; exit $$status
+
+checks_m2_b: m2_sources m2_synth
+	status=0; $(MAKE) --no-print-directory -k $(M2_CHECKS) CHECK_DIR=build/checks_revb_m2 SHIP_STAGE=16_m2 \
+	  PLACED_NETLIST=$(REVB_DIR)/16_m2.v SCAN_NETLIST=$(REVB_DIR)/16_m2.v SYNTH_NETLIST=$(REVB_DIR)/16_m2.v \
+	  REVB_REFERENCE=$(BUILD_DIR)/14_spare.def equiv scan_sim targets_revb || status=1; \
+	$(MAKE) --no-print-directory bench_m2_netlist NETLIST=$(REVB_DIR)/16_m2.v M2_EXPECT=pass || status=1; exit $$status
+
+checks_m2_1ghz: m2_sources m2_synth
+	status=0; $(MAKE) --no-print-directory -k $(M2_CHECKS) CHECK_DIR=build/checks_1ghz_m2 SHIP_STAGE=16_m2 \
+	  PLACED_NETLIST=$(GRADE_DIR)/16_m2.v SCAN_NETLIST=$(GRADE_DIR)/16_m2.v SYNTH_NETLIST=$(GRADE_DIR)/16_m2.v \
+	  REVB_DEF=$(GRADE_DIR)/16_m2.def REVB_NETLIST=$(GRADE_DIR)/16_m2.v REVB_REFERENCE=$(BUILD_DIR)/14_spare.def \
+	  equiv scan_sim targets_revb || status=1; \
+	$(MAKE) --no-print-directory bench_m2_netlist NETLIST=$(GRADE_DIR)/16_m2.v M2_EXPECT=pass || status=1; exit $$status
+
+signoff_a_m2: m2_a
+	status=0; $(MAKE) --no-print-directory checks_m2_a || status=1; \
+	$(SIGNOFF) run $(CONFIG_M2) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff_a_m2: an own check or the sign-off failed"; fi; exit $$status
+
+signoff_b_m2: m2_b
+	status=0; $(MAKE) --no-print-directory checks_m2_b || status=1; \
+	$(SIGNOFF) run $(CONFIG_REVB_M2) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff_b_m2: an own check or the sign-off failed"; fi; exit $$status
+
+signoff_1ghz_m2: m2_grade
+	status=0; $(MAKE) --no-print-directory checks_m2_1ghz || status=1; \
+	$(SIGNOFF) run $(CONFIG_1GHZ_M2) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff_1ghz_m2: an own check or the sign-off failed"; fi; exit $$status
+
 # The six shipping layouts without their checks and sign-offs, and their final DEFs and
 # netlists compared with those of run s13, whose sign-offs they then keep.
 SHIP_LAYOUTS := vsq/14_spare vsq/15_m1 vsq_revb/14_spare vsq_revb/15_m1 vsq_1ghz/14_spare vsq_1ghz/15_m1
@@ -170,6 +232,9 @@ layouts:
 	$(MAKE) --no-print-directory spare m1_a
 	$(MAKE) --no-print-directory revb revb_spare m1_b
 	$(MAKE) --no-print-directory grade grade_spare m1_grade
+
+layouts_m2: layouts
+	$(MAKE) --no-print-directory m2_a m2_b m2_grade vsq48_m2
 
 layout_digests:
 	@cd build && for layout in $(SHIP_LAYOUTS); do sha256sum $$layout.def $$layout.v; done
@@ -212,24 +277,23 @@ unit_cells: $(BUILD_DIR)/synth/vsq.v $(BUILD_DIR)/$(FINAL_STAGE).v $(BUILD_DIR)/
 # hand-off views of the three metal revisions, each from its own final layout and
 # sign-off report, with its pin order compared against the committed one
 handoff:
-	$(MAKE) -f flow/handoff.mk handoff REVISION=vsq48
-	$(MAKE) -f flow/handoff.mk handoff REVISION=a METAL=m1
-	$(MAKE) -f flow/handoff.mk handoff REVISION=b METAL=m1
-	$(MAKE) -f flow/handoff.mk handoff REVISION=1ghz METAL=m1
+	$(MAKE) -f flow/handoff.mk handoff REVISION=vsq48 METAL=m2
+	$(MAKE) -f flow/handoff.mk handoff REVISION=a METAL=m2
+	$(MAKE) -f flow/handoff.mk handoff REVISION=b METAL=m2
+	$(MAKE) -f flow/handoff.mk handoff REVISION=1ghz METAL=m2
 
 test_pin_order:
 	$(MAKE) -f flow/handoff.mk test_pin_order
 
-# the release bars on the 48-entry derivative, the three bases and the three metal
-# revisions, after make signoff; each report goes to build/release. The metal
-# configurations read the patched sources and their synthesis, which make signoff
-# builds only when it signs the metal revisions off again.
-# RELEASE_NAMES narrows the call to some of the seven, in this order.
-RELEASE_NAMES ?= vsq48 vsq vsq-revb vsq-1ghz vsq-m1 vsq-revb-m1 vsq-1ghz-m1
+# the release bars on release 1.7's four metal revisions after make signoff, or on any
+# of the eleven configurations named in RELEASE_NAMES; each report goes to build/release.
+# The metal configurations read the patched sources and their synthesis.
+RELEASE_NAMES ?= vsq48-m2 vsq-m2 vsq-revb-m2 vsq-1ghz-m2
 RELEASE_CONFIGS = vsq48=$(CONFIG_VSQ48) vsq=$(CONFIG) vsq-revb=$(CONFIG_REVB) vsq-1ghz=$(CONFIG_1GHZ) \
-  vsq-m1=$(CONFIG_M1) vsq-revb-m1=$(CONFIG_REVB_M1) vsq-1ghz-m1=$(CONFIG_1GHZ_M1)
+  vsq-m1=$(CONFIG_M1) vsq-revb-m1=$(CONFIG_REVB_M1) vsq-1ghz-m1=$(CONFIG_1GHZ_M1) vsq48-m2=$(CONFIG_VSQ48_M2) \
+  vsq-m2=$(CONFIG_M2) vsq-revb-m2=$(CONFIG_REVB_M2) vsq-1ghz-m2=$(CONFIG_1GHZ_M2)
 
-release: m1_sources m1_synth vsq48_sources
+release: m1_sources m1_synth vsq48_sources m2_sources m2_synth vsq48_m2_sources vsq48_m2_synth
 	status=0; for name in $(RELEASE_NAMES); do \
 	  config=$$(printf '%s\n' $(RELEASE_CONFIGS) | sed -n "s/^$$name=//p"); \
 	  if [ -z "$$config" ]; then echo "make release: no configuration $$name"; status=1; continue; fi; \

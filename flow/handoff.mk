@@ -27,13 +27,23 @@ else
 $(error REVISION is a, b, 1ghz or vsq48, not '$(REVISION)')
 endif
 
-# METAL=m1 hands off the revision's metal fix, from its own stage, configuration and folder.
+# METAL=m1 or m2 hands off the revision's metal fix, from its own stage, configuration and folder.
 METAL ?=
 ifeq ($(METAL),m1)
 SIGNOFF_CONFIG := $(basename $(SIGNOFF_CONFIG))_m1.toml
 FINAL_STAGE := 15_m1
 HANDOFF_DIR := $(BUILD_DIR)/handoff_m1
 VIEW_WORK := $(BUILD_DIR)/views_m1
+else ifeq ($(METAL)$(REVISION),m2vsq48)
+SIGNOFF_CONFIG := signoff/vsq48_m2.toml
+FINAL_STAGE := 14_m2
+HANDOFF_DIR := $(BUILD_DIR)/handoff_m2
+VIEW_WORK := $(BUILD_DIR)/views_m2
+else ifeq ($(METAL),m2)
+SIGNOFF_CONFIG := $(basename $(SIGNOFF_CONFIG))_m2.toml
+FINAL_STAGE := 16_m2
+HANDOFF_DIR := $(BUILD_DIR)/handoff_m2
+VIEW_WORK := $(BUILD_DIR)/views_m2
 else ifeq ($(METAL)$(REVISION),vsq48)
 FINAL_STAGE := 13_eco
 HANDOFF_DIR := $(BUILD_DIR)/handoff
@@ -43,7 +53,7 @@ FINAL_STAGE := 14_spare
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 VIEW_WORK := $(BUILD_DIR)/views
 else
-$(error METAL is m1 or empty, not '$(METAL)')
+$(error METAL is m1, m2 or empty, not '$(METAL)')
 endif
 
 # The sign-off writes its report under the name given ahead of the configuration's first

@@ -86,3 +86,43 @@ signoff_vsq48: vsq48_layout
 	status=0; $(MAKE) --no-print-directory checks_vsq48 || status=1; \
 	$(SIGNOFF) run $(CONFIG_VSQ48) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff_vsq48: an own check or the sign-off failed"; fi; exit $$status
+
+# Release 1.7's derivative: faults E3, E4 and E5 fixed on the spare cells of release 1.6's
+# layout (13_eco), in metal only, against the 48-entry RTL with the patches of eco/m2 on
+# top. The copy, its synthesis and the bench runs use the derivative's rules with these
+# sources in place of release 1.6's.
+VSQ48_M2_DIR := $(VSQ48_DIR)/m2
+VSQ48_M2_ARGS = VSQ48_SRC=$(VSQ48_M2_DIR)/src VSQ48_PATCHES="$(VSQ48_PATCHES) $(sort $(wildcard eco/m2/*.patch))" \
+  VSQ48_DESIGN_JSON=vsq48/design_m2.json VSQ48_SIGNOFF=signoff/vsq48_m2.toml VSQ48_BENCH_DIR=build/vsq48_m2_bench
+VSQ48_M2_RTL_FILES = $(addprefix $(VSQ48_M2_DIR)/src/,$(sort $(wildcard rtl/*.sv)))
+VSQ48_M2_FINAL := $(VSQ48_DIR)/14_m2
+
+.PHONY: vsq48_m2_sources vsq48_m2_synth vsq48_m2 bench_vsq48_m2 checks_vsq48_m2 signoff_vsq48_m2
+
+vsq48_m2_sources:
+	$(MAKE) --no-print-directory $(VSQ48_M2_ARGS) vsq48_sources
+vsq48_m2_synth: vsq48_m2_sources
+	$(MAKE) --no-print-directory -f Makefile BUILD_DIR=$(VSQ48_M2_DIR) RTL_FILES="$(VSQ48_M2_RTL_FILES)" \
+	  TOP_RTL=$(VSQ48_M2_DIR)/src/rtl/vsq.sv synth
+vsq48_m2: vsq48_layout vsq48_m2_synth
+	$(VSQ48_MAKE) m2_layout M2_START=13_eco M2_STAGE=14_m2 M2_REFERENCE=$(VSQ48_M2_DIR)/synth/vsq.v
+bench_vsq48_m2: vsq48_m2_sources
+	$(MAKE) --no-print-directory $(VSQ48_M2_ARGS) bench_vsq48
+
+# own checks of the fixed layout: equivalence with the mended RTL, scan shift, X
+# propagation, targets, clock gating, and every bench run on the final netlist
+VSQ48_M2_CHECKS := CHECK_DIR=build/checks_vsq48_m2 PLACED_NETLIST=$(VSQ48_M2_FINAL).v SCAN_NETLIST=$(VSQ48_M2_FINAL).v \
+  SYNTH_NETLIST=$(VSQ48_M2_FINAL).v TARGETS_DEF=$(VSQ48_M2_FINAL).def TARGETS_NETLIST=$(VSQ48_M2_FINAL).v \
+  TARGETS_SYNTH=$(VSQ48_DIR)/synth/vsq.v GATING_NETLIST=$(VSQ48_M2_FINAL).v GATING_DIR=build/checks_vsq48_m2/gating \
+  RTL_FILES="$(VSQ48_M2_RTL_FILES)" SYNTH_STAGES=$(VSQ48_M2_DIR)/synth/stages
+
+checks_vsq48_m2: vsq48_m2
+	status=0; $(VSQ48_MAKE) -k $(VSQ48_M2_CHECKS) equiv scan_sim xcheck xcheck_netlist targets gating_share || status=1; \
+	$(MAKE) --no-print-directory $(VSQ48_M2_ARGS) bench_vsq48_netlist NETLIST=$(VSQ48_M2_FINAL).v || status=1; exit $$status
+
+CONFIG_VSQ48_M2 ?= signoff/vsq48_m2.toml
+
+signoff_vsq48_m2: vsq48_m2
+	status=0; $(MAKE) --no-print-directory checks_vsq48_m2 || status=1; \
+	$(SIGNOFF) run $(CONFIG_VSQ48_M2) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff_vsq48_m2: an own check or the sign-off failed"; fi; exit $$status

@@ -1,0 +1,58 @@
+include = "signoff/vsq_1ghz.limits.toml"
+design = "eco/m2/design.json"
+name = "vsq-1ghz-m2"
+
+# The second metal revision of the 1 GHz grade: faults E3, E4 and E5 fixed on further spare
+# cells, on top of release 1.4's fix of E1 and E2 (15_m1), in metal only. Its netlist is
+# compared with the twice-patched RTL and that RTL's synthesis, and its bench is the
+# locked one with the runs of all five faults.
+[vars]
+stage = "16_m2"
+build = "build/vsq_1ghz"
+
+[files]
+synth = "build/m2/synth/vsq.v"
+def = "$build/$stage.def"
+gds = "$build/$stage.gds"
+
+[frozen]
+start = "$build/14_spare.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "two metal-only fixes: every cell and all fill of the base stay in place, and both fixes route on M2 to M6 only, so every shape from V6 up, the reserved M7 and the power layers included, is unchanged"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vsq_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vsq_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# The bench check takes twelve runs at most, which the locked runs fill, so the runs of
+# faults E1 to E5 stand as a further bench of the same top. They count for coverage and
+# mutants; bench_m2 and bench_m2_netlist run them on the RTL and on the final netlist.
+[[extra_bench]]
+top = "vsq_tb"
+files = ["build/m2/src/model/vsq_ref_pkg.sv", "build/m2/src/tb/vsq_tb_pkg.sv", "build/m2/src/tb/vsq_tb.sv"]
+plusargs = ["+test=config_reuse", "+test=inval_flush", "+test=inval_hold", "+test=clean_misaligned",
+  "+test=misaligned_reset", "+test=fence_drain"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into 16 chains after the first global placement"
+
+# the locked bench clocks the workload at 1.111 ns unless given the grade's period
+[power]
+workload = "test=workload +period_ns=1.0"
+
+# release 1.2's revision B energy a cycle (52.61 mW at 0.9 GHz, 58.46 pJ) plus 4%, at 1 GHz
+[[goal]]
+figure = "power_mw"
+max = 60.8
