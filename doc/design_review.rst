@@ -605,6 +605,49 @@ files; the proof, the bench runs and the four-state runs can.
        meets the case at edge 15649 and passes on both, since its ROB retires
        X before its completion, in 31,876 cycles on release 1.3's RTL and
        22,325 on the patched RTL.
+   * - E3
+     - Translation invalidates I1 and I2 are dispatched with no store between
+       them. I1 starts and holds translation until it retires. I2 starts as
+       soon as the address path is empty, although I1 is unretired, and the
+       hold then names I2. A flush that removes I2 but not I1 ends the hold,
+       and a store dispatched after the flush sends its TLB requests before
+       I1 retires, where the interface holds them until then.
+     - serious
+     - An invalidate starts only once the hold of the previous one has ended
+       (``!hold_q`` in its start condition), mended in ``eco/m2/rtl.patch``
+       and carried by release 1.7's metal revisions and its ``vsq48``.
+     - ``test=inval_hold``
+     - fails on the frozen RTL and on release 1.4's RTL, passes on the mended
+       RTL and on release 1.7's four final netlists (run w1)
+   * - E4
+     - Store A faults at a misaligned element and completes with
+       ``cmp_misaligned`` 1. Store B has no fault, so it sets no cut, but the
+       cut register's misaligned flag, still A's, passes to B's completion
+       unqualified. B completes with ``cmp_fault`` 0 and ``cmp_misaligned`` 1,
+       where the interface gives 0. The flag has no reset, so the first
+       stores after a reset give its value from before the reset, or its
+       power-up value.
+     - minor
+     - The flag passes only with a cut of the same store
+       (``cut_in_valid``), mended in ``eco/m2/rtl.patch`` and carried by
+       release 1.7's metal revisions and its ``vsq48``.
+     - ``test=clean_misaligned``, ``test=misaligned_reset``
+     - fail on the frozen RTL and on release 1.4's RTL, pass on the mended
+       RTL and on release 1.7's four final netlists (run w1)
+   * - E5
+     - Fence F is retired before its completion, and store S after it is
+       retired. F completes and the ROB holds ``cmp_ready`` low, which the
+       interface allows. The drain waits for every older fence that is live
+       in the store table, and F stays live until its completion has
+       transferred, so the entries of S stay in the queue after F has
+       completed, where the interface lets them drain.
+     - minor
+     - A fence holds the drain only until it completes (``!complete_q`` in
+       ``fence_live``), mended in ``eco/m2/rtl.patch`` and carried by release
+       1.7's metal revisions and its ``vsq48``.
+     - ``test=fence_drain``
+     - fails on the frozen RTL and on release 1.4's RTL, passes on the mended
+       RTL and on release 1.7's four final netlists (run w1)
    * - F1
      - The bench sets its queue size to 32 as a constant of its own and
        instantiates the block without an override. Against a 48-entry block,

@@ -42,43 +42,57 @@ Release 1.5 adds ``vsq48``, a derivative with a 48-entry store queue in an
 outline of its own, for a core with deeper store buffering (section "48-entry
 derivative"). The three shipping layouts of release 1.4 are unchanged.
 
+Release 1.7 fixes the faults E3 to E5 on further spare cells in metal only, on
+release 1.4's three metal revisions (stage ``16_m2``) and on the derivative's
+release 1.6 layout (stage ``14_m2``), and these four are the layouts handed off.
+Ports, pins, pin orders, outlines, supply pins, M7 stripes, scan chains and every
+cell stay as they were, and the masks from V6 up are unchanged. The top level sees
+release 1.7 in the function (section "Faults E3 to E5 of releases 1.0 to 1.6")
+and in timing changes of a few picoseconds, given with the runs.
+
 
 Views
 =====
 
-``make handoff`` writes the views of the derivative ``vsq48`` from its final layout
-(stage ``13_eco``) and those of the three metal revisions of release 1.4 from
-theirs (stage ``15_m1``). It reads only the final files of each
-build folder and the report of each configuration's sign-off, or of its release
-run where ``make signoff`` kept an earlier sign-off of an unchanged layout, and it
-fails when any of them is missing. ``make -f flow/handoff.mk handoff
-REVISION=a`` without ``METAL=m1`` writes a base's views (stage ``14_spare``) into
-``handoff`` instead of ``handoff_m1``.
+``make handoff`` writes the views of release 1.7's four metal revisions from their
+final layouts: the derivative ``vsq48`` (stage ``14_m2``) and revisions A, B and
+the 1 GHz grade (stage ``16_m2``), each into ``handoff_m2`` of its build folder.
+It reads only the final files of each build folder and the report of each
+configuration's sign-off, or of its release run where ``make signoff`` kept an
+earlier sign-off of an unchanged layout, and it fails when any of them is
+missing. ``make -f flow/handoff.mk handoff REVISION=a METAL=m1`` writes release
+1.4's metal revision (stage ``15_m1``) into ``handoff_m1``, and without ``METAL``
+a base's views (stage ``14_spare``) into ``handoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * -
      - revision A
      - revision B
      - 1 GHz grade
+     - ``vsq48``
    * - hand-off folder
-     - ``build/vsq/handoff_m1``
-     - ``build/vsq_revb/handoff_m1``
-     - ``build/vsq_1ghz/handoff_m1``
+     - ``build/vsq/handoff_m2``
+     - ``build/vsq_revb/handoff_m2``
+     - ``build/vsq_1ghz/handoff_m2``
+     - ``build/vsq48/handoff_m2``
    * - final layout
-     - ``build/vsq/15_m1``
-     - ``build/vsq_revb/15_m1``
-     - ``build/vsq_1ghz/15_m1``
+     - ``build/vsq/16_m2``
+     - ``build/vsq_revb/16_m2``
+     - ``build/vsq_1ghz/16_m2``
+     - ``build/vsq48/14_m2``
    * - sign-off configuration
-     - ``signoff/vsq_m1.toml``
-     - ``signoff/vsq_revb_m1.toml``
-     - ``signoff/vsq_1ghz_m1.toml``
+     - ``signoff/vsq_m2.toml``
+     - ``signoff/vsq_revb_m2.toml``
+     - ``signoff/vsq_1ghz_m2.toml``
+     - ``signoff/vsq48_m2.toml``
    * - pin order, compared with
      - ``doc/pin_order_a.txt``
      - ``doc/pin_order_b.txt``
      - ``doc/pin_order_b.txt``
+     - ``doc/pin_order_vsq48.txt``
 
 Every folder holds the same file names. The pin order of each hand-off is written
 from its final DEF and must equal the committed file apart from the title line.

@@ -2100,6 +2100,58 @@ and a few of its nets run between clusters, up to 61 um in revision A, twice the
 pitch's budget. The fixed paths keep over 90 ps of setup slack in every base
 (run v5), so the plan's pitch was not revisited.
 
+Metal fix of faults E3, E4 and E5
+---------------------------------
+
+Release 1.7 fixes the faults E3, E4 and E5 of the design review in metal only,
+on further spare cells of each metal revision of release 1.4 (``15_m1``) and of
+the derivative's release 1.6 layout (``13_eco``). The RTL change is a patch
+applied after release 1.4's (``eco/m2/rtl.patch``, ``make m2_sources``), and the
+four runs that expose the faults a patch applied after release 1.4's bench patch
+(``eco/m2/tb.patch``).
+
+.. list-table:: The fix
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - fault
+     - RTL change
+     - gates on spare cells
+   * - E3
+     - ``inval_start`` also needs ``!hold_q``, so that one hold register
+       follows one invalidate and a second starts once the first has retired
+       or been flushed.
+     - The root net of ``inval_start`` goes through ``NAND2`` with the
+       ``QN`` of ``hold_q`` and an ``INV``, and drives all that it drove. Where
+       the dispatch buffer's pop is built apart from that root (revisions A, B
+       and the grade), its root becomes ``buf_pop & !(inval_start & hold_q)``
+       through ``AOI21`` and two ``INV``: 5 cells, or 2 in the derivative.
+   * - E4
+     - In the branch without a fault, ``cut_misaligned`` passes
+       ``cut_misaligned_q`` only with ``cut_in_valid``.
+     - Inside the cones of ``out_misaligned`` and ``cut_misaligned_q``, the
+       read of ``cut_misaligned_q`` becomes ``cut_misaligned_q & (!join_fire
+       | join_fire & cut_valid)``, which equals the change where the register
+       loads and leaves its hold term alone: ``OAI21`` and an ``INV``, 2 cells.
+   * - E5
+     - ``fence_live[d]`` also needs ``!complete_q[d]``.
+     - Inside the cone of ``drainable_q``, each read of kind bit 0 of slot
+       ``d`` becomes ``kind_q[2d] | complete_q[d]``, a ``NAND2`` of the two
+       registers' ``QN`` for each of the 16 slots.
+
+The ECO (``eco/m2``, stage ``16_m2``, or ``14_m2`` in the derivative) follows
+release 1.4's, with three differences. The edited netlist is held to a
+synthesis of the mended RTL instead of signals written out by hand: both are
+simulated on the same 8,192 random register states, twice, with reset free and
+``scan_en`` low, and every register, clock gate and macro input and every output
+but the scan outputs must agree. A cut is placed at a signal's root, the one net
+among those that carry it whose driver reads none of the others, or at the reads
+of a register inside the cone that feeds only the fixed registers. A route that
+stops on a spare output pin that the held wiring shuts in gives that spare up
+and makes the fix again without it, six times at most. Gating the flag
+registers' data inputs instead of the register's read had cost revision A 80 ps
+on the cut register's path.
+
 48-entry derivative
 ===================
 

@@ -773,3 +773,33 @@ this one.
      - 0 (s)
      - 77,882
      - 11,515 (s)
+   * - w0d
+     - 9c8e388's fix on revision A's ``15_m1``, in the working build folder
+     - release 1.7's metal fix (``16_m2``); revision B +32.7, grade +12.3
+     - +35.5
+     - 0.0
+     - +8.6
+     - not routed again; 85 nets on M2 to M6
+     - 0
+     - 73,481
+     - not read
+   * - w0e
+     - 9c8e388's fix on the derivative's ``13_eco``, in the working build folder
+     - release 1.7's metal fix (``14_m2``)
+     - +30.4
+     - 0.0
+     - +2.5
+     - not routed again; 81 nets on M2 to M6
+     - 0
+     - 77,882
+     - not read
+   * - w0f
+     - 9c8e388's derivative laid out again from the mended RTL (folder ``vsq48n``)
+     - routed repair; power 53.027 mW (s), over the 53.0 mW goal
+     - +34.6; +43.6 (s)
+     - 0.0
+     - +3.1; +3.2 (s)
+     - not read
+     - not read
+     - not read
+     - not read
