@@ -255,18 +255,22 @@ test_check_layouts:
 # the README's picture of a final layout: macros, reserved M7 stripes, pin edges, cell
 # density, spare clusters, and the spare cells that the metal fix took
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PICTURE_DEF ?= $(BUILD_DIR)/15_m1.def
-PICTURE_FIX ?= $(BUILD_DIR)/m1_fix.rpt
+PICTURE_DEF ?= $(BUILD_DIR)/16_m2.def
+PICTURE_FIX ?= $(BUILD_DIR)/m1_m2_fix.rpt
 PICTURE ?= doc/vsq_layout.png
 PICTURE_WIDTH ?= 640
-floorplan_picture: $(PICTURE_DEF) flow/floorplan_picture.py
+floorplan_picture: $(PICTURE_DEF) $(PICTURE_FIX) flow/floorplan_picture.py
 	$(KLAYOUT_PYTHON) flow/floorplan_picture.py --def $(PICTURE_DEF) --width $(PICTURE_WIDTH) \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(if $(PICTURE_FIX),--fix-report $(PICTURE_FIX)) $(PICTURE)
 
+# the spare cells of both metal fixes, drawn alike
+%/m1_m2_fix.rpt: %/m1_fix.rpt %/m2_fix.rpt
+	cat $^ > $@
+
 # revision B at the same scale as revision A
-floorplan_picture_revb:
-	$(MAKE) --no-print-directory floorplan_picture PICTURE_DEF=$(REVB_DIR)/15_m1.def \
-	  PICTURE_FIX=$(REVB_DIR)/m1_fix.rpt PICTURE=doc/vsq_revb_layout.png PICTURE_WIDTH=589
+floorplan_picture_revb: $(REVB_DIR)/m1_m2_fix.rpt
+	$(MAKE) --no-print-directory floorplan_picture PICTURE_DEF=$(REVB_DIR)/16_m2.def \
+	  PICTURE_FIX=$(REVB_DIR)/m1_m2_fix.rpt PICTURE=doc/vsq_revb_layout.png PICTURE_WIDTH=589
 
 # cells of each unit in the synthesized and the final netlist
 unit_cells: $(BUILD_DIR)/synth/vsq.v $(BUILD_DIR)/$(FINAL_STAGE).v $(BUILD_DIR)/$(FINAL_STAGE).def flow/unit_cells.py
