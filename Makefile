@@ -272,6 +272,10 @@ floorplan_picture_revb: $(REVB_DIR)/m1_m2_fix.rpt
 	$(MAKE) --no-print-directory floorplan_picture PICTURE_DEF=$(REVB_DIR)/16_m2.def \
 	  PICTURE_FIX=$(REVB_DIR)/m1_m2_fix.rpt PICTURE=doc/vsq_revb_layout.png PICTURE_WIDTH=589
 
+floorplan_picture_1ghz: $(GRADE_DIR)/m1_m2_fix.rpt
+	$(MAKE) --no-print-directory floorplan_picture PICTURE_DEF=$(GRADE_DIR)/16_m2.def \
+	  PICTURE_FIX=$(GRADE_DIR)/m1_m2_fix.rpt PICTURE=doc/vsq_1ghz_layout.png PICTURE_WIDTH=589
+
 # cells of each unit in the synthesized and the final netlist
 unit_cells: $(BUILD_DIR)/synth/vsq.v $(BUILD_DIR)/$(FINAL_STAGE).v $(BUILD_DIR)/$(FINAL_STAGE).def flow/unit_cells.py
 	$(PYTHON) flow/unit_cells.py --synthesized $(BUILD_DIR)/synth/vsq.v --placed $(BUILD_DIR)/$(FINAL_STAGE).v \
