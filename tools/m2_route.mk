@@ -11,5 +11,6 @@ for attempt in 1 2 3 4 5 6; do \
   echo "m2: $$shut is shut in, fixing again without it"; echo "$$shut" >> $(1)/m2_avoid.txt; \
 done
 $(call m2_compare,$(1)) > /dev/null || { cat $(1)/m2_layers.rpt; rm -f $@; false; }
+! grep -m5 'VIOLATED' $(1)/m2_paths.rpt || { echo "m2: the route leaves timing or electrical violations"; rm -f $@; false; }
 @cat $(1)/m2_summary.rpt
 endef
