@@ -70,7 +70,7 @@ Trials
    * - w0b
      - the pop's own root cut as well
      - the check passed; the first route stopped on
-       ``spare_5_2_invx1_1/Y``, which the held wiring shut in (DRT-0073); the
+       ``spare_5_2_invx1_1/Y``, which the held wiring shut in; the
        retry took another inverter. Setup +29.2 ps on
        ``cut_misaligned_q``'s data input, 80 ps under the base on that path,
        under the +30 ps bar

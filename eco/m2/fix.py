@@ -9,7 +9,7 @@ import tempfile
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "m1"))
 
-from fix import Base, Fix, Refusal, Spares, changed_nets, unchanged, write_report  # noqa: E402
+from fix import Base, Fix, Refusal, Spares, changed_nets, read_slack, unchanged, write_report  # noqa: E402
 from netlist import Simulator, read_verilog  # noqa: E402
 
 REGISTER = re.compile(r"(.*)\$_[A-Z0-9_]+_")
@@ -124,6 +124,22 @@ class MendFix(Fix):
     def carriers_of(self, value, support):
         return self.alike(value, support), self.alike(~value, support)
 
+    def low_literal(self, register, anchor):
+        """The register's QN net, or where that has wiring on M7 or above another net
+        that carries its complement, or a spare inverter on one that carries its
+        state."""
+        own = self.pin(register, "QN")
+        if not self.base.high_layers(own):
+            return ("net", own)
+        positive, negative = self.carriers_of(self.state(register), {own})
+        low = [net for net in negative if not self.base.high_layers(net)]
+        if low:
+            return ("any", low)
+        high = [net for net in positive if not self.base.high_layers(net)]
+        if high:
+            return self.add("INVx1", {"A": ("any", high)}, f"!{register}", anchor)
+        raise Refusal(f"every net that carries {register} has wiring on M7 or above")
+
     def flop_data(self, register, flip):
         """The D net of a register with its own state forced, for the terms that an
         enable gives."""
@@ -156,8 +172,8 @@ class MendFix(Fix):
         if not value:
             raise Refusal("inval_start is low in every simulated state")
         net, positive = self.root(value, support, "inval_start")
-        not_hold = ("net", self.pin("u_seq.hold_q", "QN"))
         anchor = self.base.center(self.base.drivers[net][0])
+        not_hold = self.low_literal("u_seq.hold_q", anchor)
         loads = list(self.base.loads.get(net, []))
         if positive:
             low = self.add("NAND2x1", {"A": ("net", net), "B": not_hold}, "!(inval_start & !hold_q)", anchor)
@@ -186,7 +202,7 @@ class MendFix(Fix):
             return
         anchor = self.base.center(self.base.drivers[net][0])
         loads = list(self.base.loads.get(net, []))
-        hold = self.add("INVx1", {"A": ("net", self.pin("u_seq.hold_q", "QN"))}, "hold_q", anchor)
+        hold = self.add("INVx1", {"A": self.low_literal("u_seq.hold_q", anchor)}, "hold_q", anchor)
         start = ("net", inval) if inval_positive else self.add("INVx1", {"A": ("net", inval)}, "inval_start", anchor)
         no_pop = ("net", net) if not positive else self.add("INVx1", {"A": ("net", net)}, "!buf_pop", anchor)
         mended = self.add("AOI21x1", {"A1": start, "A2": hold, "B": no_pop}, "buf_pop & !(inval_start & hold_q)", anchor)
@@ -253,7 +269,7 @@ class MendFix(Fix):
         cone = self.fanout_only([self.registers["u_seq.out_misaligned"], self.registers[flag]])
         found, positive = self.reads(flag, cone)
         anchor = self.base.center(self.registers[flag])
-        state = ("any", positive) if positive else self.add("INVx1", {"A": ("net", self.pin(flag, "QN"))}, flag, anchor)
+        state = ("any", positive) if positive else self.add("INVx1", {"A": self.low_literal(flag, anchor)}, flag, anchor)
         low = self.add("OAI21x1", {"A1": ("any", idle_nets), "A2": ("any", taken_nets), "B": state},
                        f"!({flag} & (!join_fire | cut_valid))", anchor)
         low[1].loads.extend(load for _, load in found[False])
@@ -263,6 +279,25 @@ class MendFix(Fix):
         for polarity in (True, False):
             for net, (instance, pin) in found[polarity]:
                 self.cuts.append(("E4", instance, pin, net))
+
+    def relieve(self, slews, limit, margin):
+        """New wiring beside a net adds coupling to it. A net whose driver's slew in
+        the start layout lies within the margin of the limit, and that reaches spare
+        cells of release 1.4's fix, takes those loads behind a spare buffer."""
+        for net, slew in sorted(slews.items()):
+            if slew < limit - margin or net not in self.base.loads:
+                continue
+            loads = [load for load in self.base.loads[net]
+                     if load[0].startswith("spare_") and load[0] not in self.spares.free]
+            if not loads:
+                continue
+            xs = sorted(self.base.center(instance)[0] for instance, _ in loads)
+            ys = sorted(self.base.center(instance)[1] for instance, _ in loads)
+            anchor = (xs[len(xs) // 2], ys[len(ys) // 2])
+            buffer = self.add("BUFx2", {"A": ("net", net)}, f"{net} to release 1.4's spares, slew {slew:.0f} ps", anchor)
+            buffer[1].loads.extend(loads)
+            for instance, pin in loads:
+                self.cuts.append(("slew", instance, pin, net))
 
     def fence_fix(self):
         """E5: a completed fence holds no drain. The fence decode reads kind bit 0
@@ -276,7 +311,7 @@ class MendFix(Fix):
             found, _ = self.reads(kind, cone)
             first = (found[True] or found[False])[0][1][0]
             anchor = self.base.center(first)
-            either = self.add("NAND2x1", {"A": ("net", self.pin(kind, "QN")), "B": ("net", self.pin(complete, "QN"))},
+            either = self.add("NAND2x1", {"A": self.low_literal(kind, anchor), "B": self.low_literal(complete, anchor)},
                               f"{kind} | {complete}", anchor)
             either[1].loads.extend(load for _, load in found[True])
             if found[False]:
@@ -367,6 +402,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--nets", required=True, help="file that gets the changed nets, one a line")
     parser.add_argument("--avoid", help="spares that the router found shut in, one a line")
+    parser.add_argument("--slew", help="worst slew at each net's driver in the start layout (ps)")
+    parser.add_argument("--slew-limit", type=float, default=320.0, help="the cells' maximum transition at SS (ps)")
+    parser.add_argument("--slew-margin", type=float, default=10.0)
     parser.add_argument("--reset", default="r2", help="the register that holds the synchronous reset")
     parser.add_argument("--lanes", type=int, default=8192, help="random states simulated at once")
     parser.add_argument("--seed", type=int, default=1)
@@ -385,12 +423,17 @@ def main():
         fix.pop_fix()
         fix.misaligned_fix()
         fix.fence_fix()
+        if args.slew:
+            fix.relieve(read_slack(args.slew), args.slew_limit, args.slew_margin)
         fix.place()
         changes = fix.connect()
         for gate in fix.gates:
             if gate.spare not in spares.free:
                 raise Refusal(f"{gate.spare} is not a free spare")
         nets = changed_nets(base, changes)
+        high = sorted(net for net in nets if base.high_layers(net))
+        if high:
+            raise Refusal(f"the fix would reroute nets with wiring on M7 or above: {', '.join(high[:5])}")
         faults = []
         for seed in (args.seed, args.seed + 1):
             faults += check(base, fix, changes, reference, args.lanes, seed)

@@ -11,7 +11,7 @@ M2_ENV = M2_START=$(M2_START) M2_STAGE=$(M2_STAGE)
 m2_fix = PYTHONHASHSEED=0 $(PYTHON) eco/m2/fix.py --def $(1)/$(M2_START).def --verilog $(1)/$(M2_START).v \
   --reference $(M2_REFERENCE) $(addprefix --liberty ,$(M1_LIBS)) $(addprefix --lef ,$(M1_LEFS)) \
   --plan flow/spare_plan.tcl --slack $(1)/m2_slack.txt --out-def $(1)/m2_edit.def --out-verilog $(1)/m2_edit.v \
-  --report $(1)/m2_fix.rpt --nets $(1)/m2_nets.txt --avoid $(1)/m2_avoid.txt
+  --report $(1)/m2_fix.rpt --nets $(1)/m2_nets.txt --avoid $(1)/m2_avoid.txt --slew $(1)/m2_slew.txt
 
 m2_compare = $(PYTHON) eco/m1/compare.py --base $(1)/$(M2_START).def --fixed $(1)/$(M2_STAGE).def \
   --nets $(1)/m2_nets.txt --report $(1)/m2_layers.rpt
@@ -73,6 +73,7 @@ M2_TEST_DIR ?= build/m2/fix_test
 test_m2_fix: $(BUILD_DIR)/$(M2_START).odb $(BUILD_DIR)/m2_slack.txt $(M1_SYNTH_DIR)/vsq.v
 	@rm -rf $(M2_TEST_DIR) && mkdir -p $(M2_TEST_DIR) && touch $(M2_TEST_DIR)/m2_avoid.txt
 	@ln -sf $(abspath $(BUILD_DIR)/m2_slack.txt) $(M2_TEST_DIR)/m2_slack.txt
+	@ln -sf $(abspath $(BUILD_DIR)/m2_slew.txt) $(M2_TEST_DIR)/m2_slew.txt
 	@if $(MAKE) --no-print-directory -s m2_fix_only M2_REFERENCE=$(M1_SYNTH_DIR)/vsq.v M2_OUT=$(abspath $(M2_TEST_DIR)) \
 	    > $(M2_TEST_DIR)/fix.log 2>&1; then \
 	  echo "test_m2_fix: the fix passed against release 1.4's synthesis"; false; fi
