@@ -2152,6 +2152,15 @@ and makes the fix again without it, six times at most. Gating the flag
 registers' data inputs instead of the register's read had cost revision A 80 ps
 on the cut register's path.
 
+The fix joins no net with wiring on M7 or above, since its route keeps to M2 to
+M6: a register literal is the register's ``QN`` net where that has none, and
+otherwise another net that carries the same value. New wiring adds coupling to
+the nets beside it, so a net whose driver's slew in the start layout lies within
+10 ps of the 320 ps limit puts its loads on release 1.4's spare cells behind a
+spare ``BUFx2``. That applies to one net, ``hold_tag_q[0]``'s ``QN`` in revision B
+and the grade (315.5 ps), which drives eight ``AOI22`` of E2's select in two
+clusters; without the buffer its slew reached 328.9 ps (run w1).
+
 48-entry derivative
 ===================
 

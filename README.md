@@ -19,15 +19,17 @@ Release 1.5 adds `vsq48`, a derivative with the store queue at 48 entries in an
 outline of its own, signed off at 900 MHz for a core with deeper store buffering.
 Release 1.6 lays the derivative out again for its masks, with its clock tree
 balanced, half its hold buffers and its power within the core's budget.
+Release 1.7 fixes three further faults of every earlier release (E3 to E5) in
+metal only, on spare cells of all four shipping layouts.
 
 ![revision A, metal revision](doc/vsq_layout.png)
 
-Revision A's metal revision: the coalescer's macro row along the south edge, the
-bank pair in the middle, the reserved M7 stripes hatched, the pins of each
-interface marked along the edges, the cell density in three shades, the 32
-clusters of spare cells outlined in red and the 19 spare cells that the metal fix
-took in green (drawn by `make floorplan_picture` from the final DEF and the fix
-report of run v5, whose DEFs equal run s13's byte for byte). Revision B is drawn the same way in
+Revision A's metal revision of release 1.7: the coalescer's macro row along the
+south edge, the bank pair in the middle, the reserved M7 stripes hatched, the pins
+of each interface marked along the edges, the cell density in three shades, the 32
+clusters of spare cells outlined in red and the 42 spare cells that the two metal
+fixes took in green, 19 for E1 and E2 and 23 for E3 to E5 (drawn by `make
+floorplan_picture` from the final DEF and the two fix reports of run w1). Revision B is drawn the same way in
 [doc/vsq_revb_layout.png](doc/vsq_revb_layout.png), and the 1 GHz grade in
 [doc/vsq_1ghz_layout.png](doc/vsq_1ghz_layout.png).
 
@@ -35,6 +37,76 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and cycle-level
 behaviour [doc/interface.rst](doc/interface.rst), the review of the plan
 [doc/design_review.rst](doc/design_review.rst), and the notes for the core's top
 level [doc/integration.rst](doc/integration.rst).
+
+## Release 1.7
+
+Release 1.7 fixes three faults of every earlier release (E3, E4 and E5) in metal
+only, on further spare cells of all four shipping layouts: a second metal
+revision of revisions A and B and of the 1 GHz grade on release 1.4's (stage
+`16_m2`), and the derivative on its release 1.6 layout (stage `14_m2`). Every
+cell, port, pin, outline, supply pin, M7 stripe and scan chain stays in place,
+and the masks from V6 up keep every shape.
+
+- The faults. E3: a flush that removed a younger translation invalidate ended
+  the hold of an older one still unretired, so a younger store could be
+  translated before that invalidate retired. E4: `cmp_misaligned` was 1 on
+  completions of stores without a fault, and unknown from power-up in four
+  states. E5: retired stores younger than a completed fence waited until the
+  fence's completion had transferred. Each is one term at its cause, and the
+  mend is `eco/m2/rtl.patch`, applied after release 1.4's patch; a second
+  invalidate now completes only after the first retires or is flushed, as the
+  interface states. The integration notes give the rules that avoid the three on
+  parts of releases 1.0 to 1.6, and the design review rows E3 to E5.
+- The bench. `test=inval_hold`, `test=clean_misaligned`, `test=misaligned_reset`
+  and `test=fence_drain` stand in `eco/m2/tb.patch`, after the locked bench and
+  release 1.4's patch. Each fails on the frozen RTL and on release 1.4's RTL, in
+  four states and in Verilator, and passes on the mended RTL (`make
+  bench_m2_frozen`, `make bench_m2`), and on the four final netlists (run w1).
+- The fix. `eco/m2/fix.py` finds the nets by function, as release 1.4's fix
+  does, and holds the edited netlist to a synthesis of the mended RTL on the same
+  random register states. It takes 23 spare cells and changes 85 nets in
+  revision A, 24 and 87 in revision B and the grade, and 20 and 81 in the
+  derivative, routed on M2 to M6 with every other net held (runs w0 and w1). It
+  joins no net with wiring on M7 or above, and in revision B and the grade a
+  spare buffer takes the eight loads of release 1.4's fix off `hold_tag_q[0]`'s
+  QN net, which the new wiring beside it had pushed 9 ps over the slew limit in
+  revision B's first sign-off. The specification gives each gate.
+- The derivative laid out again from the mended RTL read 53.027 mW against its
+  53.0 mW goal (run w0f), so it takes the metal fix on release 1.6's layout,
+  whose power it keeps.
+- The placed-cell target. The target report holds every configuration to the
+  requirement's figure again, about 50,000 cells within a tenth (at most 55,000),
+  and every one misses it: 73,481 in revision A, 73,109 in revision B and 72,709 in
+  the grade (bases and both metal revisions alike, which add no cell) and 77,882 in
+  the derivative (run w1). The miss stands in `signoff/pending` as `targets-cells`
+  with its cause by unit; the specification's planned size is the team's estimate.
+- The interface. Eight rules that a reader had to guess are settled where the
+  reader looks: a beat at a flush edge with a dispatch, the end of a store's busy
+  window, the stores that the throughput target covers, the lines that stay open
+  (27 or 28) when more than 28 were open, two drained elements in one word with
+  merge enabled, pages requested after their store was flushed, the blocking
+  report's entry index, and an element that joins a line whose idle time has run
+  out.
+
+| target | specification | A metal 2 | B metal 2 | grade metal 2 | vsq48 |
+|---|---|---|---|---|---|
+| sign-off (w1) | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | running at this commit | PASS, 29 checks |
+| power on the workload, TT | A, B and vsq48 at most 53.0 mW; grade at most 60.8 mW | 52.59 mW | 52.62 mW | running at this commit | 52.98 mW |
+| core clock, setup at SS | A, B and vsq48 at least +30 ps at 1,111 ps; grade at least 0 at 1,000 ps | +40.3 ps | +33.4 ps | running at this commit | +42.7 ps |
+| hold at FF | 8 ps uncertainty | +8.6 ps | +7.7 ps | running at this commit | +3.3 ps |
+| scan shift clock, setup at SS | 10 ns | +4.45 ns | +4.49 ns | running at this commit | +4.44 ns |
+| worst static drop per rail | at most 12.6 mV | 9.58 mV VSS | 7.01 mV VSS | running at this commit | 8.10 mV VSS |
+| cells added, removed, moved or resized; layers V6 to M9 (frozen table) | none; kept | none; kept | none; kept | running at this commit | none; kept |
+| equivalence | final netlist equal to the mended RTL | equal (sign-off and own proof) | equal (sign-off and own proof) | running at this commit | equal (sign-off and own proof) |
+| DRC, LVS | clean | clean | clean | running at this commit | clean |
+| coverage, mutants | lines and branches at least 90%, mutants 85% | 99.8%, 99.4%, 29 of 30 | 99.8%, 99.4%, 29 of 30 | running at this commit | 99.8%, 99.4%, 28 of 30 |
+| spare cells taken; nets rerouted (own, fix report) | 1 to 2% laid in | 23; 85 | 24; 87 | 24; 87 | 20; 81 |
+| bench runs | twelve locked runs (sign-off); E1 to E5 and long-vector runs on the final netlist (own) | 12 of 12; 8 of 8 | 12 of 12; 8 of 8 | running at this commit; 8 of 8 | 12 of 12; 21 of 21 |
+| placed cells (own) | about 50,000, within a tenth (at most 55,000) | 73,481: missed | 73,109: missed | 72,709: missed | 77,882: missed |
+
+Figures come from run w1's sign-offs at bb939b3 (revision A's at 9c8e388, whose
+layout is the same), and those marked own from the project's scripts in the same
+run. Release 1.4's metal revisions keep run s13's figures (table below).
 
 ## Release 1.6
 
@@ -422,6 +494,26 @@ A1).
 
 ## Status
 
+Release 1.7 is the commit tagged `v1.7`. Its layouts come from commit bb939b3, whose four
+final layouts' digests are in `runs/w1_m2_layouts.sha256`; the commits after it
+change documents, run records and layout pictures. Run w1 (`runs/w1_release17.rst`)
+is a clean checkout of 9c8e388 with an empty build folder and the locked folder
+beside the clone, updated to bb939b3 midway. `make signoff` with `--record`
+rebuilt release 1.4's six layouts equal to run s13's digests, so run s13's
+sign-offs stand for them, and built release 1.7's four metal revisions. Revision
+A gave SIGNOFF PASS (29 checks) at 9c8e388, and its final DEF is the same at
+bb939b3. Revision B failed its frozen and electrical checks there. The fix was
+mended in bb939b3, and the derivative gave SIGNOFF PASS (29 checks) in the same
+clone. Revision B then gave SIGNOFF PASS (29 checks, +33.4 ps of setup against +33.5 ps in release 1.4). The grade's whole sign-off was still running when this commit was made; its own checks had passed, and the sign-off's electrical and frozen checks had passed alone on the same layout. Every own check of the signed-off configurations
+passed: the equivalence proofs with the mended RTL, the scan shift, the target
+report with the cell count open, the fix's bad-input test, and the fault and
+long-vector runs on each final netlist. The release bars (`make release`) and
+`make handoff` were not run for release 1.7. CI (`.ci/run`) passed on clean clones of 9c8e388 and bb939b3 in 56 and 57 minutes, each beside run w1.
+Closed in release 1.7: faults E3, E4 and E5 on the layouts signed off above,
+the placed-cell target shown at the requirement's figure with its miss listed,
+and the eight interface rules. Open: the placed-cell count (`targets-cells`),
+the derivative's rows of release 1.6, the tool row, and the items below.
+
 Release 1.6 is commit 3747f1e, tagged `v1.6`. Its layout and figures come from
 commit bc47293 (run z1); the commits after it change documents, run records, the
 pending list, a comment of the derivative's settings (its layout rebuilt equal to
@@ -561,6 +653,28 @@ masks (commit 3653770). Release 1.3 changes no RTL.
 
 Open items and known limits:
 
+- Parts of releases 1.0 to 1.6 carry faults E3, E4 and E5, the bases, release
+  1.4's metal revisions and the derivative's layouts of releases 1.5 and 1.6
+  alike. The integration notes give the rules at the ROB and dispatch that avoid
+  them; release 1.7's four metal revisions need none.
+- `inval_start` is high in only a few of the second fix's random states, and
+  fewer still with `hold_q` high, so its simulation check barely exercises E3's
+  edit (run w0's record). E3 rests on the equivalence proofs of the four final
+  netlists and on `test=inval_hold` on them.
+- `test=misaligned_reset` sets the misaligned register to 1 before reset by a
+  hierarchical write only in the project's own Verilator builds of the RTL
+  (`VSQ_RTL`), since the sign-off's bench may not reach inside the block. In the
+  sign-off's build the run relies on its second part (a misaligned fault, a reset
+  and a clean store), and in four states on the register's unknown start.
+- Release 1.7's bench patch moves the fence's byte check from the transfer of the
+  fence's completion to its presentation, since younger stores may now reach the
+  L1 before a held fence completion transfers. The check is that much earlier in
+  the four new configurations than in the others.
+- The interface's completion row gives a faulting store's completion from the
+  allocation of its last element up to the cut. The RTL presents it only after
+  the store's last element, past the cut, whose elements enter the queue with
+  empty masks (read in `vsq_seq.sv`; not run). The row is not settled in this
+  release.
 - The placed cell count misses about 50,000 within a tenth (at most 55,000) in
   every configuration: 73,481 in revision A, 73,109 in revision B and 72,709 in
   the 1 GHz grade, each base and its metal revision alike (run s13), and 77,882
