@@ -494,7 +494,7 @@ A1).
 
 ## Status
 
-Release 1.7 is the commit tagged `v1.7`. Its layouts come from commit bb939b3, whose four
+Release 1.7 is commit db2fe40, tagged `v1.7`. Its layouts come from commit bb939b3, whose four
 final layouts' digests are in `runs/w1_m2_layouts.sha256`; the commits after it
 change documents, run records and layout pictures. Run w1 (`runs/w1_release17.rst`)
 is a clean checkout of 9c8e388 with an empty build folder and the locked folder
