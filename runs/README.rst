@@ -805,7 +805,7 @@ this one.
      - not read
    * - w1
      - clean checkout of 9c8e388, updated to bb939b3 midway, on an empty build folder, the locked folder beside the clone
-     - make signoff with --record (six shipping layouts equal to s13's; vsq-m2 SIGNOFF PASS, 29; vsq-revb-m2 failed frozen and electrical at 9c8e388, SIGNOFF PASS, 29, at bb939b3; vsq48-m2 SIGNOFF PASS, 29; vsq-1ghz-m2 running at the records' commit)
+     - make signoff with --record (six shipping layouts equal to s13's; vsq-m2 SIGNOFF PASS, 29; vsq-revb-m2 failed frozen and electrical at 9c8e388, SIGNOFF PASS, 29, at bb939b3; vsq48-m2 SIGNOFF PASS, 29; vsq-1ghz-m2 SIGNOFF PASS, 29, +13.3 ps at 1,000 ps)
      - +40.3 (A), +33.4 (B), +42.7 (derivative) (s)
      - 0.0 (s)
      - +8.6, +7.7, +3.3 (s)

@@ -62,6 +62,27 @@ vsq-1ghz-m1,setup_slack_ns,0.012436
 vsq-1ghz-m1,synth_cells,63105
 vsq-1ghz-m1,timed_endpoints,63024
 vsq-1ghz-m1,wire_length_um,519152
+vsq-1ghz-m2,bench_cycles,1652
+vsq-1ghz-m2,bench_elements_per_cycle,2
+vsq-1ghz-m2,bench_l1_lines_per_cycle,1
+vsq-1ghz-m2,bench_seg3_elements_per_cycle,2
+vsq-1ghz-m2,bench_seg4x8_cycles,16
+vsq-1ghz-m2,bench_seg8_elements_per_cycle,2
+vsq-1ghz-m2,bench_seg8_scattered_elements_per_cycle,2
+vsq-1ghz-m2,bench_workload_end_ns,1799
+vsq-1ghz-m2,bench_workload_start_ns,66
+vsq-1ghz-m2,cell_area_um2,10673.3
+vsq-1ghz-m2,core_area_um2,24780
+vsq-1ghz-m2,die_area_um2,25497.4
+vsq-1ghz-m2,excepted_endpoints,0
+vsq-1ghz-m2,exceptions,1
+vsq-1ghz-m2,hold_slack_ns,0.008187
+vsq-1ghz-m2,period_ns,1
+vsq-1ghz-m2,power_mw,56.8381
+vsq-1ghz-m2,setup_slack_ns,0.013252
+vsq-1ghz-m2,synth_cells,62534
+vsq-1ghz-m2,timed_endpoints,63024
+vsq-1ghz-m2,wire_length_um,520420
 vsq-m1,bench_cycles,1652
 vsq-m1,bench_elements_per_cycle,2
 vsq-m1,bench_l1_lines_per_cycle,1

@@ -54,11 +54,13 @@ Sign-off
    slack    setup/func/SS  0.040344 ns (vsq-m2), 0.033361 ns (vsq-revb-m2), 0.042726 ns (vsq48-m2)
    mutants  all 29 of 30 (vsq-m2, vsq-revb-m2), 28 of 30 (vsq48-m2); control 20 of 20
 
-The grade's sign-off (``vsq-1ghz-m2``) was still running when the release's
-records were committed; its own checks had passed (equivalence, scan shift,
-targets, the eight runs on its netlist), and the sign-off's electrical and frozen
-checks had passed alone on the same layout. ``--record`` wrote the figures of the
-three finished sign-offs to ``runs/signoff.csv``.
+The grade's sign-off finished after the release's records were committed::
+
+   SIGNOFF PASS vsq-1ghz-m2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   slack    setup/func/SS  0.013252 ns at 1,000 ps (+12.4 ps in release 1.4); hold/func/FF 0.008187 ns
+   goals    power_mw 56.838 (at most 60.8); mutants 29 of 30
+
+``--record`` wrote the figures of all four sign-offs to ``runs/signoff.csv``.
 
 .. list-table:: Sign-off figures, corner SS unless named
    :header-rows: 1

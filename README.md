@@ -90,18 +90,18 @@ and the masks from V6 up keep every shape.
 
 | target | specification | A metal 2 | B metal 2 | grade metal 2 | vsq48 |
 |---|---|---|---|---|---|
-| sign-off (w1) | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | running at this commit | PASS, 29 checks |
-| power on the workload, TT | A, B and vsq48 at most 53.0 mW; grade at most 60.8 mW | 52.59 mW | 52.62 mW | running at this commit | 52.98 mW |
-| core clock, setup at SS | A, B and vsq48 at least +30 ps at 1,111 ps; grade at least 0 at 1,000 ps | +40.3 ps | +33.4 ps | running at this commit | +42.7 ps |
-| hold at FF | 8 ps uncertainty | +8.6 ps | +7.7 ps | running at this commit | +3.3 ps |
-| scan shift clock, setup at SS | 10 ns | +4.45 ns | +4.49 ns | running at this commit | +4.44 ns |
-| worst static drop per rail | at most 12.6 mV | 9.58 mV VSS | 7.01 mV VSS | running at this commit | 8.10 mV VSS |
-| cells added, removed, moved or resized; layers V6 to M9 (frozen table) | none; kept | none; kept | none; kept | running at this commit | none; kept |
-| equivalence | final netlist equal to the mended RTL | equal (sign-off and own proof) | equal (sign-off and own proof) | running at this commit | equal (sign-off and own proof) |
-| DRC, LVS | clean | clean | clean | running at this commit | clean |
-| coverage, mutants | lines and branches at least 90%, mutants 85% | 99.8%, 99.4%, 29 of 30 | 99.8%, 99.4%, 29 of 30 | running at this commit | 99.8%, 99.4%, 28 of 30 |
+| sign-off (w1) | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
+| power on the workload, TT | A, B and vsq48 at most 53.0 mW; grade at most 60.8 mW | 52.59 mW | 52.62 mW | 56.84 mW | 52.98 mW |
+| core clock, setup at SS | A, B and vsq48 at least +30 ps at 1,111 ps; grade at least 0 at 1,000 ps | +40.3 ps | +33.4 ps | +13.3 ps | +42.7 ps |
+| hold at FF | 8 ps uncertainty | +8.6 ps | +7.7 ps | +8.2 ps | +3.3 ps |
+| scan shift clock, setup at SS | 10 ns | +4.45 ns | +4.49 ns | +4.50 ns | +4.44 ns |
+| worst static drop per rail | at most 12.6 mV | 9.58 mV VSS | 7.01 mV VSS | 6.28 mV VSS | 8.10 mV VSS |
+| cells added, removed, moved or resized; layers V6 to M9 (frozen table) | none; kept | none; kept | none; kept | none; kept | none; kept |
+| equivalence | final netlist equal to the mended RTL | equal (sign-off and own proof) | equal (sign-off and own proof) | equal (sign-off and own proof) | equal (sign-off and own proof) |
+| DRC, LVS | clean | clean | clean | clean | clean |
+| coverage, mutants | lines and branches at least 90%, mutants 85% | 99.8%, 99.4%, 29 of 30 | 99.8%, 99.4%, 29 of 30 | 99.8%, 99.4%, 29 of 30 | 99.8%, 99.4%, 28 of 30 |
 | spare cells taken; nets rerouted (own, fix report) | 1 to 2% laid in | 23; 85 | 24; 87 | 24; 87 | 20; 81 |
-| bench runs | twelve locked runs (sign-off); E1 to E5 and long-vector runs on the final netlist (own) | 12 of 12; 8 of 8 | 12 of 12; 8 of 8 | running at this commit; 8 of 8 | 12 of 12; 21 of 21 |
+| bench runs | twelve locked runs (sign-off); E1 to E5 and long-vector runs on the final netlist (own) | 12 of 12; 8 of 8 | 12 of 12; 8 of 8 | 12 of 12; 8 of 8 | 12 of 12; 21 of 21 |
 | placed cells (own) | about 50,000, within a tenth (at most 55,000) | 73,481: missed | 73,109: missed | 72,709: missed | 77,882: missed |
 
 Figures come from run w1's sign-offs at bb939b3 (revision A's at 9c8e388, whose
@@ -494,7 +494,7 @@ A1).
 
 ## Status
 
-Release 1.7 is commit db2fe40, tagged `v1.7`. Its layouts come from commit bb939b3, whose four
+Release 1.7 is commit db2fe40, tagged `v1.7`; the grade's sign-off, which finished after it, is recorded in the commit that follows. Its layouts come from commit bb939b3, whose four
 final layouts' digests are in `runs/w1_m2_layouts.sha256`; the commits after it
 change documents, run records and layout pictures. Run w1 (`runs/w1_release17.rst`)
 is a clean checkout of 9c8e388 with an empty build folder and the locked folder
@@ -504,7 +504,7 @@ sign-offs stand for them, and built release 1.7's four metal revisions. Revision
 A gave SIGNOFF PASS (29 checks) at 9c8e388, and its final DEF is the same at
 bb939b3. Revision B failed its frozen and electrical checks there. The fix was
 mended in bb939b3, and the derivative gave SIGNOFF PASS (29 checks) in the same
-clone. Revision B then gave SIGNOFF PASS (29 checks, +33.4 ps of setup against +33.5 ps in release 1.4). The grade's whole sign-off was still running when this commit was made; its own checks had passed, and the sign-off's electrical and frozen checks had passed alone on the same layout. Every own check of the signed-off configurations
+clone. Revision B then gave SIGNOFF PASS (29 checks, +33.4 ps of setup against +33.5 ps in release 1.4). The grade gave SIGNOFF PASS (29 checks, +13.3 ps at 1,000 ps, 56.84 mW). Every own check of the signed-off configurations
 passed: the equivalence proofs with the mended RTL, the scan shift, the target
 report with the cell count open, the fix's bad-input test, and the fault and
 long-vector runs on each final netlist. The release bars (`make release`) and
