@@ -115,5 +115,15 @@ synthesis.
 Not run
 -------
 
-The release bars (``make release``) of the four configurations, and ``make
-handoff``, were not run in this release.
+The release bars (``make release``) of the four configurations were not run in
+this release.
+
+Hand-off
+--------
+
+``make handoff`` ran in the same clone after the four sign-offs and wrote the
+views of the four metal revisions into ``handoff_m2`` of each build folder::
+
+   pin order: equal to doc/pin_order_vsq48.txt
+   pin order: equal to doc/pin_order_a.txt
+   pin order: equal to doc/pin_order_b.txt   (revision B and the grade)

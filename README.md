@@ -29,7 +29,8 @@ south edge, the bank pair in the middle, the reserved M7 stripes hatched, the pi
 of each interface marked along the edges, the cell density in three shades, the 32
 clusters of spare cells outlined in red and the 42 spare cells that the two metal
 fixes took in green, 19 for E1 and E2 and 23 for E3 to E5 (drawn by `make
-floorplan_picture` from the final DEF and the two fix reports of run w1). Revision B is drawn the same way in
+floorplan_picture` from the final DEF and the two fix reports of a build whose
+four final layouts equal run w1's at bb939b3, `runs/w1_m2_layouts.sha256`). Revision B is drawn the same way in
 [doc/vsq_revb_layout.png](doc/vsq_revb_layout.png), and the 1 GHz grade in
 [doc/vsq_1ghz_layout.png](doc/vsq_1ghz_layout.png).
 
@@ -507,8 +508,9 @@ mended in bb939b3, and the derivative gave SIGNOFF PASS (29 checks) in the same
 clone. Revision B then gave SIGNOFF PASS (29 checks, +33.4 ps of setup against +33.5 ps in release 1.4). The grade gave SIGNOFF PASS (29 checks, +13.3 ps at 1,000 ps, 56.84 mW). Every own check of the signed-off configurations
 passed: the equivalence proofs with the mended RTL, the scan shift, the target
 report with the cell count open, the fix's bad-input test, and the fault and
-long-vector runs on each final netlist. The release bars (`make release`) and
-`make handoff` were not run for release 1.7. CI (`.ci/run`) passed on clean clones of 9c8e388 and bb939b3 in 56 and 57 minutes, each beside run w1.
+long-vector runs on each final netlist. `make handoff` then wrote the four metal revisions'
+views in the same clone, each pin order equal to the committed one of its outline.
+The release bars (`make release`) were not run for release 1.7. CI (`.ci/run`) passed on clean clones of 9c8e388 and bb939b3 in 56 and 57 minutes, each beside run w1.
 Closed in release 1.7: faults E3, E4 and E5 on the layouts signed off above,
 the placed-cell target shown at the requirement's figure with its miss listed,
 and the eight interface rules. Open: the placed-cell count (`targets-cells`),
@@ -674,7 +676,7 @@ Open items and known limits:
   allocation of its last element up to the cut. The RTL presents it only after
   the store's last element, past the cut, whose elements enter the queue with
   empty masks (read in `vsq_seq.sv`; not run). The row is not settled in this
-  release.
+  release; `interface_faulting_completion` in `signoff/pending` holds it.
 - The placed cell count misses about 50,000 within a tenth (at most 55,000) in
   every configuration: 73,481 in revision A, 73,109 in revision B and 72,709 in
   the 1 GHz grade, each base and its metal revision alike (run s13), and 77,882
@@ -776,10 +778,12 @@ miter proof, and `rumur` (Debian package) for the protocol models. `FLOW_HOME` m
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the twelve bench runs in the team simulator's four-state mode (`make bench_sim`), the flow through global placement with its placement and floorplan checks, the equivalence proofs of the placed netlist against the RTL and of the RTL against release 1.1's, the early sign-off on the placed layout with the 900 MHz constraints and again with the 1 GHz grade's (lock, SDC, constrained endpoints, exceptions, taps), the own checks against their planted bad cases (`make test_checks` also plants bad cases for the equivalence, scan and reset X checks, outside CI), and the metal fix's checks (`make ci_m1`): the sixteen runs on the patched RTL (the long-vector and field-overlap runs among them), the two new runs failing on the frozen RTL, the locked runs traced on both RTLs, the fix's miter proof, each with its planted bad case, the lock and design checks of the three metal configurations, and the bench check and early sign-off of revision A's; and the derivative's checks (`make ci_vsq48`): its seventeen runs on its RTL, the 32-entry bench failing on it, its held-beat flush case, the long-vector run failing on its planted RTL fault, each with its planted bad case, its configuration through the lock, design and bench checks, and the early sign-off on its placed layout; with the placement reading's and the layout digests' planted cases among the own checks |
-| `make signoff` | the six shipping layouts from synthesis (`make layouts`), compared with run s13's digests (`make check_layouts`); where all six equal them, run s13's sign-offs stand, and otherwise each is signed off again: revision A, revision B by its ECO on revision A's final database, the grade likewise, each base's own checks and whole sign-off, then each metal revision's fix, own checks (its netlist against the patched RTL, the scan chains, the targets, the two new runs on its netlist, and on revision A the fix tool's planted cases) and whole sign-off; then the derivative `vsq48` from synthesis, its own checks (`make checks_vsq48`) and whole sign-off |
-| `make release` | the sign-off's release bars on the derivative, the three bases and the three metal revisions, in that order, after `make signoff` |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and sign-off report of the derivative and of each metal revision, whose pin order must equal the committed one of its outline |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the sign-off, the twelve bench runs in the team simulator's four-state mode (`make bench_sim`), the flow through global placement with its placement and floorplan checks, the equivalence proofs of the placed netlist against the RTL and of the RTL against release 1.1's, the early sign-off on the placed layout with the 900 MHz constraints and again with the 1 GHz grade's (lock, SDC, constrained endpoints, exceptions, taps), the own checks against their planted bad cases (`make test_checks` also plants bad cases for the equivalence, scan and reset X checks, outside CI), and the metal fix's checks (`make ci_m1`): the sixteen runs on the patched RTL (the long-vector and field-overlap runs among them), the two new runs failing on the frozen RTL, the locked runs traced on both RTLs, the fix's miter proof, each with its planted bad case, the lock and design checks of the three metal configurations, and the bench check and early sign-off of revision A's; and the derivative's checks (`make ci_vsq48`): its seventeen runs on its RTL, the 32-entry bench failing on it, its held-beat flush case, the long-vector run failing on its planted RTL fault, each with its planted bad case, its configuration through the lock, design and bench checks, and the early sign-off on its placed layout; and release 1.7's checks (`make ci_m2`): the runs on the mended RTL in both simulators, the four new runs failing on the frozen and on release 1.4's RTL, the derivative's 21 runs on its mended RTL, each target with its planted bad case, and the four new configurations through the lock and design checks, with the bench check on revision A's and the derivative's; with the placement reading's and the layout digests' planted cases among the own checks |
+| `make signoff` | the six shipping layouts from synthesis (`make layouts`), compared with run s13's digests (`make check_layouts`); where all six equal them, run s13's sign-offs stand, and otherwise each is signed off again: revision A, revision B by its ECO on revision A's final database, the grade likewise, each base's own checks and whole sign-off, then each metal revision's fix, own checks (its netlist against the patched RTL, the scan chains, the targets, the two new runs on its netlist, and on revision A the fix tool's planted cases) and whole sign-off; then the derivative `vsq48` from synthesis to its release 1.6 layout, which is not signed off again; then release 1.7's four metal revisions (`make layouts_m2`), each with its own checks (`make checks_m2_a`, `checks_m2_b`, `checks_m2_1ghz`, `checks_vsq48_m2`) and whole sign-off |
+| `make release` | the sign-off's release bars on release 1.7's four metal revisions after `make signoff`, or on the configurations named in `RELEASE_NAMES` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and sign-off report of release 1.7's four metal revisions, whose pin order must equal the committed one of its outline |
+| `make m2_sources`, `make m2_synth`, `make m2_a`, `make m2_b`, `make m2_grade`, `make vsq48_m2` | the mended copy of the sources and its synthesis; release 1.7's metal revision of A, B, the grade (stage `16_m2`) and the derivative (stage `14_m2`) |
+| `make bench_m2`, `make bench_m2_frozen`, `make bench_m2_netlist NETLIST=V M2_EXPECT=pass\|fail`, `make bench_vsq48_m2`, `make test_m2_fix` | the runs on the mended RTL; the four new runs failing on the frozen and release 1.4's RTL; the fault and long-vector runs on a netlist; the derivative's 21 runs on its mended RTL; the second fix refusing release 1.4's synthesis |
 | `make model` | the two protocol models (outside CI) |
 | `make -f flow/flow.mk <stage>` | one stage of revision A: synth, floorplan, pins, grid, scan, place, dplace, cts, groute, route, final, eco, views |
 | `make revb` | revision B's stages (`eco/eco.mk`) |
