@@ -633,11 +633,11 @@ completion register directly.
    * - kind
      - completes
    * - store
-     - after the last element up to its cut has entered the queue. If that
-       element is allocated at edge ``u``, ``cmp_valid`` is high from cycle
-       ``u+1`` when the completion register is free. A store with
-       ``vstart >= vl > 0`` completes in the same way once all its elements,
-       with empty masks, have entered the queue. A store with ``vl = 0``
+     - after its last element has entered the queue. If that element is
+       allocated at edge ``u``, ``cmp_valid`` is high from cycle ``u+1`` when
+       the completion register is free. Elements at or past the cut of a
+       faulting store, like all elements of a store with ``vstart >= vl > 0``,
+       enter the queue with empty masks. A store with ``vl = 0``
        completes when its place in the address stream reaches the data, after
        the elements of older stores, with no fixed latency.
    * - configuration

@@ -244,8 +244,8 @@ and its segment lies below the store's cut. The enable arrives with the data, so
 a fault is decided when the element meets its data.
 
 The first fault sets the store's cut at its segment, and each later fault at a
-lower segment lowers the cut. The remaining field micro-ops still run, up to the
-cut. Elements at or past the cut are inactive. With this rule the reported
+lower segment lowers the cut. The remaining field micro-ops still run, and
+elements at or past the cut are inactive. With this rule the reported
 segment is the lowest faulting segment over all fields, whatever order the
 faults are found in. An element that is both misaligned and on a faulting page
 is reported as misaligned. A later field's element at the segment of the cut is
@@ -268,8 +268,7 @@ it. Each beat carries one enable bit for each element position (32 bits, from
 the mask register for masked stores). The extractor selects two elements a
 cycle, so a beat lasts from two cycles (64-bit elements) to sixteen cycles
 (8-bit elements). An inactive element takes its queue entry with an empty byte
-mask, which no search matches and the coalescer skips. Elements past the cut may
-instead be dropped, and either choice is correct.
+mask, which no search matches and the coalescer skips.
 
 ``sd_ready`` is a register. It is computed on the assumption that a beat
 transfers at every edge, for both outcomes of the test for the last pair of a
@@ -299,7 +298,7 @@ Completion
 ----------
 
 The store table sends one completion for each micro-op that is not flushed. A
-store completes once all its elements up to the cut have entered the queue, in
+store completes once all its elements have entered the queue, in
 the cycle after its last element is allocated when the completion register is
 free, and reports any fault with its lowest faulting segment. A store with
 ``vl = 0`` completes as described above. A configuration completes at once, a

@@ -21,6 +21,8 @@ Release 1.6 lays the derivative out again for its masks, with its clock tree
 balanced, half its hold buffers and its power within the core's budget.
 Release 1.7 fixes three further faults of every earlier release (E3 to E5) in
 metal only, on spare cells of all four shipping layouts.
+Release 1.8 corrects the interface's and the specification's words on the
+completion of a faulting store, with no change to the design.
 
 ![revision A, metal revision](doc/vsq_layout.png)
 
@@ -38,6 +40,26 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and cycle-level
 behaviour [doc/interface.rst](doc/interface.rst), the review of the plan
 [doc/design_review.rst](doc/design_review.rst), and the notes for the core's top
 level [doc/integration.rst](doc/integration.rst).
+
+## Release 1.8
+
+Release 1.8 changes documents only: no RTL, bench, constraint, script or layout
+differs from release 1.7, so release 1.7's layouts and sign-offs (run w1, below)
+are release 1.8's, for revisions A and B, the 1 GHz grade and the derivative.
+
+- The completion of a faulting store. The interface's completion row and the
+  specification's "Completion" now say that a store completes after its last
+  element has entered the queue, one cycle after its allocation when the
+  completion register is free, and that elements at or past the cut of a
+  faulting store enter the queue with empty masks, like all elements of a store
+  with `vstart >= vl > 0`. This is what the sequencer does (`rtl/vsq_seq.sv`:
+  the completion register loads with the allocation of the element that carries
+  the store's last flag, whatever its mask). The specification no longer allows
+  elements past the cut to be dropped, which the design does not do. Neither the
+  requirements nor the RISC-V "V" vector extension set a latency for a faulting
+  store's completion.
+- Closed: the completion row. Open: as in release 1.7, less that row (Status
+  and the open items below).
 
 ## Release 1.7
 
@@ -495,6 +517,10 @@ A1).
 
 ## Status
 
+Release 1.8 changes the interface, the specification, this README and the pending list,
+and no input of any layout or sign-off, so run w1's figures at bb939b3 stand for
+it (release 1.7, below). No layout or sign-off was run for release 1.8.
+
 Release 1.7 is commit db2fe40, tagged `v1.7`; the grade's sign-off, which finished after it, is recorded in the commit that follows. Its layouts come from commit bb939b3, whose four
 final layouts' digests are in `runs/w1_m2_layouts.sha256`; the commits after it
 change documents, run records and layout pictures. Run w1 (`runs/w1_release17.rst`)
@@ -672,11 +698,6 @@ Open items and known limits:
   fence's completion to its presentation, since younger stores may now reach the
   L1 before a held fence completion transfers. The check is that much earlier in
   the four new configurations than in the others.
-- The interface's completion row gives a faulting store's completion from the
-  allocation of its last element up to the cut. The RTL presents it only after
-  the store's last element, past the cut, whose elements enter the queue with
-  empty masks (read in `vsq_seq.sv`; not run). The row is not settled in this
-  release; `interface_faulting_completion` in `signoff/pending` holds it.
 - The placed cell count misses about 50,000 within a tenth (at most 55,000) in
   every configuration: 73,481 in revision A, 73,109 in revision B and 72,709 in
   the 1 GHz grade, each base and its metal revision alike (run s13), and 77,882
