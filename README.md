@@ -58,8 +58,8 @@ are release 1.8's, for revisions A and B, the 1 GHz grade and the derivative.
   elements past the cut to be dropped, which the design does not do. Neither the
   requirements nor the RISC-V "V" vector extension set a latency for a faulting
   store's completion.
-- Closed: the completion row. Open: as in release 1.7, less that row (Status
-  and the open items below).
+- Closed: the completion row. Open: as in release 1.7, less that row (the
+  status and open items below).
 
 ## Release 1.7
 
@@ -517,9 +517,12 @@ A1).
 
 ## Status
 
-Release 1.8 changes the interface, the specification, this README and the pending list,
-and no input of any layout or sign-off, so run w1's figures at bb939b3 stand for
-it (release 1.7, below). No layout or sign-off was run for release 1.8.
+Release 1.8 is commit a31247a, tagged `v1.8`. It changes the interface, the
+specification, this README and the pending list, and no input of any layout.
+The row it drops from the pending list names no sign-off item, so run w1's
+sign-offs at bb939b3 stand for it (release 1.7, below). No layout or sign-off
+was run for release 1.8. Closed in release 1.8: the completion row of a faulting
+store. Open: as in release 1.7, less that row.
 
 Release 1.7 is commit db2fe40, tagged `v1.7`; the grade's sign-off, which finished after it, is recorded in the commit that follows. Its layouts come from commit bb939b3, whose four
 final layouts' digests are in `runs/w1_m2_layouts.sha256`; the commits after it
