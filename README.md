@@ -521,7 +521,9 @@ Release 1.8 is commit a31247a, tagged `v1.8`. It changes the interface, the
 specification, this README and the pending list, and no input of any layout.
 The row it drops from the pending list names no sign-off item, so run w1's
 sign-offs at bb939b3 stand for it (release 1.7, below). No layout or sign-off
-was run for release 1.8. Closed in release 1.8: the completion row of a faulting
+was run for release 1.8. CI (`.ci/run`) passed on a clean clone of 9189aea, with
+an empty build folder and the locked folder beside the clone, in 21 minutes.
+Closed in release 1.8: the completion row of a faulting
 store. Open: as in release 1.7, less that row.
 
 Release 1.7 is commit db2fe40, tagged `v1.7`; the grade's sign-off, which finished after it, is recorded in the commit that follows. Its layouts come from commit bb939b3, whose four
