@@ -52,10 +52,11 @@ are release 1.8's, for revisions A and B, the 1 GHz grade and the derivative.
   element has entered the queue, one cycle after its allocation when the
   completion register is free, and that elements at or past the cut of a
   faulting store enter the queue with empty masks, like all elements of a store
-  with `vstart >= vl > 0`. This is what the sequencer does (`rtl/vsq_seq.sv`:
-  the completion register loads with the allocation of the element that carries
-  the store's last flag, whatever its mask). The specification no longer allows
-  elements past the cut to be dropped, which the design does not do. Neither the
+  with `vstart >= vl > 0`. This is what the sequencer does as read in
+  `rtl/vsq_seq.sv` (no run was made for it): the completion register loads with
+  the allocation of the element that carries the store's last flag, whatever its
+  mask, and no element is dropped. The specification no longer allows elements
+  past the cut to be dropped. Neither the
   requirements nor the RISC-V "V" vector extension set a latency for a faulting
   store's completion.
 - Closed: the completion row. Open: as in release 1.7, less that row (the
@@ -521,10 +522,11 @@ Release 1.8 is commit a31247a, tagged `v1.8`. It changes the interface, the
 specification, this README and the pending list, and no input of any layout.
 The row it drops from the pending list names no sign-off item, so run w1's
 sign-offs at bb939b3 stand for it (release 1.7, below). No layout or sign-off
-was run for release 1.8. CI (`.ci/run`) passed on a clean clone of 9189aea, with
-an empty build folder and the locked folder beside the clone, in 21 minutes.
-Closed in release 1.8: the completion row of a faulting
-store. Open: as in release 1.7, less that row.
+was run for release 1.8, nor were the release bars (`make release`). CI
+(`.ci/run`) passed on a clean clone of 9189aea, with an empty build folder and
+the locked folder beside the clone, in 21 minutes (run w2,
+`runs/w2_release18_ci.rst`). Closed in release 1.8: the completion row of a
+faulting store. Open: as in release 1.7, less that row.
 
 Release 1.7 is commit db2fe40, tagged `v1.7`; the grade's sign-off, which finished after it, is recorded in the commit that follows. Its layouts come from commit bb939b3, whose four
 final layouts' digests are in `runs/w1_m2_layouts.sha256`; the commits after it
